@@ -35,7 +35,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route final gds clean-flow
+.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route final gds views clean-flow
 
 # Run-time copies of the kit's cell Liberty
 $(BUILD)/lib/%.lib:
@@ -88,25 +88,50 @@ stitch: place
 	$(call run_stage,stitch,$(BUILD)/place/$(DESIGN).odb flow/stitch.tcl $(FUNC_SDC),STITCH_% SCAN_% ROUTE_%,\
 	  $(OPENROAD) flow/stitch.tcl)
 
-CTS_INPUT_ODB ?= $(BUILD)/place/$(DESIGN).odb
+CTS_INPUT_ODB ?= $(BUILD)/stitch/$(DESIGN).odb
 CTS_FAST_CELL_FILES := $(foreach group,$(CTS_FAST_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
-export $(filter CTS_% GROUTE_%,$(.VARIABLES))
+REPAIR_SLVT_SLOW_FILES := $(foreach group,$(REPAIR_SLVT_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
+REPAIR_SLVT_FAST_FILES := $(foreach group,$(subst _SS_,_FF_,$(REPAIR_SLVT_GROUPS)),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
+CORNER_FILES := flow/corners.tcl $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) \
+  $(REPAIR_SLVT_SLOW_FILES) $(REPAIR_SLVT_FAST_FILES)
+export CTS_FAST_CELL_FILES REPAIR_SLVT_SLOW_FILES REPAIR_SLVT_FAST_FILES
+export $(filter CTS_% GROUTE_% REPAIR_% GDS_%,$(.VARIABLES))
 
-cts: place $(CTS_FAST_CELL_FILES)
-	$(call run_stage,cts,$(CTS_INPUT_ODB) flow/cts.tcl $(FUNC_SDC) $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES),CTS_% ROUTE_%,\
+cts: stitch $(CORNER_FILES)
+	$(call run_stage,cts,$(CTS_INPUT_ODB) flow/cts.tcl $(FUNC_SDC) $(CORNER_FILES),CTS_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/cts.tcl)
 
 .PHONY: groute
 groute: cts
-	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb flow/groute.tcl $(FUNC_SDC),CTS_% GROUTE_% ROUTE_%,\
+	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb flow/groute.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/groute.tcl)
 
-route final gds:
-	@echo "$@: not built yet"
-	@exit 1
+route: groute
+	$(call run_stage,route,$(BUILD)/groute/$(DESIGN).odb flow/route.tcl,ROUTE_%,\
+	  $(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call run_stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
+	  $(OPENROAD) flow/final.tcl)
+
+gds: final
+	$(call run_stage,gds,$(BUILD)/final/$(DESIGN).def flow/gds.sh $(GDS_CELL_FILES) $(LIB_CELL_LEFS) $(LIB_MACRO_LEFS),GDS_%,\
+	  bash flow/gds.sh)
+
+# Hand-off views: timing models at both corners, abstract LEF, netlist,
+# parasitics, constraints and GDS
+views: gds
+	$(call run_stage,views,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
+	  VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
+	  cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/gds/$(DESIGN).gds constraints/func.sdc constraints/shift.sdc $(BUILD)/views/)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Rebuild to GDS, the whole sign-off run and the own checks (hours, outside CI)
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # Checks of every landing (the README's test command)
 ci:

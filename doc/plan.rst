@@ -624,6 +624,16 @@ from an assumed bump array of 50 um pitch. ``VDD_TS`` has separate straps over
 the sensor and one dedicated bump above it, and the sensor shares ``VSS``.
 Signals stay on M1 to M7.
 
+For the IR analysis we place the bumps as follows. ``VDD`` bumps sit on every
+other ``VDD`` strap of M9, 50 um apart in both directions, starting on the
+westmost strap and 25 um from the south edge. ``VSS`` bumps sit on the same
+pitch, shifted by half a pitch in both directions, so that the two rails form
+a staggered array. Each bump is a 16 um pad that feeds the M9 strap under it
+at three points 6 um apart. The ``VDD_TS`` bump feeds both of its straps at
+their middle. ``scripts/gen_bumps.py`` writes these feed points from the power
+grid database into ``signoff/hearne_fdb.bumps.toml``, and ``make signoff``
+fails when the committed file no longer matches the grid.
+
 The IR analysis uses 2.0 mW per bank, 1.0 mW per two-port macro and 0.3 mW for
 the sensor. The macros alone draw 16 x 2.0 + 3 x 1.0 = 35 mW, that is 50 mA
 from 0.7 V, before the standard cells. The limit of 3% is 21 mV on each core

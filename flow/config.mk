@@ -24,7 +24,8 @@ LIB_MACRO_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 LIB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
 LIB_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LIB_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 LIB_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -76,7 +77,9 @@ PDN_TOP_PITCH = 25.0
 PDN_SENSOR_STRAP_WIDTH = 1.6
 
 # Scan
-SCAN_KEEP_PLAIN = u_sensor_if.divider_q*
+# The sensor divider and the ts_clk registers that drive the sensor's inputs
+# cannot shift at the clk rate.
+SCAN_KEEP_PLAIN = u_sensor_if.divider_q* sensor_trim* sensor_en*
 SCAN_ENABLE_PORT = scan_en
 
 # Placement
@@ -110,5 +113,24 @@ CTS_CLUSTER_DIAMETER = 40
 CTS_SETUP_MARGIN_PS = 5
 CTS_HOLD_MARGIN_PS = 10
 
+# Timing repair from the clock tree on
+# Setup repair may swap cells to SLVT (at most a quarter of the cells); the flops,
+# the tree and the hold buffers stay LVT.
+REPAIR_SLVT_GROUPS = $(subst _LVT_,_SLVT_,$(filter-out SEQ_%,$(LIB_CELL_GROUPS)))
+REPAIR_SLVT_CELLS = *_ASAP7_75t_SL
+
 # Global route
 GROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+GROUTE_SETUP_MARGIN_PS = 10
+GROUTE_HOLD_MARGIN_PS = 10
+
+# Detailed route and fill
+ROUTE_END_ITERATION = 64
+ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# GDS
+GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|thermal_monitor

@@ -4,14 +4,7 @@ file mkdir $out_dir
 read_db $::env(CTS_INPUT_ODB)
 set block [ord::get_db_block]
 
-# Slow and fast corners
-define_corners slow fast
-foreach lib [concat $::env(LIB_CELL_FILES) $::env(LIB_MACRO_FILES)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(CTS_FAST_CELL_FILES) $::env(CTS_FAST_MACRO_FILES)] {
-  read_liberty -corner fast $lib
-}
+source flow/corners.tcl
 read_sdc $::env(FUNC_SDC)
 
 # Parasitics estimate
@@ -22,6 +15,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_dont_use $::env(LIB_DONT_USE)
+set_dont_use $::env(REPAIR_SLVT_CELLS)
 
 # Macro clock pins off the tree
 # The tree builder puts macros on a tree of their own, which clocks them well apart
@@ -124,7 +118,11 @@ report_wns
 report_worst_slack -min
 
 # Timing repair at both corners
+# Setup repair may swap cells to SLVT, whose share the specification caps at a
+# quarter of the cells. Hold buffers stay LVT, since SLVT only adds leakage there.
+unset_dont_use $::env(REPAIR_SLVT_CELLS)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
+set_dont_use $::env(REPAIR_SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
 global_connect
 

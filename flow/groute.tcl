@@ -4,14 +4,7 @@ file mkdir $out_dir
 read_db build/flow/cts/$design.odb
 set block [ord::get_db_block]
 
-# Slow and fast corners
-define_corners slow fast
-foreach lib [concat $::env(LIB_CELL_FILES) $::env(LIB_MACRO_FILES)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(CTS_FAST_CELL_FILES) $::env(CTS_FAST_MACRO_FILES)] {
-  read_liberty -corner fast $lib
-}
+source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -40,6 +33,37 @@ close $channel
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
   error "no overflow total in the global route report (see $out_dir/layers.txt)"
 }
+
+# Repair on the routed estimate
+# Placement parasitics miss most of the long nets between the banks and the
+# decoders, so electrical and timing repair run again on the route's wires.
+# Each round moves cells, and the nets that they touch are routed again.
+set_dont_use $::env(LIB_DONT_USE)
+set_dont_use $::env(REPAIR_SLVT_CELLS)
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
+unset_dont_use $::env(REPAIR_SLVT_CELLS)
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS)
+set_dont_use $::env(REPAIR_SLVT_CELLS)
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
+global_connect
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $out_dir/congestion_after_repair.rpt
+set repair_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $repair_log -> horizontal vertical overflow]} {
+  error "no overflow total in the incremental route after repair"
+}
+check_placement -verbose
 
 write_guides $out_dir/route.guide
 write_db $out_dir/$design.odb

@@ -19,7 +19,13 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is a $master_name, which has no scan twin here"
   }
   set name [$inst getName]
-  if {[string match $::env(SCAN_KEEP_PLAIN) $name]} {
+  set plain 0
+  foreach pattern $::env(SCAN_KEEP_PLAIN) {
+    if {[string match $pattern $name]} {
+      set plain 1
+    }
+  }
+  if {$plain} {
     lappend kept $name
     continue
   }

@@ -284,7 +284,7 @@ def reaches_port(net, port, depth=0):
 
 
 def check_scan(checker, settings, block):
-    keep = settings["SCAN_KEEP_PLAIN"]
+    keep = settings["SCAN_KEEP_PLAIN"].replace("\\", "").split()
     port = settings["SCAN_ENABLE_PORT"]
     traced = {}
     scan, plain, kept, loose = 0, [], [], []
@@ -300,9 +300,9 @@ def check_scan(checker, settings, block):
                 loose.append(inst.getName())
         elif master.startswith("DFF"):
             name = inst.getName().replace("\\", "")
-            (kept if fnmatch.fnmatchcase(name, keep.replace("\\", "")) else plain).append(name)
+            (kept if any(fnmatch.fnmatchcase(name, pattern) for pattern in keep) else plain).append(name)
     checker.record("scan flops", not plain and kept != [] and scan > 0,
-                   f"{scan} scan flops, {len(kept)} kept plain ({keep}), {len(plain)} other plain"
+                   f"{scan} scan flops, {len(kept)} kept plain ({' '.join(keep)}), {len(plain)} other plain"
                    + (f" ({', '.join(plain[:3])})" if plain else ""))
     checker.record("scan enable reaches every flop", scan > 0 and not loose,
                    f"{port} reaches SE of {scan - len(loose)} of {scan} scan flops")

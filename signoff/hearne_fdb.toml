@@ -1,10 +1,10 @@
-include = "signoff/hearne_fdb.limits.toml"
+include = ["signoff/hearne_fdb.limits.toml", "signoff/hearne_fdb.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/hearne_fdb.v"
 odb = "build/flow/final/hearne_fdb.odb"
-gds = "build/flow/final/hearne_fdb.gds"
+gds = "build/flow/gds/hearne_fdb.gds"
 
 [[mode]]
 name = "func"

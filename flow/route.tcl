@@ -1,0 +1,53 @@
+set design $::env(DESIGN)
+set out_dir build/flow/route
+file mkdir $out_dir
+read_db build/flow/groute/$design.odb
+set block [ord::get_db_block]
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+  -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+
+# The global route stage stores its guides in the database.
+if {![grt::have_routes]} {
+  error "the global route database holds no guides"
+}
+
+# Detailed route
+detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
+  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -or_seed 1 -verbose 1
+
+# Antennas
+# The kit's technology LEF carries no antenna rules and the library no diode, so
+# the check can only report. A violation stops the stage.
+set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations (see $out_dir/antenna.rpt)"
+}
+
+# Fill
+# Every empty site gets a filler or decap cell, since the DRC deck wants full rows.
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $out_dir/$design.odb
+
+# Router markers
+set markers 0
+if {[file exists $out_dir/drc.rpt]} {
+  set channel [open $out_dir/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set summary [open $out_dir/report.txt w]
+puts $summary "$design after detailed route"
+puts $summary ""
+puts $summary [format "%-34s %12d" "router markers" $markers]
+puts $summary [format "%-34s %12d" "antenna violations" $antenna_violations]
+close $summary
+puts [exec cat $out_dir/report.txt]
