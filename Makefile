@@ -106,8 +106,15 @@ groute: cts
 	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb flow/groute.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/groute.tcl)
 
-route: groute
-	$(call run_stage,route,$(BUILD)/groute/$(DESIGN).odb flow/route.tcl,ROUTE_%,\
+export $(filter SKEW_%,$(.VARIABLES))
+
+.PHONY: skew
+skew: groute
+	$(call run_stage,skew,$(BUILD)/groute/$(DESIGN).odb flow/skew.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% SKEW_% ROUTE_%,\
+	  $(OPENROAD) flow/skew.tcl)
+
+route: skew
+	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/route.tcl)
 
 final: route

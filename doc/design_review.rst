@@ -109,8 +109,10 @@ Testbench runs are given by their ``+test=`` name.
      - The outline is derived by formula and fixed at RTL freeze. The
        pass-through runs mainly on M6 over the banks, with 690 spare tracks
        a quadrant, and the strips hold its flops.
-     - floorplan check in CI (``scripts/check_floorplan.py``), global-route
-       congestion map of the first full pass (planned)
+     - floorplan check in CI (``scripts/check_floorplan.py``). At RTL
+       freeze the outline came to 314.7 x 185.0 um (core), so the strips
+       are 16.95 um high with 617 tracks, and the first full pass routed
+       globally without overflow (runs/groute_02.rst).
    * - R8
      - With the divide-by-16 counter on a scan chain, its top bit follows the
        scan data, so ``ts_clk`` can toggle at 125 MHz in ``shift`` while

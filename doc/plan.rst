@@ -442,21 +442,27 @@ standard cells and the macros fill 54% of the core. The macro area is
    16 \times 16.72 \times 84.0 + 2 \times 6.08 \times 16.8
    + 8.36 \times 33.6 + 20 \times 20 = 23{,}357\ \mu m^2
 
-and with about 6,600 um\ :sup:`2` of standard cells from synthesis the core
-area is
+The outline was fixed at RTL freeze from the synthesized netlist, which has
+8,076.2 um\ :sup:`2` of standard cells. The core area is then
 
 .. math::
 
-   A = \frac{6{,}600 + 23{,}357}{0.54} = 55{,}476\ \mu m^2,
+   A = \frac{8{,}076.2 + 23{,}356.9}{0.54} = 58{,}209\ \mu m^2,
    \qquad
-   W = \sqrt{1.7\,A} = 307.10\ \mu m,
+   W = \sqrt{1.7\,A} = 314.57\ \mu m,
    \qquad
-   H = \sqrt{A / 1.7} = 180.65\ \mu m.
+   H = \sqrt{A / 1.7} = 185.04\ \mu m,
 
-The cells then occupy 6,600 / (55,476 - 23,357) = 21% of the area that the
-macros leave, which gives room for buffering and timing repair. The outline is
-fixed at RTL freeze from the synthesized cell area, and the figures below are
-derived again from it then.
+rounded to whole rows and sites: 685 rows of 0.27 um give a core height of
+184.950 um, and 13,113 sites of 0.024 um a core width of 314.712 um. With a
+2.16 um margin on every side for the pins, the die is 319.032 x 189.270 um,
+that is 60,384 um\ :sup:`2`. The cells take 8,076 / (58,206 - 23,357) = 23%
+of the area that the macros leave, which gives room for buffering, hold
+repair and timing repair. These figures are fixed in ``flow/config.mk``
+(``FLOORPLAN_CORE_WIDTH`` and ``FLOORPLAN_CORE_HEIGHT``). After the freeze an
+RTL change needs a reason from a report, a review or a failing test, and the
+floorplan check holds the utilization that a new netlist gives in this
+outline to 54% within one point.
 
 Regions
 ~~~~~~~
@@ -472,25 +478,25 @@ Regions
      - two ways each, as [bank MY][way channel 10 um][bank R0], so that the
        pins of both banks face their channel. Ways 0 to 3 are north, 4 to 7
        south.
-   * - central column, 129.1 um wide
+   * - central column, 136.7 um wide
      - The lookup front, arbiter, CAM, merge and ``rsp_*`` registers in the
        south, the insert engine, queue macros, encoder and background
        decoder in the middle, the sensor at the center, and the hit and
        stale macro, sweeper, CPU access, AXI slave and registers in the
        north.
    * - sensor
-     - at the outline's center (153.5 um, 90.3 um), with a 4 um placement
+     - at the outline's center (159.5 um, 94.6 um), with a 4 um placement
        halo, M1 to M7 obstructed in its LEF, ``VDD_TS`` and ``VSS`` pins on
        M8
-   * - middle strips, 12.65 um high, west and east
+   * - middle strips, 16.95 um high, west and east
      - pass-through stages 1 (west) and 3 (east). Stage 2 sits beside the
        sensor.
 
 A way is 16.72 + 10 + 16.72 = 43.44 um wide, so two ways need 86.88 um. We
 give each quadrant 89.0 um, which leaves about 2 um between its ways for tap
-cells and rows, and the central column is then 307.10 - 2 x 89.0 = 129.1 um
+cells and rows, and the central column is then 314.71 - 2 x 89.0 = 136.7 um
 wide. The middle strips are what the two bank rows leave,
-180.65 - 2 x 84.0 = 12.65 um. The sensor and its halo take 28 x 28 um in the
+184.95 - 2 x 84.0 = 16.95 um. The sensor and its halo take 28 x 28 um in the
 middle of the column.
 
 Routing tracks
@@ -506,8 +512,8 @@ and M7. M4 and M6 run horizontally, M5 and M7 vertically.
    * - place
      - tracks
      - demand
-   * - one strip, M4 (12.65 um / 48 nm) and M6 (12.65 um / 64 nm)
-     - 263 + 197 = 460
+   * - one strip, M4 (16.95 um / 48 nm) and M6 (16.95 um / 64 nm)
+     - 353 + 264 = 617
      - 513 pass-through bits
    * - one quadrant over the banks, M6 (84.0 um / 64 nm)
      - 1,312
@@ -521,12 +527,13 @@ and M7. M4 and M6 run horizontally, M5 and M7 vertically.
 
 The 360 signals per quadrant are the key (64), the encoded write data (98) and
 the bank addresses and enables (2 x 20) going out to the two ways, and the way
-results (2 x 29) and background read data (98) coming back. The strips hold
-fewer tracks than the 513 pass-through bits, so the pass-through runs mainly on
-M6 over the banks, where the two west quadrants give 1,380 spare tracks, and
-the strips mainly hold its flops. A stage of 513 scan flops (``SDFHx1``,
-0.36 um\ :sup:`2`) takes 187 um\ :sup:`2`, against 89.0 x 12.65 =
-1,126 um\ :sup:`2` per strip.
+results (2 x 29) and background read data (98) coming back. At the frozen
+outline a strip holds 617 M4 and M6 tracks, more than the 513 pass-through
+bits, but the strips also carry the way signals of their quadrants, so the
+pass-through may also run on M6 over the banks, where the two west quadrants
+give 1,380 spare tracks. The strips mainly hold its flops. A stage of 513
+scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) takes 187 um\ :sup:`2`, against
+89.0 x 16.95 = 1,509 um\ :sup:`2` per strip.
 
 Pins
 ~~~~

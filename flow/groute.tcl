@@ -36,30 +36,43 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)
 
 # Repair on the routed estimate
 # Placement parasitics miss most of the long nets between the banks and the
-# decoders, so electrical and timing repair run again on the route's wires.
-# Each round moves cells, and the nets that they touch are routed again.
+# decoders (one bank output read 14 fF placed and 35 fF routed), so repair works
+# from the global route's parasitics. Repairing on them directly routes the
+# nets of every move again, which took minutes a move here, so each round reads
+# the route's parasitics from SPEF, repairs with estimates for the nets that it
+# changes, and routes those nets once at the end of the round. Changed nets are
+# estimated with a wire 1.5 times the platform's, and buffers are never removed,
+# since a buffer that looks idle on an estimate can be holding a long route.
 set_dont_use $::env(LIB_DONT_USE)
 set_dont_use $::env(REPAIR_SLVT_CELLS)
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_wns
-report_worst_slack -min
-
-unset_dont_use $::env(REPAIR_SLVT_CELLS)
-repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS)
-set_dont_use $::env(REPAIR_SLVT_CELLS)
-repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
-global_connect
-global_route -start_incremental
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $out_dir/congestion_after_repair.rpt
-set repair_log [utl::teeStringEnd]
+set_wire_rc -signal -resistance [expr {1.5 * 3.23151E-02}] -capacitance [expr {1.5 * 1.73323E-01}]
+grt::set_congestion_iterations $::env(GROUTE_REPAIR_ITERATIONS)
+set rounds $::env(GROUTE_REPAIR_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  estimate_parasitics -global_routing -spef_file $out_dir/round.spef
+  puts "round $round, routed estimate: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/round_$corner.spef
+  }
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design
+  }
+  unset_dont_use $::env(REPAIR_SLVT_CELLS)
+  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
+  set_dont_use $::env(REPAIR_SLVT_CELLS)
+  if {$round == $rounds} {
+    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
+    grt::set_congestion_iterations 100
+  }
+  global_connect
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set repair_log [utl::teeStringEnd]
+}
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $repair_log -> horizontal vertical overflow]} {
   error "no overflow total in the incremental route after repair"
 }

@@ -1,13 +1,12 @@
 set design $::env(DESIGN)
 set out_dir build/flow/route
 file mkdir $out_dir
-read_db build/flow/groute/$design.odb
+read_db build/flow/skew/$design.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
@@ -15,6 +14,31 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
 if {![grt::have_routes]} {
   error "the global route database holds no guides"
 }
+
+# Last repair on the routed estimate
+# The rounds of the global route stage leave a few paths from the far banks
+# short. Few moves remain, so this repair runs on the global route's own
+# parasitics and routes the nets of each move again as it goes.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(LIB_DONT_USE)
+foreach {layer adjustment} $::env(GROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+grt::set_congestion_iterations $::env(GROUTE_REPAIR_ITERATIONS)
+estimate_parasitics -global_routing
+report_wns
+report_tns
+
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
+set_dont_use $::env(REPAIR_SLVT_CELLS)
+grt::set_congestion_iterations 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
 
 # Detailed route
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \

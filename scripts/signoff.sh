@@ -44,6 +44,13 @@ run bumps bumps
 run signoff signoff_run
 run sensor_ir python3 scripts/check_sensor_ir.py build/signoff/hearne_fdb/ir/VDD_TS.voltage.csv
 run scan_shift bash scripts/scan_shift.sh build/flow/final/hearne_fdb.v
+run layout openroad -python scripts/check_layout.py --odb build/flow/final/hearne_fdb.odb \
+  --floorplan build/flow/floorplan/hearne_fdb.odb --config flow/config.mk
+for corner in slow fast; do
+  run clocks_$corner env CHECK_ODB=build/flow/final/hearne_fdb.odb CHECK_CORNER=$corner \
+    CHECK_SPEF=build/flow/final/hearne_fdb.spef \
+    openroad -no_init -no_splash -exit -threads 4 scripts/check_clocks.tcl
+done
 run xcheck bash scripts/xcheck.sh
 
 echo "$passed passed, $failed failed"
