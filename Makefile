@@ -150,5 +150,11 @@ model:
 
 # Placement picture (runs/place_layout.png) of the placed database
 picture: place
-	PICTURE_ODB=$(BUILD)/place/$(DESIGN).odb PICTURE_PNG=runs/place_layout.png \
+	PICTURE_ODB=$(BUILD)/place/$(DESIGN).odb PICTURE_PNG=runs/place_layout.png PICTURE_ROUTING=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Layout picture (runs/final_layout.png) of the routed database
+.PHONY: picture-final
+picture-final: final
+	PICTURE_ODB=$(BUILD)/final/$(DESIGN).odb PICTURE_PNG=runs/final_layout.png PICTURE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

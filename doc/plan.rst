@@ -332,6 +332,16 @@ edge that launched them. The counter is reset by the core reset only, stays
 off the scan chains and runs in both modes, so ``ts_clk`` is ``clk`` divided
 by 16 in ``shift`` too.
 
+The ``clk`` tree is built on the registers alone, with the clock wire taken on
+M5. Each bank and two-port macro then gets two clock buffers of its own, fed
+from the level above the register leaf buffers, so that macros and registers
+sit at the same depth. A bank whose read data still misses setup after global
+routing, while its inputs have 40 ps or more of slack, is fed one level higher
+(about 35 ps earlier at the slow corner). At the slow corner the insertion
+delay to any register or macro clock pin must stay within 450 ps, and the
+spread of arrivals within 100 ps, so that the port budgets, which count from
+the mean register arrival, stay close to every port register.
+
 Resets
 ~~~~~~
 

@@ -42,7 +42,6 @@ report_worst_slack -min
 
 # Detailed route
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
-  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -or_seed 1 -verbose 1
 
 # Antennas

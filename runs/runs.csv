@@ -12,3 +12,8 @@ stitch_01,2026-12-20,stitch,-58.4,-2977.5,11.3,,,9519.0
 place_10,2026-12-20,place,-26.6,-2622.9,3.8,,,9414.7
 cts_01,2026-12-20,cts,-72.5,-5980.6,-60.2,,,10042.7
 groute_01,2026-12-20,groute,-175.7,-54582.2,-75.1,0,,10042.7
+place_11,2026-12-20,place,-22.9,-1371.7,7.3,,,9416.0
+stitch_02,2026-12-20,stitch,-21.7,-671.9,9.3,,,
+cts_02,2026-12-20,cts,6.2,0.0,-60.5,,,10096.7
+groute_03,2026-12-20,groute,-130.6,-3316.9,-96.4,0,,9953
+route_01,2026-12-20,route (repair before detailed route),-85.5,-957.0,-96.4,0,,
