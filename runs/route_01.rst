@@ -2,9 +2,10 @@ First full pass to detailed routing
 ===================================
 
 Run ``route_01`` is the first pass of the whole flow past global routing, on
-commit 209b2c0 with 8 threads (``make gds THREADS=8``). It did not reach a
-routed database within this session. The figures below are from the stage
-reports and logs under ``build/flow``.
+commit 209b2c0 with the detailed route options of 1d7203d, on 8 threads
+(``make gds THREADS=8``). Detailed routing had not converged when this record
+was written. The figures below are from the stage reports and logs under
+``build/flow``.
 
 Placement to global route
 -------------------------
