@@ -76,17 +76,36 @@ iteration in 33 minutes on 8 threads and 32 GB, and left::
     Short                0      1   2074     83    622     24   1139     70    418     31    354      5     39
     eolKeepOut           0      0   9213      0   1311      0   2218      0    308      0     76      0     18
 
-Its second iteration was halfway after 25 minutes with 30,075 violations, so
-the router converges, but slowly. Most markers are end-of-line keep-outs and
-shorts on M2, the layer of the cells' pin access, where global routing left
-half the tracks free (adjustment 0.5).
+The next iterations took 40 and 28 minutes and left 8,829 and 8,070 markers,
+and the fourth was at 6,498 when this record was written, so the router had
+nearly stalled:
+
+=========  =========  ==========
+iteration  markers    run time
+=========  =========  ==========
+0          39,043     33 min
+1          8,829      40 min
+2          8,070      28 min
+=========  =========  ==========
+
+After the third iteration the markers are mainly these::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       96    130      0    788      0    267      0     51      0     12      0      1
+    Rect Only            0    205      0    192      0    917      0    587      0     18      0      0
+    eolKeepOut           0   1911      0    303      0    621      0     46      0      3      0      3
+
+End-of-line keep-outs on M2 are the pin access of the cells. The rectangle-only
+markers on M4 and M5 are a rule of those layers against jogged shapes, and
+these are the layers of the clock trunks, which carry a rule of double width
+and spacing. We have not yet traced the markers to their nets.
 
 What failed or went unchecked
 -----------------------------
 
 No routed database, GDS or extracted parasitics came out of this pass, so the
 whole sign-off run, the DRC and LVS counts and the IR figures are still open.
-Setup misses by 85.5 ps on the routed estimate. The next pass should give the
-router more room on M2 (a larger adjustment there, or a lower placement
-density around the way channels, where the hold buffers crowd), and move the
-far ways' decoders toward their banks.
+Setup misses by 85.5 ps on the routed estimate. The next pass should find the
+nets behind the rectangle-only markers (the clock trunks' double-width rule is
+the first suspect), give the pin access on M2 more room, and move the far
+ways' decoders toward their banks.
