@@ -76,9 +76,9 @@ iteration in 33 minutes on 8 threads and 32 GB, and left::
     Short                0      1   2074     83    622     24   1139     70    418     31    354      5     39
     eolKeepOut           0      0   9213      0   1311      0   2218      0    308      0     76      0     18
 
-The next iterations took 40 and 28 minutes and left 8,829 and 8,070 markers,
-and the fourth was at 6,498 when this record was written, so the router had
-nearly stalled:
+The next iterations took 40, 28 and 23 minutes and left 8,829, 8,070 and 1,240
+markers, so after a near stall in the third iteration the router converges
+again. It was still running when this record was written:
 
 =========  =========  ==========
 iteration  markers    run time
@@ -86,9 +86,10 @@ iteration  markers    run time
 0          39,043     33 min
 1          8,829      40 min
 2          8,070      28 min
+3          1,240      23 min
 =========  =========  ==========
 
-After the third iteration the markers are mainly these::
+After the third iteration (8,070 markers) they were mainly these::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Metal Spacing       96    130      0    788      0    267      0     51      0     12      0      1
