@@ -6,10 +6,9 @@ threads. Before global placement each way's registers (106 or 108, the only
 cells that keep the way's name in the flat netlist) are put in an inclusive
 region over the 10 um channel between the way's two banks. The regions only
 guide global placement and are removed after it. In ``place_11`` (the pass of
-``route_01``) the
-registers of ways 2 and 3 sat at a mean x of 100 and 116 um, about 150 um
-west of their banks, and the bank outputs of the far east banks were the
-worst paths after global routing.
+``route_01``) the registers of ways 2 and 3 sat at a mean x of 100 and 116 um,
+about 150 um west of their banks, and the bank outputs of the far east banks
+were the worst paths after global routing.
 
 Two first attempts failed in detailed placement (DPL-0036). With regions over
 the channel and 12 um of the middle strip, 1,026 port and repair buffers could
