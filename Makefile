@@ -92,7 +92,7 @@ CTS_INPUT_ODB ?= $(BUILD)/stitch/$(DESIGN).odb
 CTS_FAST_CELL_FILES := $(foreach group,$(CTS_FAST_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 REPAIR_SLVT_SLOW_FILES := $(foreach group,$(REPAIR_SLVT_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 REPAIR_SLVT_FAST_FILES := $(foreach group,$(subst _SS_,_FF_,$(REPAIR_SLVT_GROUPS)),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
-CORNER_FILES := flow/corners.tcl $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) \
+CORNER_FILES := flow/corners.tcl flow/corner_report.tcl $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) \
   $(REPAIR_SLVT_SLOW_FILES) $(REPAIR_SLVT_FAST_FILES)
 export CTS_FAST_CELL_FILES REPAIR_SLVT_SLOW_FILES REPAIR_SLVT_FAST_FILES
 export $(filter CTS_% GROUTE_% REPAIR_% GDS_%,$(.VARIABLES))

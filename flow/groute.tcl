@@ -87,20 +87,8 @@ set summary [open $out_dir/report.txt w]
 puts $summary "$design after global route, global route parasitics"
 puts $summary ""
 puts $summary [format "%-34s %12d" "overflow (gcell edges)" $overflow]
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 20 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $out_dir/timing_max_$corner.txt
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $out_dir/timing_min_$corner.txt
-  foreach {side label} {max "setup WNS" min "hold worst slack"} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-    puts $summary [format "%-34s %12.1f" "$label, $corner (ps)" [sta::time_sta_ui [$path slack]]]
-  }
-}
-puts $summary [format "%-34s %12.1f" "setup TNS, both corners (ps)" \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+source flow/corner_report.tcl
 report_clock_skew -setup > $out_dir/skew.txt
 report_clock_skew -hold >> $out_dir/skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 close $summary
 puts [exec cat $out_dir/report.txt]
