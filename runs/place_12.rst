@@ -39,4 +39,6 @@ What failed or went unchecked
 -----------------------------
 
 The trial did not reach the routed estimate within this session, so it has
-not shown whether the far east banks gain.
+not shown whether the far east banks gain. Its global route needed more than
+23 extra iterations to clear its overflow, against 16 in ``route_01``, so the
+registers in the channels crowd the routes out of them.

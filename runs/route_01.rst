@@ -76,9 +76,9 @@ iteration in 33 minutes on 8 threads and 32 GB, and left::
     Short                0      1   2074     83    622     24   1139     70    418     31    354      5     39
     eolKeepOut           0      0   9213      0   1311      0   2218      0    308      0     76      0     18
 
-The next iterations took 40, 28 and 23 minutes and left 8,829, 8,070 and 1,240
-markers, so after a near stall in the third iteration the router converges
-again. It was still running when this record was written:
+The next iterations left 8,829, 8,070, 1,240, 941 and 892 markers, so the
+router converges, but slowly, and it was still running when this record was
+written:
 
 =========  =========  ==========
 iteration  markers    run time
@@ -87,6 +87,8 @@ iteration  markers    run time
 1          8,829      40 min
 2          8,070      28 min
 3          1,240      23 min
+4          941        about 20 min
+5          892        about 15 min
 =========  =========  ==========
 
 After the third iteration (8,070 markers) they were mainly these::

@@ -16,5 +16,5 @@ place_11,2026-12-20,place,-22.9,-1371.7,7.3,,,9416.0
 stitch_02,2026-12-20,stitch,-21.7,-671.9,9.3,,,
 cts_02,2026-12-20,cts,6.2,0.0,-60.5,,,10096.7
 groute_03,2026-12-20,groute,-130.6,-3316.9,-96.4,0,,9953
-route_01,2026-12-20,detailed route (not finished; timing before it),-85.5,-957.0,-96.4,0,1240,
+route_01,2026-12-20,detailed route (not finished; timing before it),-85.5,-957.0,-96.4,0,892,
 place_12,2026-12-20,cts (trial: way registers in their channels),-32.2,-137.2,-3.4,,,10086.4

@@ -35,7 +35,7 @@ sit in the strips west and east of the center.
 | alarm path | at most 500 ps | 58.0 ps, one buffer, no register (estimated wires) | route_01, `scripts/check_clocks.tcl` |
 | SLVT share | at most 25% | 3.3% (2,317 of 69,730 cells) | groute_03, `scripts/check_layout.py` |
 | global route, M2 to M7 | no overflow | 0 | groute_03 |
-| detailed route, DRC, LVS, IR, antennas | sign-off | not reached: detailed routing left 1,240 router markers after four iterations and was still running | route_01 |
+| detailed route, DRC, LVS, IR, antennas | sign-off | not reached: detailed routing left 892 router markers after six iterations and was still running | route_01 |
 | line and branch coverage | 90% each | 99.4% and 97.7% | signoff `coverage` in `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | signoff `mutants` in `make ci` |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
