@@ -92,18 +92,18 @@ CTS_INPUT_ODB ?= $(BUILD)/stitch/$(DESIGN).odb
 CTS_FAST_CELL_FILES := $(foreach group,$(CTS_FAST_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 REPAIR_SLVT_SLOW_FILES := $(foreach group,$(REPAIR_SLVT_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 REPAIR_SLVT_FAST_FILES := $(foreach group,$(subst _SS_,_FF_,$(REPAIR_SLVT_GROUPS)),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
-CORNER_FILES := flow/corners.tcl flow/corner_report.tcl $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) \
+CORNER_FILES := flow/corners.tcl $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) \
   $(REPAIR_SLVT_SLOW_FILES) $(REPAIR_SLVT_FAST_FILES)
 export CTS_FAST_CELL_FILES REPAIR_SLVT_SLOW_FILES REPAIR_SLVT_FAST_FILES
 export $(filter CTS_% GROUTE_% REPAIR_% GDS_%,$(.VARIABLES))
 
 cts: stitch $(CORNER_FILES)
-	$(call run_stage,cts,$(CTS_INPUT_ODB) flow/cts.tcl $(FUNC_SDC) $(CORNER_FILES),CTS_% REPAIR_% ROUTE_%,\
+	$(call run_stage,cts,$(CTS_INPUT_ODB) flow/cts.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),CTS_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/cts.tcl)
 
 .PHONY: groute
 groute: cts
-	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb flow/groute.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
+	$(call run_stage,groute,$(BUILD)/cts/$(DESIGN).odb flow/groute.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  $(OPENROAD) flow/groute.tcl)
 
 export $(filter SKEW_%,$(.VARIABLES))
@@ -118,7 +118,7 @@ route: skew
 	  $(OPENROAD) flow/route.tcl)
 
 final: route
-	$(call run_stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
+	$(call run_stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
 	  $(OPENROAD) flow/final.tcl)
 
 gds: final
