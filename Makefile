@@ -115,7 +115,7 @@ skew: groute
 
 route: skew
 	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
-	  $(OPENROAD) flow/route.tcl)
+	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
 final: route
 	$(call run_stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\

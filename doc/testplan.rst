@@ -218,9 +218,12 @@ Runs
        free bucket is a slot just freed by aging is learned into it and must
        outlive the next visit to its word without further hits. All 32
        entries of word 100, written by the CPU and then hit in a burst, must
-       be gone three passes later. Six bursts of 24 learns, each followed by
-       three CPU writes while the inserts go on, where every write must end
-       with OKAY within 16 cycles of its TBL_CMD handshake.
+       be gone three passes later. 128 stale entries in words 32 to 95, hit
+       at line rate with CPU writes among the hits, so that the bit writes
+       back up: every entry hit there must outlive the next visit to its
+       word, and all must be gone four passes later. Six bursts of 24 learns,
+       each followed by three CPU writes while the inserts go on, where every
+       write must end with OKAY within 16 cycles of its TBL_CMD handshake.
      - R2(b), Aging, Interface, Registers, Latency
 
 The two streams of ``line_rate`` are one run and the five-key stream is
@@ -402,9 +405,14 @@ states a rule of the Interface.
      - CPU writes beside a burst of inserts (``review_cases``). Caught: the
        write answers after 24 cycles instead of at most 16.
    * - one slot and place compare of the hit and stale write gather
-     - The burst of hits on word 100 (``review_cases``). Not caught. The
-       changed compare is that of place 6, which is used only while six
-       other bit writes wait for the port, and no case here builds that up.
+     - Hits at line rate on 128 stale entries, in slots 7 and 0 of words 32
+       to 95, with CPU writes of an empty entry to slot 1 of every fourth
+       word among them (``review_cases``). The bit writes back up until
+       place 6 is used. Caught: the slot 7 entries of four words keep
+       cleared bits and outlive four passes. The same case fails on the
+       current RTL, because the hit-and-stale unit drops a hit when fewer
+       than three of its eight places are free. Three of the 64 slot 0
+       entries lose their hit in the run and are deleted at the next visit.
    * - coalescing voided by any table write, read-ahead of the learn queue
      - No case. Each costs bank reads or a cycle of the insert engine, and
        the Interface states only bounds (one insert every 4 cycles, a CPU

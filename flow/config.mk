@@ -123,6 +123,10 @@ CTS_HOLD_MARGIN_PS = 10
 # the tree and the hold buffers stay LVT.
 REPAIR_SLVT_GROUPS = $(subst _LVT_,_SLVT_,$(filter-out SEQ_%,$(LIB_CELL_GROUPS)))
 REPAIR_SLVT_CELLS = *_ASAP7_75t_SL
+# Hold repair may use the kit's delay cells, which the platform bars with its other
+# weak cells (*xp*). One delay cell does the work of several buffers: the first pass
+# added 5,561 buffers for hold, most on scan paths from one flop's QN to the next SI.
+REPAIR_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Global route
 GROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
@@ -135,6 +139,9 @@ GROUTE_REPAIR_ROUNDS = 3
 SKEW_ADVANCE_MIN_PS = 40
 
 # Detailed route and fill
+# Detailed routing takes most of the run and about 32 GB, so it runs alone on more
+# threads than the other stages. Pin the count: the router's result depends on it.
+DROUTE_THREADS = 12
 ROUTE_END_ITERATION = 64
 ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

@@ -123,7 +123,9 @@ report_worst_slack -min
 unset_dont_use $::env(REPAIR_SLVT_CELLS)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 set_dont_use $::env(REPAIR_SLVT_CELLS)
+unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+set_dont_use $::env(REPAIR_HOLD_CELLS)
 global_connect
 
 # Detailed placement
@@ -132,9 +134,13 @@ optimize_mirroring
 check_placement -verbose
 
 # Trunk rule
-# Nets that feed only tree buffers get double width and spacing. Leaf nets keep the
-# default rule, since they are short and there are several hundred of them.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Nets that feed only tree buffers get double spacing. Leaf nets keep the default
+# rule, since they are short and there are several hundred of them. The width stays
+# the default: the width tables of M4 to M7 allow 0.024 um and then 0.12 um, and a
+# doubled wire beside a via's narrower landing is no rectangle, which left about
+# 800 rectangle-only markers on M4 and M5 that eleven router iterations did not
+# clear (runs/route_01.rst).
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets 0
 foreach net [$block getNets] {
   set loads {}

@@ -64,7 +64,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
   set_dont_use $::env(REPAIR_SLVT_CELLS)
   if {$round == $rounds} {
+    unset_dont_use $::env(REPAIR_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
+    set_dont_use $::env(REPAIR_HOLD_CELLS)
     grt::set_congestion_iterations 100
   }
   global_connect
