@@ -35,7 +35,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route final gds views clean-flow
+.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route fill final gds views clean-flow
 
 # Run-time copies of the kit's cell Liberty
 $(BUILD)/lib/%.lib:
@@ -117,8 +117,14 @@ route: skew
 	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl $(FUNC_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
-final: route
-	$(call run_stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
+export FILL_OTHER_VT_CELLS
+
+fill: route
+	$(call run_stage,fill,$(BUILD)/route/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
+	  $(OPENROAD) flow/fill.tcl)
+
+final: fill
+	$(call run_stage,final,$(BUILD)/fill/$(DESIGN).odb flow/final.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
 	  $(OPENROAD) flow/final.tcl)
 
 gds: final

@@ -1,7 +1,7 @@
 set design $::env(DESIGN)
 set out_dir build/flow/final
 file mkdir $out_dir
-read_db build/flow/route/$design.odb
+read_db build/flow/fill/$design.odb
 set block [ord::get_db_block]
 
 # Database, DEF and netlist

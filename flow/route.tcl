@@ -52,12 +52,6 @@ if {$antenna_violations > 0} {
   error "$antenna_violations antenna violations (see $out_dir/antenna.rpt)"
 }
 
-# Fill
-# Every empty site gets a filler or decap cell, since the DRC deck wants full rows.
-filler_placement $::env(ROUTE_FILL_CELLS)
-global_connect
-check_placement -verbose
-
 write_db $out_dir/$design.odb
 
 # Router markers

@@ -18,3 +18,6 @@ cts_02,2026-12-20,cts,6.2,0.0,-60.5,,,10096.7
 groute_03,2026-12-20,groute,-130.6,-3316.9,-96.4,0,,9953
 route_01,2026-12-20,detailed route (not finished; timing before it),-85.5,-957.0,-96.4,0,892,
 place_12,2026-12-20,cts (trial: way registers in their channels),-32.2,-137.2,-3.4,,,10086.4
+place_13,2026-12-21,groute (trial: syndrome beside each bank),-544.5,-24125.0,-58.5,3,,
+cts_03,2026-12-21,cts,4.8,0.0,-103.5,,,9908.0
+groute_04,2026-12-21,groute,-258.2,-4651.2,-172.8,1,,

@@ -22,8 +22,11 @@ run() {
 
 # The run fails here on SIGNOFF FAIL or ERROR, and also on OPEN, since an open
 # item is still a miss.
+# RECORD=1 renews runs/signoff.csv from this run's figures.
 signoff_run() {
-  signoff run signoff/hearne_fdb.toml --out build/signoff/hearne_fdb | tee build/signoff/verdict.txt
+  local record=()
+  [ "${RECORD:-0}" = 1 ] && record=(--record)
+  signoff run signoff/hearne_fdb.toml "${record[@]}" --out build/signoff/hearne_fdb | tee build/signoff/verdict.txt
   [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
   grep -Eq '^SIGNOFF PASS' build/signoff/verdict.txt
 }

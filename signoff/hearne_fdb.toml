@@ -1,5 +1,7 @@
 include = ["signoff/hearne_fdb.limits.toml", "signoff/hearne_fdb.bumps.toml"]
 design = "design.json"
+# The flat block has about 65,000 cells, so the tools get three times their usual time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/hearne_fdb.v"
