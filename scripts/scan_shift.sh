@@ -33,7 +33,8 @@ fi
 # Cell models
 # Yosys turns each cell's Liberty functions into a plain module. The kit
 # ships no Verilog for these cells, and the macros only need their ports.
-liberty=$(ls build/flow/lib/asap7sc7p5t_*_LVT_SS_*.lib)
+# Repair after the clock tree brings SLVT cells into the final netlist.
+liberty=$(ls build/flow/lib/asap7sc7p5t_*_LVT_SS_*.lib build/flow/lib/asap7sc7p5t_*_SLVT_SS_*.lib)
 macros="$platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_32x46.lib $platform/lib/NLDM/fakeregfile_128x64.lib"
 yosys -q -l "$work/models.log" -p "
   $(for lib in $liberty; do echo "read_liberty -ignore_miss_func $lib;"; done)

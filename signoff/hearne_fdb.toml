@@ -51,6 +51,16 @@ scheme = "synchroniser"
 from = ["u_sensor/ALARM"]
 reason = "the sensor's alarm is an unclocked level; its copy for the TS_ALARM register passes two flip-flops"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp", "axi_bresp[0]"]
+reason = "every read answers OKAY and every write OKAY or SLVERR, as the Interface states, so these bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "the registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and the protection type is accepted and ignored, as the Interface states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

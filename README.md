@@ -10,13 +10,13 @@ over AXI4-Lite. A 513-bit pass-through crosses the block from west to east,
 and a thermal and droop monitor sits at its center. The block is built flat
 in ASAP7 at 1.190 GHz (840 ps).
 
-![Placed hearne_fdb](runs/place_layout.png)
+![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is run place_10 (`make picture`): the 16 banks in four quadrants
-along the north and south edges, each way's two banks facing their channel,
-and in the central column the hit-and-stale macro (north), the sensor in its
-halo (center) and the two learn-queue macros (south). The pass-through flops
-sit in the strips west and east of the center.
+The picture is the routed database of run route_02 (`make picture-final`).
+M6 (horizontal) and M5 (vertical) wires cover most of it. The open square at
+the center is the sensor in its keep-out, which no wire crosses. The 16 banks
+lie in four quadrants along the north and south edges, and the central column
+holds the logic, the hit-and-stale macro and the two learn-queue macros.
 
 ## Targets and results
 
@@ -26,32 +26,48 @@ sit in the strips west and east of the center.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload` |
-| size | about 48,000 cells | 54,576 logic cells at synthesis, 59,497 in all (`CAM_DEPTH` 8); 69,730 after clock tree, hold and timing repair | place_10, groute_03, runs/cam_depth.rst |
-| outline | 54% at the floorplan, 1.7:1 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,384 um2), 54.0% | place_11 |
-| utilization after repair | | 57.2% (cells and macros over the core) | groute_03, `scripts/check_layout.py` |
-| setup, SS, 840 ps | slack at least 0 | -85.5 ps, TNS -957.0 ps, on the global route's parasitics | route_01 |
-| hold, FF | slack at least 0 | met except the five `ts_clk` registers in the flow's two-corner sessions (-96.4 ps); not yet judged one corner a session | groute_03 |
-| clock tree, SS | insertion at most 450 ps, spread at most 100 ps | 360.6 ps, 41.5 ps (estimated wires) | route_01, `scripts/check_clocks.tcl` |
-| alarm path | at most 500 ps | 58.0 ps, one buffer, no register (estimated wires) | route_01, `scripts/check_clocks.tcl` |
-| SLVT share | at most 25% | 3.3% (2,317 of 69,730 cells) | groute_03, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 | groute_03 |
-| detailed route, DRC, LVS, IR, antennas | sign-off | not reached: detailed routing left 892 router markers after six iterations and was still running | route_01 |
-| line and branch coverage | 90% each | 99.4% and 97.7% | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | signoff `mutants` in `make ci` |
+| size | about 48,000 cells | 54,576 logic cells at synthesis (`CAM_DEPTH` 8); 66,354 placed cells after routing | place_10, route_02, runs/cam_depth.rst |
+| outline | 54% at the floorplan, 1.7:1 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,384 um2), 54.0% | place_11, `scripts/check_layout.py` |
+| utilization after routing | | 57.0% (cells and macros over the core; taps, fill and decaps not counted) | route_02, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: -57.3 ps at SS (65 endpoints, TNS -1,101 ps), +83.8 ps at TT, +132.3 ps at FF; shift: +456.9 ps or more | route_02, signoff `slack` |
+| hold | slack at least 0 | func: +1.3 ps at SS, -17.5 ps at TT and -38.3 ps at FF (sensor trim pins); shift: -73.5 ps at SS, -62.1 at TT, -55.8 at FF (scan inputs) | route_02, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 417.7 ps and 106.2 ps at SS, 289.6 ps and 90.0 ps at FF | route_02, `scripts/check_clocks.tcl` |
+| alarm path | at most 500 ps | 43.1 ps at SS, one buffer, no register | route_02, `scripts/check_clocks.tcl` |
+| SLVT share | at most 25% | 4.2% (2,766 of 66,354 cells) | route_02, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 1 gcell edge after the repair rounds | groute_04 |
+| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` and `antenna` pass | route_02 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (71,762 markers of the 16 rules that stock blocks break too); `lvs` passes | route_02 |
+| power | | 164.4 mW on the workload at 840 ps (111.4 mW macros, 11.5 mW clock) | route_02, signoff `power` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 9.87%, VSS 11.42%; `VDD_TS` 0.047% | route_02, signoff `ir`, `scripts/check_sensor_ir.py` |
+| line and branch coverage | 90% each | not measured on this RTL while review_cases fails; 99.4% and 97.7% before that case | signoff `coverage` in `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | not judged on this RTL while review_cases fails | signoff `mutants` in `make ci`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains of 605 flops, a shift passes through every chain, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on stitch_02, runs/stitch_01.rst |
+| scan | 16 chains, shift at 250 MHz | 16 chains of 605 flops, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_02, runs/stitch_01.rst |
 
-Figures of place_11 to route_01 come from one run of the flow on commit
-209b2c0 with 8 threads (runs/route_01.rst). Timing before detailed routing
-rests on estimated parasitics, and paths at the fakeram and fakeregfile macros
-rest on their typical-only views, so all timing figures here are estimates.
+Figures of route_02 come from the flow on commit 30e9ce7, run with
+`make gds THREADS=8` (detailed route on 12 threads) in a working copy whose
+stages from placement on had been built from the same inputs, and from
+`make signoff` on that database (runs/route_02.rst). The sign-off run ran in
+both modes at SS, TT and FF with parasitics extracted by the command. Paths at
+the fakeram and fakeregfile macros rest on their typical-only views and their
+power on fixed figures, so those timing, power and IR figures are estimates.
 
-The design is not signed off. The flow now reaches detailed routing, but the
-first full pass did not finish it, so there is no GDS yet and the whole
-`signoff run` has not been made. `signoff/pending` lists every check that
-waits for it, with the figures known so far. The locked planned size
-(`cells = 96000`) is twice the requirement's 48,000 cells, so
-`signoff/pending` lists it as well.
+The design is not signed off. The whole `signoff run` on route_02 ended in
+`SIGNOFF FAIL`, because the pending list still named the checks that had not
+run before, and with those rows removed the remaining misses are open items
+in `signoff/pending`: setup at SS, hold on the sensor's trim pins and the scan
+inputs, the tie cell that drives the banks' unused data bits, the scan ports'
+buffers and func constraints, clock slew on 11 pins, IR drop on VDD and VSS,
+and the review_cases run. The checks for placement, macros, grid, routing,
+antennas, DRC, LVS, equivalence, RTL match, crossings, corners, parasitics,
+SDC, exceptions, power and goals passed, and structure passed in a run of its
+own once the ignored AXI bits were listed.
+
+The review_cases run fails on this RTL: the hit-and-stale unit drops a hit
+when its bit-write places are nearly full, and an entry that was hit is then
+deleted a pass early. The locked planned size (`cells =
+96000`) is twice the requirement's 48,000 cells, so `signoff/pending` lists it
+as well.
 
 ## RTL freeze
 
@@ -77,8 +93,9 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, signoff's design, bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
 | `make gds` | the whole flow: scan stitching, clock tree, global route with repair, useful skew, detailed route, fill, final database, netlist and SPEF, and the GDS |
+| `make picture-final` | the routed layout picture (runs/final_layout.png) |
 | `make views` | the hand-off views: timing models at both corners, abstract LEF, netlist, SPEF, constraints and GDS |
-| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, four-state reset, layout, clocks at both corners); hours, outside CI |
+| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, four-state reset, layout, clocks at both corners); hours, outside CI; `RECORD=1` renews runs/signoff.csv |
 | `make model` | the Murphi models of the table protocol (outside CI) |
 | `signoff run signoff/hearne_fdb.toml --only lock,design,bench --out DIR` | the testbench runs alone |
 
