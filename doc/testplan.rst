@@ -409,10 +409,9 @@ states a rule of the Interface.
        to 95, with CPU writes of an empty entry to slot 1 of every fourth
        word among them (``review_cases``). The bit writes back up until
        place 6 is used. Caught: the slot 7 entries of four words keep
-       cleared bits and outlive four passes. The same case fails on the
-       current RTL, because the hit-and-stale unit drops a hit when fewer
-       than three of its eight places are free. Three of the 64 slot 0
-       entries lose their hit in the run and are deleted at the next visit.
+       cleared bits and outlive four passes. Before the hit-and-stale unit
+       marked the words of dropped hits, this case also found three of the
+       64 slot 0 entries deleted at the next visit.
    * - coalescing voided by any table write, read-ahead of the learn queue
      - No case. Each costs bank reads or a cycle of the insert engine, and
        the Interface states only bounds (one insert every 4 cycles, a CPU
@@ -430,6 +429,10 @@ states a rule of the Interface.
        cycle, and its write inputs come from flops, so in a zero-delay
        simulation a write on the falling edge stores the same data at the
        same address as one on the rising edge. No port shows the difference.
+   * - way 5's free flag stuck at 1 (``fdb_way``), and the table write's
+       new place inverted in the place flags (``fdb_hit_stale``)
+     - Drawn for the first time after the change for dropped hits. No case
+       yet, and not examined.
 
 Four-state check
 ----------------

@@ -881,6 +881,15 @@ code    bits in Interface, Aging     written by
 The sweeper's candidates are the slots that read ``10``. Slots that read
 ``00`` are left alone and cost no table read.
 
+Bit writes wait in eight places for the one write port, and a hit takes a
+place only while three are free, so that a table write and a restore always
+find one. Hits on stale entries of different words at line rate, with table
+writes among them, can outrun the port, and such a hit is then dropped. We
+keep one flag per word (128 flops) for the words of dropped hits. The
+sweeper's next read of a flagged word takes its ``10`` slots as ``01`` and
+clears the flag, so no entry is deleted for a lost hit, and the idle entries
+of that word age one pass late.
+
 The write-back turns hit into stale and clears stale, so a candidate's bits
 are already clear while it waits for its read and delete. When the sweeper
 skips a candidate, it writes the stale bit back through ``sweep_restore``.

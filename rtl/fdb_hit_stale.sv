@@ -111,6 +111,9 @@ module fdb_hit_stale
   logic [PLACE_AW-1:0]  restore_place;
   logic                 init_write;
   logic                 writeback;
+  logic                 hit_dropped;
+  logic [HS_WORDS-1:0]  lost_hit_word;
+  logic                 held_lost_hit;
 
   logic [HS_W-1:0]      gather_data;
   logic [HS_W-1:0]      gather_mask;
@@ -291,8 +294,9 @@ module fdb_hit_stale
 
   // New places. A table write and a sweeper restore always find one, because
   // a hit takes a place only when three are free; a hit that finds fewer is
-  // dropped. Two bit writes to one slot in one cycle take one place, and the
-  // table write wins over the restore, which wins over the hit.
+  // dropped and marks its word below. Two bit writes to one slot in one cycle
+  // take one place, and the table write wins over the restore, which wins over
+  // the hit.
   always_comb begin
     free_count = '0;
     free_place[0] = '0;
@@ -321,6 +325,33 @@ module fdb_hit_stale
   assign tw_place = free_place[0];
   assign restore_place = free_place[2'(tw_new)];
   assign hit_place = free_place[2'(tw_new) + 2'(restore_new)];
+  assign hit_dropped = hit_store && !(|hit_match) && !hit_new;
+
+  // Words with a dropped hit
+  // Hits on stale entries of different words at line rate, with table writes
+  // among them, can outrun the one write port, so a hit may find no place. We
+  // mark its word instead, and the sweeper's next visit takes every stale
+  // entry of the word as hit. No entry is then deleted for a lost hit, and the
+  // idle ones of that word age one pass late. A held word never drops a hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_hit_word <= '0;
+    end else begin
+      for (int word = 0; word < HS_WORDS; word++) begin
+        if (hit_dropped && hit_b_id[ID_W-1:SLOT_AW] == HS_AW'(word)) begin
+          lost_hit_word[word] <= 1'b1;
+        end else if (sweep_read && sweep_word == HS_AW'(word)) begin
+          lost_hit_word[word] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_read) begin
+      held_lost_hit <= lost_hit_word[sweep_word];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -426,6 +457,9 @@ module fdb_hit_stale
         read_word[2*slot +: 2] = early_held_bits[2*slot +: 2];
       end else begin
         read_word[2*slot +: 2] = ram_rdata[2*slot +: 2];
+      end
+      if (held_lost_hit && read_word[2*slot +: 2] == BITS_STALE) begin
+        read_word[2*slot +: 2] = BITS_HIT;
       end
     end
   end

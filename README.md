@@ -39,8 +39,8 @@ holds the logic, the hit-and-stale macro and the two learn-queue macros.
 | DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (71,762 markers of the 16 rules that stock blocks break too); `lvs` passes | route_02 |
 | power | | 164.4 mW on the workload at 840 ps (111.4 mW macros, 11.5 mW clock) | route_02, signoff `power` |
 | static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 9.87%, VSS 11.42%; `VDD_TS` 0.047% | route_02, signoff `ir`, `scripts/check_sensor_ir.py` |
-| line and branch coverage | 90% each | not measured on this RTL while review_cases fails; 99.4% and 97.7% before that case | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | not judged on this RTL while review_cases fails | signoff `mutants` in `make ci`, doc/testplan.rst |
+| line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; survivors 4, 19, 26, 91, 93, 100, 102 | signoff `mutants` in `make ci`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
 | scan | 16 chains, shift at 250 MHz | 16 chains of 605 flops, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_02, runs/stitch_01.rst |
 
@@ -63,9 +63,12 @@ antennas, DRC, LVS, equivalence, RTL match, crossings, corners, parasitics,
 SDC, exceptions, power and goals passed, and structure passed in a run of its
 own once the ignored AXI bits were listed.
 
-The review_cases run fails on this RTL: the hit-and-stale unit drops a hit
-when its bit-write places are nearly full, and an entry that was hit is then
-deleted a pass early. The locked planned size (`cells =
+The review_cases run found that the RTL of route_02 dropped a hit when the
+hit-and-stale unit's bit-write places were nearly full, so that an entry that
+was hit could be deleted a pass early. The current RTL marks the word of a
+dropped hit, and the next sweep of that word takes its stale entries as hit.
+Its bench, coverage and mutants pass, but the flow has not been run on it
+yet: the GDS, netlists and layout figures above are of commit 30e9ce7's RTL. The locked planned size (`cells =
 96000`) is twice the requirement's 48,000 cells, so `signoff/pending` lists it
 as well.
 
