@@ -33,6 +33,13 @@ repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_r
 set_dont_use $::env(REPAIR_SLVT_CELLS)
 grt::set_congestion_iterations 100
 global_route -start_incremental
+
+# Tie cells
+# One tie cell beside each load. The banks' unused upper data bits shared one
+# TIELOx1 across the die, whose 484 loads saw 11 ns of slew in route_02.
+repair_tie_fanout -separation 0 [join $::env(SYNTH_TIE_LOW) /]
+repair_tie_fanout -separation 0 [join $::env(SYNTH_TIE_HIGH) /]
+
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
