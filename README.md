@@ -26,7 +26,7 @@ holds the logic, the hit-and-stale macro and the two learn-queue macros.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload` |
-| size | about 48,000 cells | 54,576 logic cells at synthesis (`CAM_DEPTH` 8); 66,354 placed cells after routing | place_10, route_02, runs/cam_depth.rst |
+| size | about 48,000 cells | 55,257 logic cells at synthesis of the current RTL (`CAM_DEPTH` 8; 54,576 before the hit fix); 66,354 placed cells after routing in route_02 | runs/synth_cells.txt, route_02, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,384 um2), 54.0% | place_11, `scripts/check_layout.py` |
 | utilization after routing | | 57.0% (cells and macros over the core; taps, fill and decaps not counted) | route_02, `scripts/check_layout.py` |
 | setup, 840 ps | slack at least 0 | func: -57.3 ps at SS (65 endpoints, TNS -1,101 ps), +83.8 ps at TT, +132.3 ps at FF; shift: +456.9 ps or more | route_02, signoff `slack` |
