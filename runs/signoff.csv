@@ -4,17 +4,17 @@ hearne_fdb,bench_insert_interval_cycles,2.62
 hearne_fdb,bench_lookup_latency_cycles,8
 hearne_fdb,bench_lookups_per_cycle,1
 hearne_fdb,bench_passthrough_latency_cycles,3
-hearne_fdb,cell_area_um2,9791.97
+hearne_fdb,cell_area_um2,9971.28
 hearne_fdb,core_area_um2,58206
 hearne_fdb,die_area_um2,60383.2
 hearne_fdb,excepted_endpoints,298
 hearne_fdb,exceptions,16
-hearne_fdb,hold_slack_ns,-0.073471
+hearne_fdb,hold_slack_ns,-0.065331
 hearne_fdb,max_delays_ns,0.5
 hearne_fdb,multicycles,10
 hearne_fdb,period_ns,0.84
-hearne_fdb,power_mw,164.358
-hearne_fdb,setup_slack_ns,-0.057267
-hearne_fdb,synth_cells,59477
-hearne_fdb,timed_endpoints,43913
-hearne_fdb,wire_length_um,1.14071e+06
+hearne_fdb,power_mw,165.403
+hearne_fdb,setup_slack_ns,-0.217155
+hearne_fdb,synth_cells,60212
+hearne_fdb,timed_endpoints,44429
+hearne_fdb,wire_length_um,1.16272e+06

@@ -26,51 +26,45 @@ holds the logic, the hit-and-stale macro and the two learn-queue macros.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload` |
-| size | about 48,000 cells | 55,257 logic cells at synthesis of the current RTL (`CAM_DEPTH` 8; 54,576 before the hit fix); 66,354 placed cells after routing in route_02 | runs/synth_cells.txt, route_02, runs/cam_depth.rst |
+| size | about 48,000 cells | 55,257 logic cells at synthesis (`CAM_DEPTH` 8); 68,443 placed cells after routing | runs/synth_cells.txt, route_03, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,384 um2), 54.0% | place_11, `scripts/check_layout.py` |
-| utilization after routing | | 57.0% (cells and macros over the core; taps, fill and decaps not counted) | route_02, `scripts/check_layout.py` |
-| setup, 840 ps | slack at least 0 | func: -57.3 ps at SS (65 endpoints, TNS -1,101 ps), +83.8 ps at TT, +132.3 ps at FF; shift: +456.9 ps or more | route_02, signoff `slack` |
-| hold | slack at least 0 | func: +1.3 ps at SS, -17.5 ps at TT and -38.3 ps at FF (sensor trim pins); shift: -73.5 ps at SS, -62.1 at TT, -55.8 at FF (scan inputs) | route_02, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 417.7 ps and 106.2 ps at SS, 289.6 ps and 90.0 ps at FF | route_02, `scripts/check_clocks.tcl` |
-| alarm path | at most 500 ps | 43.1 ps at SS, one buffer, no register | route_02, `scripts/check_clocks.tcl` |
-| SLVT share | at most 25% | 4.2% (2,766 of 66,354 cells) | route_02, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 1 gcell edge after the repair rounds | groute_04 |
-| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` and `antenna` pass | route_02 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (71,762 markers of the 16 rules that stock blocks break too); `lvs` passes | route_02 |
-| power | | 164.4 mW on the workload at 840 ps (111.4 mW macros, 11.5 mW clock) | route_02, signoff `power` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 9.87%, VSS 11.42%; `VDD_TS` 0.047% | route_02, signoff `ir`, `scripts/check_sensor_ir.py` |
+| utilization after routing | | 57.3% (cells and macros over the core; taps, fill and decaps not counted) | route_03, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: -217.2 ps at SS (111 endpoints, TNS -2,639 ps), -126.6 ps at TT, -77.3 ps at FF; shift met. route_02, with the RTL before the hit fix, reached -57.3 ps at SS | route_03, route_02, signoff `slack` |
+| hold | slack at least 0 | func: met at SS and TT, -16.7 ps at FF (6 endpoints); shift: -65.3 ps at SS, -53.7 at TT, -48.3 at FF (scan inputs) | route_03, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 430.9 ps and 133.7 ps at SS, 302.0 ps and 114.2 ps at FF | route_03, `scripts/check_clocks.tcl` |
+| alarm path | at most 500 ps | 47.3 ps at SS, one buffer, no register | route_03, `scripts/check_clocks.tcl` |
+| SLVT share | at most 25% | 4.1% (2,809 of 68,443 cells) | route_03, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 1 gcell edge after the repair rounds | route_03 |
+| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` passes | route_03 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (73,037 markers of the rules that stock blocks break too); `lvs` passes | route_03 |
+| power | | 165.4 mW on the workload at 840 ps | route_03, signoff `power` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 10.00%, VSS 11.54%; `VDD_TS` 0.047% | route_03, signoff `ir`, `scripts/check_sensor_ir.py` |
 | line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; survivors 4, 19, 26, 91, 93, 100, 102 | signoff `mutants` in `make ci`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains of 605 flops, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_02, runs/stitch_01.rst |
+| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_03, runs/stitch_01.rst |
 
-Figures of route_02 come from the flow on commit 30e9ce7, run with
-`make gds THREADS=8` (detailed route on 12 threads) in a working copy whose
-stages from placement on had been built from the same inputs, and from
-`make signoff` on that database (runs/route_02.rst). The sign-off run ran in
+Figures of route_03 come from the flow on the current RTL (commit 4745940,
+`make gds THREADS=8`, detailed route on 12 threads) and from `RECORD=1 make
+signoff` on its database (runs/route_03.rst). The stages up to the
+useful-skew stage were built in a scratch folder from the same inputs and
+copied in, so neither run is from a clean checkout. The sign-off run ran in
 both modes at SS, TT and FF with parasitics extracted by the command. Paths at
 the fakeram and fakeregfile macros rest on their typical-only views and their
 power on fixed figures, so those timing, power and IR figures are estimates.
 
-The design is not signed off. The whole `signoff run` on route_02 ended in
-`SIGNOFF FAIL`, because the pending list still named the checks that had not
-run before, and with those rows removed the remaining misses are open items
-in `signoff/pending`: setup at SS, hold on the sensor's trim pins and the scan
-inputs, the tie cell that drives the banks' unused data bits, the scan ports'
-buffers and func constraints, clock slew on 11 pins, IR drop on VDD and VSS,
-and the review_cases run. The checks for placement, macros, grid, routing,
-antennas, DRC, LVS, equivalence, RTL match, crossings, corners, parasitics,
-SDC, exceptions, power and goals passed, and structure passed in a run of its
-own once the ignored AXI bits were listed.
-
-The review_cases run found that the RTL of route_02 dropped a hit when the
-hit-and-stale unit's bit-write places were nearly full, so that an entry that
-was hit could be deleted a pass early. The current RTL marks the word of a
-dropped hit, and the next sweep of that word takes its stale entries as hit.
-Its bench, coverage and mutants pass, but the flow has not been run on it
-yet: the GDS, netlists and layout figures above are of commit 30e9ce7's RTL. The locked planned size (`cells =
-96000`) is twice the requirement's 48,000 cells, so `signoff/pending` lists it
-as well.
+The design is not signed off. The whole `signoff run` on route_03 passed 23
+checks, among them bench, coverage, mutants, the netlist simulations,
+equivalence, the RTL match, structure, crossings, placement, grid, macros,
+routing, DRC, LVS, power, SDC and exceptions. It failed on slack, clocks and
+electrical, and left IR drop and the scan ports' func constraints open. Each
+miss is in `signoff/pending` with its figure. The main ones are setup at SS,
+slew on 807 pins, clock port skew at the pass-through, and IR drop on VDD and
+VSS. route_02 (runs/route_02.rst) ran the RTL before the fix for dropped hits
+and reached -57.3 ps of setup at SS. route_03's global route repair rounds
+diverged to -749.7 ps, which is the first thing to fix. The locked planned
+size (`cells = 96000`) is twice the requirement's 48,000 cells, so
+`signoff/pending` lists it as well.
 
 ## RTL freeze
 
