@@ -53,6 +53,13 @@ electrical, whose items had no pending rows yet, with IR drop (VDD 10.00%,
 VSS 11.54%) and the scan ports' func delays open. The own checks passed but
 for the clock spread (133.7 ps at SS against 100 ps).
 
+With the pending rows renewed for these misses, a second whole run on the
+same database ended in::
+
+    SIGNOFF OPEN hearne_fdb (not signed off): 24 passed; open: ir, slack,
+    clocks, electrical, constrained; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 

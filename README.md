@@ -53,12 +53,12 @@ both modes at SS, TT and FF with parasitics extracted by the command. Paths at
 the fakeram and fakeregfile macros rest on their typical-only views and their
 power on fixed figures, so those timing, power and IR figures are estimates.
 
-The design is not signed off. The whole `signoff run` on route_03 passed 23
-checks, among them bench, coverage, mutants, the netlist simulations,
+The design is not signed off. The whole `signoff run` on route_03 ends in
+`SIGNOFF OPEN` with 24 checks passed, among them bench, coverage, mutants, the netlist simulations,
 equivalence, the RTL match, structure, crossings, placement, grid, macros,
 routing, DRC, LVS, power, SDC and exceptions. It failed on slack, clocks and
-electrical, and left IR drop and the scan ports' func constraints open. Each
-miss is in `signoff/pending` with its figure. The main ones are setup at SS,
+electrical, IR drop and the scan ports' func constraints, each of which is
+in `signoff/pending` with its figure. The main ones are setup at SS,
 slew on 807 pins, clock port skew at the pass-through, and IR drop on VDD and
 VSS. route_02 (runs/route_02.rst) ran the RTL before the fix for dropped hits
 and reached -57.3 ps of setup at SS. route_03's global route repair rounds
