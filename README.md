@@ -56,7 +56,7 @@ power on fixed figures, so those timing, power and IR figures are estimates.
 The design is not signed off. The whole `signoff run` on route_03 ends in
 `SIGNOFF OPEN` with 24 checks passed, among them bench, coverage, mutants, the netlist simulations,
 equivalence, the RTL match, structure, crossings, placement, grid, macros,
-routing, DRC, LVS, power, SDC and exceptions. It failed on slack, clocks and
+routing, DRC, LVS, power, SDC and exceptions. It leaves open slack, clocks,
 electrical, IR drop and the scan ports' func constraints, each of which is
 in `signoff/pending` with its figure. The main ones are setup at SS,
 slew on 807 pins, clock port skew at the pass-through, and IR drop on VDD and
