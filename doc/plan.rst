@@ -6,9 +6,9 @@ Design
 
 ``hearne_fdb`` is one 4,096-entry slice of the unified forwarding table of a
 3.2 Tb/s switch. The chip carries 16 slices, and a hash of the key upstream
-picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps), with
-about 48,000 cells, sixteen table banks, three small two-port memories and the
-thermal and droop monitor as a black box.
+picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps). It
+synthesizes to 55,930 logic cells, which include sixteen table banks, three
+small two-port memories and the thermal and droop monitor as a black box.
 
 The table has eight hash ways. Each way is two single-port banks of 256 words,
 and a word holds one entry (key, result, valid, static) protected by SEC-DED.
@@ -49,7 +49,8 @@ Targets
    * - insert rate
      - one every 4 cycles, sustained
    * - size
-     - about 48,000 cells, ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
+     - 55,930 logic cells at synthesis against an estimate of about 48,000,
+       ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
    * - cell mix
      - SLVT at most 25% of cells, LVT unrestricted
    * - routing
@@ -111,6 +112,161 @@ synchronizers sit behind wrappers.
    * - ``fdb_reset_sync``, ``fdb_clock_gate``, ``fdb_bank_ram``,
        ``fdb_queue_ram``, ``fdb_hit_stale_ram``
      - wrappers
+
+Size
+~~~~
+
+With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,930 logic
+cells and 8,207.6 um\ :sup:`2` of cell area (``make synth``,
+runs/synth_cells.txt). That is 16.5% over the requirement's estimate of about
+48,000 cells. Logic cells leave out buffers and ties and include the 20
+macros.
+
+The estimate was made for the block as a whole and gave no unit a share of
+it, so the count by unit shows where the cells are rather than which unit
+overran. We counted it with ``make synth-units``, which runs the same
+synthesis but keeps each unit instance of ``hearne_fdb`` as its own module
+through mapping (runs/synth_units.txt). Kept apart, the units cannot be
+optimized across their boundaries, so they add up to 58,787 logic cells,
+2,857 (5.1%) more than the flat count. Each macro is counted in its unit
+(two banks in each way, two in the learn queue, one in the hit-and-stale
+unit), and ``fdb_hash`` is counted in the lookup front, the insert engine and
+the CPU access, which hold one instance each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 12 18 14
+
+   * - unit
+     - instances
+     - logic cells
+     - flops
+     - area (um\ :sup:`2`)
+     - share
+   * - ``fdb_way``
+     - 8
+     - 9,232 (1,149 to 1,158 each)
+     - 1,120
+     - 1,350.7
+     - 15.7%
+   * - ``fdb_pending_cam``
+     - 1
+     - 8,268
+     - 963
+     - 1,136.3
+     - 14.1%
+   * - ``fdb_learn_queue``
+     - 1
+     - 7,633
+     - 1,456
+     - 1,135.5
+     - 13.0%
+   * - ``fdb_hit_stale``
+     - 1
+     - 7,148
+     - 689
+     - 931.5
+     - 12.2%
+   * - ``fdb_lookup_front``
+     - 1
+     - 5,678
+     - 1,300
+     - 875.7
+     - 9.7%
+   * - ``fdb_insert_engine``
+     - 1
+     - 4,271
+     - 482
+     - 613.2
+     - 7.3%
+   * - ``fdb_regs``
+     - 1
+     - 3,748
+     - 651
+     - 538.9
+     - 6.4%
+   * - ``fdb_passthrough``
+     - 1
+     - 3,078
+     - 1,539
+     - 516.1
+     - 5.2%
+   * - ``fdb_bank_arbiter``
+     - 1
+     - 2,704
+     - 405
+     - 415.4
+     - 4.6%
+   * - ``fdb_cpu_access``
+     - 1
+     - 2,493
+     - 333
+     - 380.5
+     - 4.2%
+   * - ``fdb_result_merge``
+     - 1
+     - 2,162
+     - 532
+     - 314.4
+     - 3.7%
+   * - ``fdb_sweeper``
+     - 1
+     - 1,631
+     - 218
+     - 212.4
+     - 2.8%
+   * - ``fdb_axi_slave``
+     - 1
+     - 577
+     - 154
+     - 82.2
+     - 1.0%
+   * - ``fdb_sensor_if``
+     - 1
+     - 106
+     - 30
+     - 17.4
+     - 0.2%
+   * - ``fdb_table_init``
+     - 1
+     - 47
+     - 10
+     - 6.1
+     - 0.1%
+   * - ``fdb_reset_sync``
+     - 2
+     - 10
+     - 4
+     - 1.6
+     - 0.0%
+   * - ``thermal_monitor``
+     - 1
+     - 1
+     - 0
+     - macro
+     - 0.0%
+   * - top level (16 buffers, one tie)
+     -
+     - 0
+     - 0
+     - 1.2
+     - 0.0%
+   * - all units
+     -
+     - 58,787
+     - 9,886
+     - 8,529.0
+     - 100%
+
+The pending CAM is the largest single unit even at its floor depth, and with
+the learn queue, the hit-and-stale unit and the lookup front it holds 28,727
+logic cells, about half of the block. The pass-through has no logic, but each
+of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
+followed by an inverter, so it counts 3,078 cells.
+
+The locked limit ``cells = 96000`` is not the planned size. It is the
+reference of sign-off's size check, which accepts synthesized cells up to 1.5
+times it, and it was set at twice the estimate.
 
 Lookup pipeline
 ---------------
@@ -661,9 +817,9 @@ grid database into ``signoff/hearne_fdb.bumps.toml``, and ``make signoff``
 fails when the committed file no longer matches the grid.
 
 Sign-off adds 2.0 mW per bank, 1.0 mW per two-port macro and 0.3 mW for the
-sensor to the power that their views give for the workload. On route_03 that
-made 5.5 mW per bank and 7.55 mW per two-port macro, so the macros drew
-111 of the 165 mW. A two-port macro draws more than a bank from a fifth of its
+sensor to the power that their views give for the workload. On route_06 the
+macros drew 108.6 of the 159.4 mW, and on route_03, the last run that listed
+them one by one, a bank drew 5.5 mW and a two-port macro 7.55 mW. A two-port macro draws more than a bank from a fifth of its
 area, which makes the two learn-queue macros south of the sensor the worst
 point of the grid. The limit of 3% is 21 mV on each core rail. The sensor draws 0.3 / 0.7 = 0.43 mA, and 2% of 0.7 V is 14 mV, so the
 path from its bump to its pins may have up to 14 / 0.43 = 33 ohm, which a
