@@ -8,7 +8,7 @@ BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LIB_CELL_FILES := $(foreach group,$(LIB_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 
-export DESIGN DESIGN_JSON CAM_DEPTH PLATFORM_DIR THREADS FUNC_SDC FLOW_SDC RTL_FILES
+export DESIGN DESIGN_JSON CAM_DEPTH FLOW_HOME PLATFORM_DIR THREADS FUNC_SDC FLOW_SDC RTL_FILES
 export $(filter LIB_% SYNTH_% FLOORPLAN_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% ROUTE_%,$(.VARIABLES))
 
 COMMON_SETTINGS := DESIGN CAM_DEPTH PLATFORM_DIR LIB_%
@@ -35,7 +35,7 @@ endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route fill final gds views clean-flow
+.PHONY: ci model picture synth floorplan macros pins pdn scan place flow-ci check-floorplan early cts route eco fill final gds views clean-flow
 
 # Run-time copies of the kit's cell Liberty
 $(BUILD)/lib/%.lib:
@@ -114,13 +114,22 @@ skew: groute
 	  $(OPENROAD) flow/skew.tcl)
 
 route: skew
-	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
+	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
+
+# Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
+# repair and a second detailed route
+export $(filter ECO_%,$(.VARIABLES))
+
+.PHONY: eco
+eco: route
+	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
+	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
 
 export FILL_OTHER_VT_CELLS
 
-fill: route
-	$(call run_stage,fill,$(BUILD)/route/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
+fill: eco
+	$(call run_stage,fill,$(BUILD)/eco/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
 	  $(OPENROAD) flow/fill.tcl)
 
 final: fill
@@ -132,11 +141,26 @@ gds: final
 	  bash flow/gds.sh)
 
 # Hand-off views: timing models at both corners, abstract LEF, netlist,
-# parasitics, constraints and GDS
-views: gds
-	$(call run_stage,views,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
-	  VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
-	  cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/gds/$(DESIGN).gds constraints/func.sdc constraints/shift.sdc $(BUILD)/views/)
+# parasitics, constraints of both modes, GDS, the sensor's views and the pin order
+views: gds pin-order
+	$(call run_stage,views,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl $(FUNC_SDC) constraints/shift.sdc $(CORNER_FILES),REPAIR_%,\
+	  ( VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
+	  VIEW_CORNER=slow VIEW_SDC=$(FUNC_SDC) $(OPENROAD) flow/views.tcl && \
+	  VIEW_CORNER=slow VIEW_SDC=constraints/shift.sdc $(OPENROAD) flow/views.tcl && \
+	  cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/gds/$(DESIGN).gds $(BUILD)/views/ ))
+	cp $(VIEW_SENSOR_FILES) $(VIEW_PIN_ORDER) $(BUILD)/views/
+
+# Pin order for the neighbours and the crossbar, from the pin placement database
+.PHONY: pin-order check-views
+pin-order: pins
+	openroad -python scripts/gen_pin_order.py --odb $(BUILD)/pins/$(DESIGN).odb --out $(VIEW_PIN_ORDER)
+
+# The views as the chip reads them
+check-views: views
+	python3 scripts/check_sensor_views.py --lef $(BUILD)/views/thermal_monitor.lef --slow $(BUILD)/views/thermal_monitor_ss.lib \
+	  --typical $(BUILD)/views/thermal_monitor_tt.lib --fast $(BUILD)/views/thermal_monitor_ff.lib --stub $(BUILD)/views/thermal_monitor.v
+	openroad -python scripts/check_views.py --views $(BUILD)/views --design $(DESIGN) --pin-order $(BUILD)/views/$(notdir $(VIEW_PIN_ORDER)) \
+	  --tech-lef $(LIB_TECH_LEF) --lef "$(LIB_CELL_LEFS) $(filter-out $(SENSOR_LEF),$(LIB_MACRO_LEFS))"
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -164,3 +188,10 @@ picture: place
 picture-final: final
 	PICTURE_ODB=$(BUILD)/final/$(DESIGN).odb PICTURE_PNG=runs/final_layout.png PICTURE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Synthesis cells by unit instance (runs/synth_units.txt), each unit mapped as its own module
+.PHONY: synth-units
+synth-units: synth
+	@mkdir -p $(BUILD)/synth_units
+	yosys -c flow/synth_units.tcl > $(BUILD)/synth_units/synth_units.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/synth_units/synth_units.log; echo "synth-units: FAILED"; exit 1; }

@@ -14,3 +14,9 @@ unset_case_analysis [get_ports scan_en]
 # Both of the specification's modes hold scan_en constant, so sign-off times no
 # path from it; the flow repairs its tree for slew and capacitance only.
 set_false_path -from [get_ports scan_en]
+
+# Shift times both resets synchronously to clk with a hold of 0 ps at the port,
+# and func holds them false for hold. The flow times them as shift does, so
+# that its hold repair sees the paths into the synchronizers' first stages.
+unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n aresetn}]

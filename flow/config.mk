@@ -93,8 +93,10 @@ PDN_SENSOR_STRAP_WIDTH = 1.6
 
 # Scan
 # The sensor divider and the ts_clk registers that drive the sensor's inputs
-# cannot shift at the clk rate.
-SCAN_KEEP_PLAIN = u_sensor_if.divider_q* sensor_trim* sensor_en*
+# cannot shift at the clk rate. A synchronizer's first stage must feed its
+# second stage alone, so it is on no chain and needs no scan flop.
+SCAN_KEEP_PLAIN = u_sensor_if.divider_q* sensor_trim* sensor_en* \
+                  u_rst_sync_*.stage1_q* u_sensor_if.u_alarm_sync.stage1_q*
 SCAN_ENABLE_PORT = scan_en
 
 # Placement
@@ -111,9 +113,12 @@ STITCH_CHAINS = 16
 STITCH_IN_PORT = scan_in
 STITCH_OUT_PORT = scan_out
 STITCH_CLOCK_PORT = clk
-STITCH_OFF_CHAIN = u_rst_sync_*.stage1_q* u_sensor_if.u_alarm_sync.stage1_q*
+STITCH_OFF_CHAIN =
 STITCH_TEST_PORT = test_mode
 STITCH_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+STITCH_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+STITCH_ENABLE_LEAF_LOADS = 32
+STITCH_ENABLE_FANOUT = 4
 
 # Clock tree
 # The RAM and register file views are typical only, so they serve the fast corner too.
@@ -123,8 +128,10 @@ CTS_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+# A leaf cluster of 30 um left its buffer at one side and the far flops at
+# 63.9 ps of clock slew at TT (route_05, limit 60 ps), so clusters span 20 um.
 CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 30
+CTS_CLUSTER_DIAMETER = 20
 CTS_SETUP_MARGIN_PS = 5
 CTS_HOLD_MARGIN_PS = 10
 
@@ -137,12 +144,20 @@ REPAIR_SLVT_CELLS = *_ASAP7_75t_SL
 # weak cells (*xp*). One delay cell does the work of several buffers: the first pass
 # added 5,561 buffers for hold, most on scan paths from one flop's QN to the next SI.
 REPAIR_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# The route stage's last repair keeps 10% from the slew and capacitance limits,
-# since sign-off's extraction reads long nets a little above the global route's
-# estimate, and buffers each scan_in port.
-REPAIR_SLEW_MARGIN = 10
-REPAIR_CAP_MARGIN = 10
+# The route stage's last repair keeps margins from the limits, since sign-off's
+# extraction reads long nets above the global route's estimate. On route_05 a
+# repair to 0 ps and 10% on the estimate gave -19.5 ps of setup at SS and slews
+# up to 14% over the limit. It also buffers each scan_in port.
+REPAIR_ROUTE_SETUP_MARGIN_PS = 30
+REPAIR_SLEW_MARGIN = 20
+REPAIR_CAP_MARGIN = 20
+REPAIR_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_L
+REPAIR_HOLD_SETUP_GUARD_PS = 150
 REPAIR_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The ECO stage repairs on the routed database's extraction. Its setup margin
+# covers the difference between a new net's estimate and its extraction.
+REPAIR_ECO_SETUP_MARGIN_PS = 15
+REPAIR_ECO_HOLD_MARGIN_PS = 10
 
 # Global route
 GROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
@@ -158,6 +173,12 @@ SKEW_ADVANCE_MIN_PS = 40
 # Detailed routing takes most of the run and about 32 GB, so it runs alone on more
 # threads than the other stages. Pin the count: the router's result depends on it.
 DROUTE_THREADS = 12
+# The ECO stage repairs on the routed database's extraction, removes every
+# signal wire and routes the whole die again from the guides, since a second
+# route among the kept wires did not converge (route_06). On route_07 it took
+# 3,611 s and at most 37.9 GB on 12 threads, alone on the machine.
+DROUTE_ECO_THREADS = 12
+ECO_REROUTE = 1
 ROUTE_END_ITERATION = 64
 ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
@@ -170,3 +191,8 @@ GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|thermal_monitor
+
+# Hand-off views
+VIEW_PIN_ORDER = scripts/hearne_fdb.pin_order.csv
+VIEW_SENSOR_FILES = $(SENSOR_LEF) views/thermal_monitor_ss.lib views/thermal_monitor_tt.lib \
+                    views/thermal_monitor_ff.lib rtl/thermal_monitor.v

@@ -36,11 +36,15 @@ report_tns
 # below come after these repairs, since the estimator refuses to repair once
 # nets have changed outside its own moves (EST-0104).
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(REPAIR_ROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
 set_dont_use $::env(REPAIR_SLVT_CELLS)
 unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
 set_dont_use $::env(REPAIR_HOLD_CELLS)
+
+# Hold left by the repair
+source flow/hold.tcl
+set hold_cells [repair_hold_pins $::env(GROUTE_HOLD_MARGIN_PS) hold_pin]
 
 # Port buffers and tie cells
 # The scan ports are joined to the chains after the ports were buffered, so each
@@ -113,6 +117,7 @@ set summary [open $out_dir/report.txt w]
 puts $summary "$design after detailed route"
 puts $summary ""
 puts $summary [format "%-34s %12d" "scan_in port buffers" $port_buffers]
+puts $summary [format "%-34s %12d" "delay cells at hold pins" $hold_cells]
 puts $summary [format "%-34s %12d" "router markers" $markers]
 puts $summary [format "%-34s %12d" "antenna violations" $antenna_violations]
 close $summary

@@ -8,8 +8,8 @@ set clock_net [[$block findBTerm $::env(STITCH_CLOCK_PORT)] getNet]
 
 # Chain members
 # Flops clocked by ts_clk capture once every 16 clk cycles, so they cannot pass
-# shift data at the clk rate and stay off the chains. A synchronizer's first
-# stage must feed its second stage alone, so those stay off too.
+# shift data at the clk rate and stay off the chains, as do any that
+# STITCH_OFF_CHAIN names.
 set members {}
 set off_chain {}
 foreach inst [$block getInsts] {
@@ -167,15 +167,105 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_dont_use $::env(LIB_DONT_USE)
 
-# Scan enable and chain ends
+# Scan enable tree
+# scan_en reaches every chain flop. Left to repair_design as one net, it became
+# a few long buffered runs whose far SE pins missed the slew limit once routed
+# (route_05: 82 of 142 slew misses). It is built here as a tree by region: the
+# loads are cut in halves along the longer side until a group holds at most
+# STITCH_ENABLE_LEAF_LOADS, each group gets a buffer at its centre, and the
+# buffers are grouped the same way, STITCH_ENABLE_FANOUT at a time, up to one
+# root beside the port.
+proc centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -real -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  concat [bisect [lrange $items 0 [expr {$half - 1}]] $limit] [bisect [lrange $items $half end] $limit]
+}
+
+set core [$block getCoreArea]
+proc place_buffer {master name x y} {
+  global block core
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y)))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set db [ord::get_db]
+set leaf_master [$db findMaster $::env(STITCH_ENABLE_BUFFER)]
+set trunk_master [$db findMaster $::env(STITCH_ENABLE_TRUNK_BUFFER)]
+set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+set enable_net [$enable_port getNet]
+set items {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] - x y
+  lappend items [list $x $y $iterm]
+}
+set enable_loads [llength $items]
+set level 0
+set limit $::env(STITCH_ENABLE_LEAF_LOADS)
+set master $leaf_master
+set enable_buffers 0
+while {[llength $items] > 1} {
+  set parents {}
+  set index 0
+  foreach group [bisect $items $limit] {
+    lassign [centre $group] x y
+    set name $::env(SCAN_ENABLE_PORT)_tree_${level}_$index
+    set buffer [place_buffer $master $name $x $y]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set load [lindex $item 2]
+      $load disconnect
+      $load connect $net
+    }
+    lappend parents [list $x $y [$buffer findITerm A]]
+    incr index
+    incr enable_buffers
+  }
+  set items $parents
+  set limit $::env(STITCH_ENABLE_FANOUT)
+  set master $trunk_master
+  incr level
+}
+lassign [lrange [$enable_port getFirstPinLocation] 1 2] port_x port_y
+set root [place_buffer $trunk_master $::env(SCAN_ENABLE_PORT)_tree_root $port_x $port_y]
+set root_net [odb::dbNet_create $block $::env(SCAN_ENABLE_PORT)_tree_root_net]
+[$root findITerm Y] connect $root_net
+set top [lindex $items 0 2]
+$top disconnect
+$top connect $root_net
+[$root findITerm A] connect $enable_net
+incr enable_buffers
+puts "Scan enable: $enable_loads loads, $enable_buffers buffers in [expr {$level + 1}] levels"
+
+# Repair
 # The SDC holds scan_en and test_mode low, and repair_design leaves constant
 # nets alone, so the case analysis is lifted for the repair and set again for
-# the report. buffer_ports skipped scan_en for the same reason.
+# the report. It adds repeaters on the tree's long upper nets.
 unset_case_analysis [get_ports "$::env(SCAN_ENABLE_PORT) $::env(STITCH_TEST_PORT)"]
 estimate_parasitics -placement
 set cells_before [llength [get_cells *]]
-insert_buffer -net [get_nets $::env(SCAN_ENABLE_PORT)] -buffer_cell $::env(STITCH_ENABLE_BUFFER) \
-  -buffer_name $::env(SCAN_ENABLE_PORT)_buffer -net_name $::env(SCAN_ENABLE_PORT)_buffered
 repair_design
 set buffers [expr {[llength [get_cells *]] - $cells_before}]
 global_connect
@@ -200,7 +290,9 @@ puts $summary [format "%-34s %12d" "flops on chains" [llength $members]]
 puts $summary [format "%-34s %12d" "scan flops off the chains" [llength $off_chain]]
 puts $summary [format "%-34s %12d" "chains" $chain_count]
 puts $summary [format "%-34s %12.0f" "chain wire, Manhattan (um)" $total_wire]
-puts $summary [format "%-34s %12d" "buffers added" $buffers]
+puts $summary [format "%-34s %12d" "scan enable loads" $enable_loads]
+puts $summary [format "%-34s %12d" "scan enable tree buffers" $enable_buffers]
+puts $summary [format "%-34s %12d" "buffers added by repair" $buffers]
 puts $summary [format "%-34s %12.1f" "setup WNS (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-34s %12.1f" "setup TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-34s %12.1f" "hold worst slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
