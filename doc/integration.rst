@@ -1,47 +1,128 @@
 Integration notes
 =================
 
-``hearne_fdb`` is handed over as one flat hard block with a core of about
-307 x 181 um (fixed at RTL freeze), sixteen table banks along its north and
-south edges, and the thermal and droop monitor at its center. The chip carries
-16 of these slices. This page lists what the chip team needs at the boundary.
-The ports and their behaviour are specified in Interface, and the floorplan in
-the specification.
+``hearne_fdb`` is handed over as one flat hard macro of 319.032 x 189.270 um.
+Its core is 314.712 x 184.950 um, with a 2.16 um margin on every side for the
+pins. The outline was fixed at RTL freeze and does not change (specification,
+Outline). Sixteen table banks lie along the north and south edges, and the
+thermal and droop monitor sits at the center. The chip carries 16 of these
+slices. This page gives what the chip team needs at the boundary. The ports
+and their behaviour are specified in Interface, and the floorplan in the
+specification.
+
+The figures below come from route_07's database (runs/route_07.rst), which
+is routed but not signed off: setup misses by 3.3 ps at SS in ``func`` on one
+endpoint inside the block, a bank RAM's address, whose timing rests on the
+RAM's typical-only view.
+
+Hand-off files
+--------------
+
+``make views`` writes everything that the chip team takes into
+``build/flow/views``, and ``make check-views`` reads it back as the chip
+would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - use
+   * - ``hearne_fdb.gds``
+     - layout for the chip's merge, DRC and LVS. The banks, register files
+       and sensor are empty cells, since they have no layout of their own.
+   * - ``hearne_fdb.lef``
+     - abstract for placement and routing: outline, signal pins, supply pins
+       on M9, and obstructions over the whole outline on M1 to M9
+   * - ``hearne_fdb_slow.lib``, ``hearne_fdb_fast.lib``
+     - timing models of mode ``func`` at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), with the clock insertion on ``clk`` and ``VDD``, ``VSS`` and
+       ``VDD_TS`` as supply pins
+   * - ``hearne_fdb.v``
+     - routed netlist, for the chip's flat timing, simulation and LVS
+   * - ``hearne_fdb.spef``
+     - parasitics of the routed netlist
+   * - ``hearne_fdb_func.sdc``, ``hearne_fdb_shift.sdc``
+     - the block's constraints in each mode, with the port budgets, for
+       timing the netlist with its SPEF
+   * - ``thermal_monitor.lef``, ``thermal_monitor_ss.lib``,
+       ``thermal_monitor_tt.lib``, ``thermal_monitor_ff.lib``,
+       ``thermal_monitor.v``
+     - the sensor's abstract, its timing at three corners and its Verilog
+       stub (a black box with ports only), which the netlist instantiates as
+       ``u_sensor``
+   * - ``hearne_fdb.pin_order.csv``
+     - the pin order table, also committed as
+       ``scripts/hearne_fdb.pin_order.csv``
+
+The two SDC files are the constraints that sign-off reads
+(constraints/func.sdc and constraints/shift.sdc), read on the routed layout
+at the slow corner and written out again by OpenSTA's ``write_sdc``. They
+need no Tcl of ours and stand alone. Times are in ps and capacitances in fF,
+the units of the kit's libraries. ``func_slow.sdc`` and ``func_fast.sdc`` in
+the same folder are the run-time copies from which the models were written,
+and are not for the chip. There is no timing model of ``shift``, so the chip
+times the scan ports on the netlist with ``hearne_fdb_shift.sdc``.
 
 Clocks
 ------
 
 The block has one clock input, ``clk``, at 1.190 GHz (840 ps) in ``func`` and
-4.0 ns in ``shift``, with one clock tree inside. The AXI4-Lite port runs on
-``clk`` as well. The chip supplies the AXI clock's phase on ``aclken``, high in
-the ``clk`` cycle that ends on a rising edge of the 595 MHz AXI clock, so the
-AXI master's clock must be ``clk`` divided by two from the same source with its
-rising edges on alternate ``clk`` edges. The AXI paths are timed as two-cycle
-paths on that basis. The sensor clock is made inside the block and is not a
-port. There is no asynchronous clock at the boundary.
+4.0 ns in ``shift``, with one clock tree inside. The sensor clock is made
+inside the block and is not a port. There is no asynchronous clock at the
+boundary.
 
-Resets
-------
+The AXI4-Lite port runs on ``clk`` as well. The AXI clock (595 MHz) is not
+brought in, and the chip supplies its phase on ``aclken`` instead. ``aclken``
+is high in the ``clk`` cycle that ends on a rising edge of the AXI clock, so
+it is high in alternate cycles. The AXI master's clock must therefore be
+``clk`` divided by two from the same source, with its rising edges on the
+``clk`` edges that end the ``aclken`` cycles. The slave samples its inputs and
+changes its outputs only at those edges, so the AXI channel paths are timed
+with a multicycle of 2 for setup and 1 for hold. ``aclken`` itself is an
+ordinary input on ``clk`` with a budget of 420 ps.
+
+Resets and table initialization
+-------------------------------
 
 ``rst_n`` (core) and ``aresetn`` (AXI slave) are active low and may be
-asserted and released at any time, together or alone. Each is synchronized
-inside, on both edges, and must be held low for at least three ``clk``
-cycles. After ``rst_n`` rises the block initializes its table for about 256
-cycles and holds ``lkp_ready`` low until then, so the crossbar must not
-present lookups before ``lkp_ready`` is high. In ``shift`` ``test_mode``
-bypasses the synchronizers, and the resets are then ordinary inputs on
-``clk``.
+asserted and released at any time, together or alone. Each enters a
+synchronizer of two plain flops on ``clk``, so both of its edges are
+synchronized. The logic behind a reset enters it at most three ``clk``
+cycles after the pin falls and leaves it three cycles after the pin rises,
+and a reset must be held low for at least three cycles. In ``func`` each pin
+must reach its synchronizer within 500 ps and has no hold check.
 
-Ports by edge
--------------
+After the core reset the block writes the all-zero word to all 256 words of
+the 16 banks in parallel, one word a cycle, and clears the hit and stale
+memory in the same time. ``lkp_ready`` stays low until then and rises 256 to
+272 cycles after ``rst_n`` rises. A lookup presented while ``lkp_ready`` is
+low is ignored, so the crossbar must wait for ``lkp_ready``. The AXI slave
+accepts nothing while either reset is asserted, and accepts an access at most
+12 cycles after ``aresetn`` rises. The pass-through has no reset and carries
+data through both.
+
+In ``shift`` ``test_mode`` bypasses the synchronizers, and the resets are
+then ordinary inputs on ``clk``.
+
+Port budgets
+------------
+
+A budget is the delay outside the block. It counts from the mean arrival of
+``clk`` at the block's registers, as sign-off measures it. The lookup,
+pass-through and AXI budgets are set by the Requirements (Targets), and the
+others are the block's own (Architecture, Ports). Every input is timed with
+a ``BUFx4_ASAP7_75t_L`` driver and every output with a 4 fF load. Sign-off
+holds the constraints to these figures (``[[timing.port]]`` in
+signoff/hearne_fdb.toml and its limits file).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 12 36
+   :widths: 10 36 26 28
 
    * - edge
      - ports
-     - budget outside
+     - budget in ``func``
      - neighbour
    * - south
      - ``lkp_*``, ``rsp_*``
@@ -60,46 +141,210 @@ Ports by edge
      - 760 ps of 1,680 ps
      - AXI interconnect
    * - north
-     - ``clk``, ``rst_n``, ``aresetn``, ``aclken`` (420 ps), ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out`` (1,000 ps in ``shift``,
-       300 ps in ``func``, where the chip ties ``scan_in`` and leaves
-       ``scan_out`` unread)
-     - as listed
-     - clock, reset and test control
+     - ``aclken``
+     - 420 ps
+     - clock control
+   * - north
+     - ``rst_n``, ``aresetn``
+     - 500 ps to the synchronizer
+     - reset control
+   * - north
+     - ``scan_in``, ``scan_out``
+     - 300 ps (``scan_in`` tied, ``scan_out`` unread)
+     - test control
+   * - north
+     - ``scan_en``, ``test_mode``
+     - held low
+     - test control
    * - north
      - ``ts_alarm``
-     - unregistered
+     - 500 ps from the sensor pin, unregistered
      - thermal controller
 
-Budgets count from the mean arrival of ``clk`` at the block's port registers.
-The pass-through takes three ``clk`` cycles from the west pins to the east
-pins, with no logic and no reset.
+In ``shift`` every clocked port, the resets included, has 1,000 ps outside,
+and ``scan_en`` and ``test_mode`` are held high. The pass-through takes three
+``clk`` cycles from the west pins to the east pins, with no logic and no
+reset.
 
-Sensor rail
------------
+The hand-off SDC cannot measure the mean arrival without our Tcl, so it
+refers each port delay to the clock pin of the one register whose arrival
+was nearest the mean at the slow corner when the file was written. On
+route_07 that is ``u_result_merge.retained_result[16]$_DFFE_PP_/CLK``. Read back with its SPEF at the
+slow corner, the hand-off SDC gives the same worst setup and hold slack in
+both modes as the source constraints.
 
-The sensor has its own 0.7 V rail, ``VDD_TS``, separate from the core grid,
-and shares ``VSS`` with the core. Inside the block ``VDD_TS`` runs on separate
-M8 straps over the sensor, which sits at the outline's center within 10 um.
+For hold, every clocked port is timed with 0 ps outside (its minimum delay),
+counted from the same arrival. The chip's path to or from a port therefore
+needs at least 0 ps outside, and the block's own margin comes on top of that.
+The block keeps at least 2.7 ps of hold slack at the fast corner in both
+modes, and 14.3 ps at SS and TT (route_07). On route_06 the worst port path
+was ``pt_in_data[101]`` into the pass-through's first stage, at +3.1 ps. That margin is small, so the chip should meet
+its own hold with at least 0 ps outside at every port and not count on it.
+
+Pin order
+---------
+
+The pin order table lists every signal pin of the four edges in order along
+its edge, west and east from south to north, south and north from west to
+east, with its direction, its layer and the position of its centre in um
+from the die's lower-left corner. ``scripts/gen_pin_order.py`` writes it from
+the pin placement database (``make pin-order``), so it is known before the
+GDS, and it is committed as ``scripts/hearne_fdb.pin_order.csv`` beside its
+generator.
+
+Each pass-through bit leaves the east edge at the height at which it enters
+the west edge, on the same M6 track, so the neighbours on both sides see one
+order. Bit 0 is at the bottom and the valid at the top. The lookup and
+response pins lie in the 25.5 um band that the specification centres on the
+south edge (146.748 to 172.284 um). Their order is the pin placer's, not the
+bit order, so the crossbar must take it from the table. The north pins lie
+in the central column, with ``ts_alarm`` straight above the sensor's center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 10 32 32
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - first
+     - last
+   * - west
+     - 513
+     - M6
+     - 0.128 um
+     - ``pt_in_data[0]`` at y = 61.840 um
+     - ``pt_in_valid`` at y = 127.376 um
+   * - east
+     - 513
+     - M6
+     - 0.128 um
+     - ``pt_out_data[0]`` at y = 61.840 um
+     - ``pt_out_valid`` at y = 127.376 um
+   * - south
+     - 133
+     - M5
+     - 0.096 um
+     - ``lkp_key[0]`` at x = 153.132 um
+     - ``rsp_tag[0]`` at x = 165.804 um
+   * - north
+     - 131
+     - M5
+     - 0.096 um
+     - ``axi_awaddr[7]`` at x = 153.324 um
+     - ``aclken`` at x = 165.804 um
+   * - north
+     - 28
+     - M5
+     - 0.096 um
+     - ``scan_in[9]`` at x = 225.228 um
+     - ``axi_araddr[0]`` at x = 227.820 um
+
+The west and east pins are 0.4 um long, so their centres lie at x = 0.200 um
+and 318.832 um. ``ts_alarm`` is in the first north group at x = 159.468 um.
+
+``scripts/check_pin_order.py``, which ``make signoff`` runs on the routed
+database, fails when a pin has other than one shape, when a pass-through
+pair stands at two heights or on two layers, or when a lookup pin leaves the
+south band. ``make check-views`` holds the table to the layer and centre of
+every pin in the hand-off LEF.
+
+Supplies and IR drop
+--------------------
+
+The core runs on ``VDD`` and ``VSS``. The sensor has its own 0.7 V rail,
+``VDD_TS``, separate from the core grid, and shares ``VSS`` with the core. The
+block's supply pins are its M9 straps (23 shapes for ``VDD``, 23 for
+``VSS`` and two for ``VDD_TS`` in the LEF). For the IR analysis the core grid
+is fed from bumps on an assumed 50 um pitch. The ``VDD`` bumps start on the
+westmost ``VDD`` strap, 25 um from the south edge, and the ``VSS`` bumps are
+shifted by half a pitch in both directions (specification, Power). The feed
+points are listed in signoff/hearne_fdb.bumps.toml, and the chip's bump map
+has to confirm them.
 The chip must assign one dedicated bump directly above the sensor to
-``VDD_TS``, and keep it off the core ``VDD`` bumps. The core grid is fed from
-bumps on an assumed 50 um pitch on the M9 straps, and the chip's bump map has
-to confirm those positions.
+``VDD_TS`` and keep it off the core ``VDD`` bumps.
 
 The block's static IR-drop limits are 3% on each core rail and 2% on
-``VDD_TS``, measured from the bumps. They cover the block only, so the drop in
-the chip's package and bump network comes on top and must be budgeted by the
-chip.
+``VDD_TS`` (Requirements, Targets), measured from those bumps with the
+bank, two-port and sensor power that the Requirements give.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-The sensor is a 20 x 20 um black box without GDS. Its LEF obstructs M1 to M7
-over the whole box, and the block keeps a 4 um halo around it free of cells.
+   * - rail
+     - limit
+     - route_07
+     - check
+   * - ``VDD``
+     - 3%
+     - 1.94%
+     - sign-off ``ir``
+   * - ``VSS``
+     - 3%
+     - 2.69%
+     - sign-off ``ir``
+   * - ``VDD_TS``
+     - 2%
+     - 0.047%
+     - sign-off ``ir``, ``scripts/check_sensor_ir.py``
+
+These limits are the block's share only. The drops of the levels add
+(Requirements, Deliverable), so the chip budgets the drop of its package,
+bumps and supply network down to the block's M9 straps on top of them and
+does not take it from the block's 3% and 2%.
+
+Sensor keep-out
+---------------
+
+The sensor ``u_sensor`` is a 20 x 20 um black box without GDS. It is placed
+fixed and unrotated with its origin at (149.472, 84.624) um in die
+coordinates, so its center lies 0.044 um west and 0.011 um south of the
+die's center. A placement blockage from (145.472, 80.624) to
+(173.472, 108.624) um keeps a 4 um halo free of cells on every side. The
+sensor's LEF obstructs M1 to M7 over the whole box, and nothing of the block
+is routed on M1 to M7 over it. Only the sensor's own pin connections enter
+its outline, within 0.2 um of each pin.
+
+``VDD_TS`` runs on two M9 straps of its own, 1.6 um wide, from y = 87.874 to
+103.874 um at x = 149.672 to 151.272 um and 165.672 to 167.272 um. Eight M8
+to M9 vias join them to the sensor's four ``VDD_TS`` stripes on M8. The
+dedicated bump sits over the sensor and feeds both straps at their middle,
+(150.472, 95.874) and (166.472, 95.874) um on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fact
+     - shown by
+   * - sensor within 10 um of the outline's center (0.05 um)
+     - ``scripts/check_layout.py`` on the routed database
+   * - no cell, filler or tap cell within the 4 um halo
+     - ``scripts/check_layout.py`` on the routed database
+   * - no wire or via on M1 to M7 over the sensor (69,998 routed and 3
+       special nets read)
+     - ``scripts/check_layout.py`` on the routed database
+   * - M1 to M7 obstructed over the box in the sensor's LEF
+     - ``scripts/check_sensor_views.py``
+   * - two ``VDD_TS`` straps on M9 as the block's pins
+     - ``scripts/check_views.py`` on the hand-off LEF
+   * - ``VDD_TS`` feed points at the strap middles
+     - ``scripts/gen_bumps.py`` on the power grid database, compared with
+       signoff/hearne_fdb.bumps.toml by ``make signoff``
+   * - ``VDD_TS`` drop at the sensor
+     - ``scripts/check_sensor_ir.py`` on sign-off's ``ir`` result
+
+The origin, blockage and strap coordinates above were read from route_05's
+routed database with an odb query (runs/views_01.rst). The macro stage
+places the sensor and its blockage from fixed settings, and on route_07
+``scripts/check_layout.py`` found it 0.05 um from the die's centre, no cell
+in its halo and no wire over it on M1 to M7. No script of ours prints the
+coordinates on every run.
+
 The block uses M1 to M7 for signals and M8 and M9 for power, which is all of
-the stack, so the chip routes nothing over the block. The sensor's views (LEF,
-Liberty at the slow, typical and fast corners, and a Verilog stub) are handed
-over with the block and describe the keep-out.
+the stack, so the chip routes nothing over the block.
 
 Alarm path
 ----------
@@ -110,22 +355,11 @@ the sensor's ``ALARM`` output. It is an asynchronous level, so the chip's
 thermal controller must synchronize it and the chip must not time it as a
 clocked path. A synchronized copy inside the block can be read in TS_ALARM.
 
-Pin order
+Estimates
 ---------
 
-The pin order for the west and east neighbours and for the crossbar is
-written by the flow's pin placement stage once the outline is fixed at RTL
-freeze. It will be a table of each pin on the west, east and south edges, in
-order along the edge with its layer and position, written beside the
-hand-off LEF by ``make`` (``build/flow/pins/hearne_fdb_pin_order.csv``). Until
-then these rules hold:
-
-* The pass-through pins lie on M6 over the middle 70 um of the west and east
-  edges, and each bit leaves the east edge at the height at which it enters
-  the west edge, so neighbours on both sides see one order.
-* The lookup and response pins lie on M5 in the middle of the south edge,
-  below the lookup front.
-* ``ts_alarm`` lies on the north edge straight above the sensor.
-
-Figures that rest on the kit's typical-only macro views, such as the bank
-read time, macro power and pin positions, are estimates until sign-off.
+The banks and register files (``fakeram_256x128``, ``fakeregfile_32x46``,
+``fakeregfile_128x64``) have typical views only, which sign-off derates by
+10%. Every figure on this page that rests on them is an estimate: the timing
+models, the port slack and hold slack, and the IR drops, since the macro
+power adds fixed figures to what those views give.

@@ -15,6 +15,33 @@ foreach lib $libs {
   read_liberty $lib
 }
 
+# Hand-off constraints
+# The chip has no /opt/signoff/sdc.tcl, so each mode's constraints are read
+# here on the routed layout and written out with the port budgets' reference
+# register resolved. The SPEF comes first, because the reference register is
+# chosen when the constraints are read. One session holds one constraint set,
+# so each mode gets a slow-corner session of its own.
+if {[info exists ::env(VIEW_SDC)]} {
+  read_spef build/flow/final/$design.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set mode [file rootname [file tail $::env(VIEW_SDC)]]
+  set sdc $out_dir/${design}_$mode.sdc
+  write_sdc -no_timestamp $sdc
+
+  # write_sdc names each library cell with the library it was found in. The
+  # sensor's library is named by corner, so the library is left open to let
+  # the derates find the sensor at the fast corner too.
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/" text
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+  exit
+}
+
 # The port drivers stay out of the model, since they would be counted into
 # every arc of it, so the model reads a run-time copy of the constraints
 # without set_driving_cell.
@@ -31,7 +58,43 @@ set ::clock_tree_built 1
 read_sdc $out_dir/func_$corner.sdc
 read_spef build/flow/final/$design.spef
 
-write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+set model $out_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model
+
+# Supply pins
+# The model writer lists the supply ports as plain inputs. They are rewritten
+# as pg_pin groups, so that the chip's tools take them as supplies. VDD_TS is
+# the sensor's own 0.7 V rail at every corner.
+set file [open $model]
+set text [read $file]
+close $file
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> core_voltage]} {
+  error "$model has no nom_voltage"
+}
+set voltages {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$type eq "GROUND"} {
+    set pg_type primary_ground
+    set voltage 0
+  } else {
+    set pg_type primary_power
+    set voltage [expr {$name eq "VDD_TS" ? 0.7 : $core_voltage}]
+  }
+  lappend voltages "  voltage_map ($name, $voltage);"
+  set pattern [string map [list NAME $name] {\n    pin\("NAME"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}}]
+  set group "\n    pg_pin(\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : $name;\n    }"
+  if {[regsub $pattern $text $group text] != 1} {
+    error "$model does not list $name as a plain input"
+  }
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1[join $voltages \n]\n" text
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
