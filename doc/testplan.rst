@@ -140,8 +140,11 @@ Runs
        counters, one count per way for a lookup with errors in two ways,
        none for a lookup that took an earlier result, and TBL_CHECK_FLIP
        cleared. Every read that ends with OKAY must leave TBL_STATUS[1:0]
-       clear, in this run and all others.
-     - SEC-DED, error capture
+       clear, in this run and all others. Then keys with a check-bit error
+       repeat every 2, 3 and 4 cycles while the CPU writes slots outside
+       their buckets, and CNT_ECC_CORRECTED must count only the first lookup
+       of each key.
+     - SEC-DED, error capture, coalescing beside table writes
    * - ``cpu_collide``
      - A boot write issued during the initialization after the power-on
        reset. CPU reads of a bank that lookups use three cycles in four.
@@ -389,7 +392,11 @@ Mutants
 
 Sign-off's mutants check runs every bench run against single-bit changes of
 the RTL. The cases below were added for mutants that had survived, and each
-states a rule of the Interface.
+states a rule of the Interface. Two survivors are answered by a proof
+instead, and two stay open. With the bench as it stands, ``signoff run
+--only mutants`` catches 29 of the 30 mutants drawn over all modules (one
+more was proved equivalent by the check itself) and 17 of the 20 in control
+logic, and lists 19, 93, 100 and 102 of its draw as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -418,23 +425,26 @@ states a rule of the Interface.
        cleared bits and outlive four passes. Before the hit-and-stale unit
        marked the words of dropped hits, this case also found three of the
        64 slot 0 entries deleted at the next visit.
-   * - coalescing voided by any table write, read-ahead of the learn queue
-     - No case. Each costs bank reads or a cycle of the insert engine, and
-       the Interface states only bounds (one insert every 4 cycles, a CPU
-       answer within 16 cycles), which every run still sees met with these
-       changes.
-   * - the CAM's reclaim search always finding an entry
-     - No case. The reclaim output checks the chosen entry's state again,
-       so a search that finds nothing offers nothing.
+   * - coalescing voided by a table write anywhere, in the compare with
+       the lookup three ahead (``fdb_lookup_front``)
+     - Keys repeating every 2, 3 and 4 cycles, each with a check-bit error
+       in one way, while the CPU writes invalid entries to three slots
+       outside their buckets per stream (``ecc``). A repeat within four
+       lookups reads no bank and counts no error unless a write reached one
+       of its buckets, so each stream adds one to CNT_ECC_CORRECTED per key.
+       Caught in ``ecc``: each CPU write sends one repeat to its banks, and
+       the counter reads 24 instead of 21 after the 3-cycle stream.
+   * - learn queue macro written on the falling edge (``fdb_queue_ram``)
+     - No case, proved equivalent at the ports of ``fdb_learn_queue``
+       (see below). The write inputs come from flops, and the queue never
+       reads a word in the cycle in which it writes it, so a write half a
+       cycle early stores the same word and no read sees the difference.
    * - buffer write allowed during the initialization (``fdb_hit_stale``)
-     - No case. Nothing can be waiting to be written then, since the core
-       reset clears every pending bit write and no lookup, insert or table
-       command runs during the initialization.
-   * - learn queue macro written on the falling edge
-     - No case. The queue never reads the word that it writes in the same
-       cycle, and its write inputs come from flops, so in a zero-delay
-       simulation a write on the falling edge stores the same data at the
-       same address as one on the rising edge. No port shows the difference.
+     - No case, proved never to take effect in ``hearne_fdb`` (see below).
+       The core reset clears every pending bit write, and no lookup, table
+       write or sweeper step reaches the unit during the initialization.
+       At the unit's own ports the change does show: a table write that
+       arrives during the initialization is lost.
    * - way 5's free flag stuck at 1 (``fdb_way``)
      - A learn whose eight buckets are all taken at its lookup, with a CPU
        write of an invalid entry to its slot in way 5 handshaked just after
@@ -451,6 +461,98 @@ states a rule of the Interface.
        fff outlives three passes. From an all-zero start slot 000 shows it,
        and from a random start the case passes, since the slot is then
        random.
+
+Two survivors of the check stay open. Both move an insert by one cycle
+without changing what it does, and the Interface fixes neither the cycle in
+which an insert leaves the queue nor the order of pending inserts. A case
+for either would have to copy the RTL's own timing.
+
+* The learn queue's read-ahead held back whenever a staging write comes in
+  the cycle in which the head leaves (``stage_addr == head_plus_one`` held
+  at 1 in ``fdb_learn_queue``). The next head is then read a cycle late, so
+  it can enter the pending inserts a cycle late, which happens only while
+  more learns arrive behind it. The learn latency of the Interface is
+  bounded only for a learn into an empty queue, where this path is not
+  used, and the insert rate of one every four cycles is still met in the
+  workload run.
+* The CAM's reclaim search always reporting a waiting entry
+  (``reclaim_found`` held at 1 in ``fdb_pending_cam``). The claim pick then
+  stays pointed at entry 0 when nothing waits, so an insert that starts
+  waiting in entry 0 in the next cycle is offered one cycle early, and
+  ahead of a higher entry that starts waiting in the same cycle.
+
+Proofs
+~~~~~~
+
+The two proofs build their models with Yosys from the RTL and a copy of one
+file with the change applied, in a work folder (by default under
+``build/mutants``), and run ABC on them. Both start from all flip-flops and
+memory words at zero, like the proofs of the sign-off check, and take every
+input free in every cycle. Each has a control that must fail, to show that
+the check can find a difference.
+
+``tests/mutants/queue_ram_clock.sh`` compares ``fdb_learn_queue``, with
+``fdb_queue_ram`` and the macro model ``rtl/models/fakeregfile_32x46.v``,
+with a copy in which the low macro's ``wclk`` is ``!clk``. Yosys's
+``clk2fflogic`` models both clock edges, and
+``tests/mutants/queue_ram_clock_top.v`` drives the clock, one edge a step,
+with the inputs free at every half cycle. ABC's phase abstraction folds two
+steps into one frame, in which both copies of each memory word agree, and
+signal correspondence and induction then close the proof. The control
+compares the macro pair alone, where a read in the cycle of a write to the
+same word shows the change.
+
+::
+
+  $ tests/mutants/queue_ram_clock.sh
+  (null)  : i/o =  846/    2  lat =16388  and =  84056  lev = 20
+  (null)  : i/o =  846/    2  lat = 8875  and =  64690  lev = 19
+  Networks are equivalent.  Time =   190.82 sec
+  queue_ram_clock: fdb_learn_queue EQUIVALENT
+
+  $ tests/mutants/queue_ram_clock.sh --control
+  (null)  : i/o =  208/    2  lat =10673  and =  47631  lev = 16
+  (null)  : i/o =  208/    2  lat = 3037  and =  17735  lev = 16
+  Networks are not equivalent.
+  queue_ram_clock: fdb_queue_ram NOT PROVED, see .../abc.log
+
+``tests/mutants/hit_stale_init.sh`` works on ``hearne_fdb``. The change
+lets ``buffer_write`` rise in a cycle with ``init_write`` high, so the two
+designs can part only after a cycle in which ``init_write`` and the rest of
+the buffer-write condition are both true. We prove with the observer in
+``tests/mutants/hit_stale_init_watch.v`` that the original never reaches
+such a cycle, so ``buffer_write`` is the same in every reachable state and
+both designs run alike. The table
+initialization, lookup front, bank arbiter, result merge, insert engine,
+sweeper and hit-and-stale unit are kept. The reset synchronizers, ways,
+CAM, learn queue, AXI slave, registers, CPU access, sensor interface,
+sensor, pass-through and the hit-and-stale macro are cut out at their pins,
+which leaves their outputs free and so covers more than the design can do.
+With ``--unit`` the script compares ``fdb_hit_stale`` alone with its
+changed copy and finds the difference, and with ``--control`` it asks for
+the buffer write without the initialization term, which is reachable. A
+miter of the two designs on the same cut stayed undecided after 15 minutes
+of PDR, which is why we prove the term instead.
+
+::
+
+  $ tests/mutants/hit_stale_init.sh
+  check   : i/o = 3527/    1  lat = 2488  and =  44008  lev = 50
+  check   : i/o = 3527/    1  lat = 2450  and =  40469  lev = 48
+  Property proved.  Time =     1.51 sec
+  hit_stale_init: design PROVED
+
+  $ tests/mutants/hit_stale_init.sh --unit
+  check   : i/o = 3368/    1  lat = 1278  and =  39253  lev = 50
+  check   : i/o = 3368/    1  lat = 1182  and =  35221  lev = 49
+  Output 0 of miter "check" was asserted in frame 7.  Time =    21.25 sec
+  hit_stale_init: unit NOT PROVED, see .../abc.log
+
+  $ tests/mutants/hit_stale_init.sh --control
+  check   : i/o = 3529/    1  lat = 2488  and =  44005  lev = 50
+  check   : i/o = 3529/    1  lat = 2450  and =  40398  lev = 48
+  Output 0 of miter "check" was asserted in frame 3.  Time =     0.85 sec
+  hit_stale_init: control NOT PROVED, see .../abc.log
 
 Four-state check
 ----------------
@@ -470,7 +572,7 @@ Limits
 
 * The bench cannot override ``CAM_DEPTH``, so ``learn_burst`` runs at the
   depth that STATUS[20:16] reports. Where that field is out of range the run
-  fails and goes on with the planned depth of 16.
+  fails and goes on with a depth of 16.
 * Placement is checked loosely: least-loaded placement is judged only by the
   spread of eight sampled keys.
 * The aging cases depend on the schedule that the Interface states. A
