@@ -11,9 +11,8 @@ aging and ordering.
 
 Severity is high for a wrong answer, a lost or duplicated entry, or corrupted
 state in normal operation, medium for the same under a particular sequence,
-error or reset, and low for a figure or margin that was wrong. A check marked
-"planned" belongs to a later stage of the flow and does not exist yet.
-Testbench runs are given by their ``+test=`` name.
+error or reset, and low for a figure or margin that was wrong. Testbench runs
+are given by their ``+test=`` name, and flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +110,19 @@ Testbench runs are given by their ``+test=`` name.
        a quadrant, and the strips hold its flops.
      - floorplan check in CI (``scripts/check_floorplan.py``). At RTL
        freeze the outline came to 314.7 x 185.0 um (core), so the strips
-       are 16.95 um high with 617 tracks, and the first full pass routed
-       globally without overflow (runs/groute_02.rst).
+       are 16.95 um high with 617 tracks. The first full pass routed
+       globally without overflow (runs/groute_02.rst), and route_06 routed
+       to 0 markers with 0 DRC violations in sign-off (runs/route_06.rst).
    * - R8
      - With the divide-by-16 counter on a scan chain, its top bit follows the
        scan data, so ``ts_clk`` can toggle at 125 MHz in ``shift`` while
        sign-off times 64 ns.
      - low
      - The four counter flops stay off the chains and count in both modes.
-     - scan shift simulation (planned), which also measures the ``ts_clk``
-       period, and sign-off timing of ``ts_clk`` in ``shift``
+     - scan shift simulation of the final netlist (``scripts/scan_shift.sh``
+       in ``make signoff``), which also measures the ``ts_clk`` period: 54
+       rising edges in 873 cycles, every period 16 cycles (route_06). Sign-off
+       times ``ts_clk`` in ``shift`` as ``clk``/16 (route_06).
    * - R9
      - An entry that is hit in each cycle can be deleted by the sweeper. Its
        lookups coalesce and read no bank, so a cancel counted from a bank
@@ -159,7 +161,9 @@ Testbench runs are given by their ``+test=`` name.
      - high
      - Both edges of each reset are synchronized by two flops on ``clk``,
        and the synchronizer output is used as a synchronous reset.
-     - ``core_reset`` and ``axi_reset``, each reset alone in mid-traffic
+     - ``core_reset`` and ``axi_reset``, each reset alone in mid-traffic.
+       Sign-off ``crossings`` passes its synchronizer check on the two reset
+       crossings and finds no crossing without an entry (route_06).
    * - R13
      - Five keys repeating at line rate are five lookups apart, beyond the
        coalescing window. If their buckets in one way share a bank, that

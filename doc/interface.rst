@@ -420,7 +420,7 @@ is dropped as a duplicate. Once a lookup of the key has hit, all later lookups h
 the entry is deleted or overwritten.
 
 The queue and the pending inserts absorb a burst of at least 32 +
-``CAM_DEPTH`` distinct new keys (48 at the planned depth) at one lookup per
+``CAM_DEPTH`` distinct new keys (40 at the built depth of 8) at one lookup per
 cycle without a drop. With random keys the block sustains one insert every
 four cycles.
 

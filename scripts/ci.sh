@@ -33,8 +33,10 @@ run model python3 -m pytest model -q -p no:cacheprovider
 run packages python3 scripts/gen_packages.py --check
 run sensor_views python3 scripts/check_sensor_views.py
 run xcheck bash scripts/xcheck.sh
-run function signoff_run build/ci/function --only lock,design,bench,goals,coverage,mutants
+# The outline goals need the placement check's figures, so the function run
+# comes after the flow and measures the placed database as well.
 run flow make flow-ci
+run function signoff_run build/ci/function --only lock,design,bench,placement,goals,coverage,mutants -D layout=place
 run early signoff_run build/ci/early --early build/flow/place/hearne_fdb.odb
 
 echo "$passed passed, $failed failed"

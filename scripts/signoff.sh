@@ -49,6 +49,8 @@ run sensor_ir python3 scripts/check_sensor_ir.py build/signoff/hearne_fdb/ir/VDD
 run scan_shift bash scripts/scan_shift.sh build/flow/final/hearne_fdb.v
 run layout openroad -python scripts/check_layout.py --odb build/flow/final/hearne_fdb.odb \
   --floorplan build/flow/floorplan/hearne_fdb.odb --config flow/config.mk
+run pin_order openroad -python scripts/check_pin_order.py --odb build/flow/final/hearne_fdb.odb
+run views make check-views
 for corner in slow fast; do
   run clocks_$corner env CHECK_ODB=build/flow/final/hearne_fdb.odb CHECK_CORNER=$corner \
     CHECK_SPEF=build/flow/final/hearne_fdb.spef \

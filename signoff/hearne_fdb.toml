@@ -3,9 +3,13 @@ design = "design.json"
 # The flat block has about 65,000 cells, so the tools get three times their usual time.
 patience = 3
 
+# CI measures the outline on the placed database (-D layout=place).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth/hearne_fdb.v"
-odb = "build/flow/final/hearne_fdb.odb"
+odb = "build/flow/$layout/hearne_fdb.odb"
 gds = "build/flow/gds/hearne_fdb.gds"
 
 [[mode]]

@@ -12,65 +12,101 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_05 (`make picture-final`).
-M6 (horizontal) and M5 (vertical) wires cover most of it. The open square at
-the center is the sensor in its keep-out, which no wire crosses. The 16 banks
-lie in four quadrants along the north and south edges, and the central column
-holds the logic, the hit-and-stale macro and the two learn-queue macros.
+The picture is the routed database of run route_07 (`make picture-final`).
+The 16 banks stand in four columns at each end of the die, and the register
+files sit above and below the sensor at the centre, which is drawn with its
+4 um halo. Of the routing only the pass-through is drawn, from the west pins
+to the east pins over the grey standard cells.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `bench` and `goals` |
-| lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload` |
-| insert interval | at most 4 cycles | 2.62 | bench `+test=workload` |
-| pass-through latency | exactly 3 cycles | 3 | bench `+test=workload` |
-| size | about 48,000 cells | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), each way mapped on its own; 67,552 placed cells after routing | runs/synth_cells.txt, route_05, runs/cam_depth.rst |
-| outline | 54% at the floorplan, 1.7:1 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,384 um2), 54.0% | place_11, `scripts/check_layout.py` |
-| utilization after routing | | 57.0% (cells and macros over the core; taps, fill and decaps not counted) | route_05, `scripts/check_layout.py` |
-| setup, 840 ps | slack at least 0 | func: -19.5 ps at SS (11 endpoints, TNS -59.2 ps), +139.8 ps at TT, +187.7 ps at FF; shift met | route_05, signoff `slack` |
-| hold | slack at least 0 | func: met at every corner (+2.2 ps at FF); shift: -40.6 ps at SS, -38.6 at TT, -36.0 at FF (4 endpoints, the resets into their synchronizers' SI) | route_05, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 370.5 ps and 57.3 ps at SS, 257.8 ps and 52.4 ps at FF; port skew 25.8 ps at SS (signoff, limit 42 ps) | route_05, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 47.3 ps at SS, one buffer, no register | route_05, `scripts/check_clocks.tcl` |
-| SLVT share | at most 25% | 1.1% (756 of 67,552 cells) | route_05, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 after the repair rounds | route_05 |
-| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` passes | route_05 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,219 markers of the rules that stock blocks break too); `lvs` passes | route_05 |
-| power | | 159.3 mW on the workload at 840 ps | route_05, signoff `power` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 2.24%, VSS 2.69%; `VDD_TS` 0.047% | route_05, signoff `ir`, `scripts/check_sensor_ir.py` |
+| lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
+| insert interval | at most 4 cycles | 2.62 | bench `+test=workload`, signoff `goals` |
+| pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
+| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,486 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_07, runs/cam_depth.rst |
+| outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
+| utilization after routing | | 57.8% (cells and macros over the core; taps, fill and decaps not counted) | route_07, signoff `placement` |
+| setup, 840 ps | slack at least 0 | func: -3.3 ps at SS (1 endpoint, into a bank RAM's address), +129.2 ps at TT, +180.0 ps at FF; shift +448.1 ps | route_07, signoff `slack` |
+| hold | slack at least 0 | met in both modes at every corner: +14.7 ps at SS, +14.3 ps at TT, +2.7 ps at FF | route_07, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 367.7 ps and 55.1 ps at SS, 252.4 ps and 46.5 ps at FF; port skew within 42 ps in func; clock slew 23.8 ps at TT (limit 60 ps) | route_07, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 51.9 ps at SS, one buffer, no register | route_06 and route_07, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 290.9 ps at SS (route_06 before the ECO: 7 pins over at SS, 11 at FF) | route_07, signoff `electrical` |
+| SLVT share | at most 25% | 1.6% (1,075 of 68,486 cells) | route_07, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_06, route_07 |
+| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` passes | route_07 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,264 markers of the rules that stock blocks break too); `lvs` passes | route_07 |
+| power | | 159.5 mW on the workload at 840 ps | route_07, signoff `power` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_07, signoff `ir`, `scripts/check_sensor_ir.py` |
 | line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 16 of 20; survivors 19, 91, 93, 100, 102 | signoff `mutants` in `make ci`, doc/testplan.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 17 of 20; 19 and 102 proved equivalent by runs, 93 and 100 open | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_05, runs/stitch_01.rst |
+| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_07, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_07 |
 
-Figures of route_05 come from `make signoff` on a clean checkout of commit
-1bb3de8, with an empty `build/` and `HOME`, on 4 threads and the detailed
-route on 12 (runs/route_05.rst). Its detailed route was killed once by the
-kernel's out-of-memory killer while another sign-off run shared the machine,
-and `make signoff` was started again in the same checkout, where every stage
-before the route stage was kept by its key. The sign-off run ran in both
-modes at SS, TT and FF with parasitics extracted by the command. Paths at the
-fakeram and fakeregfile macros rest on their typical-only views and their
-power on fixed figures, so those timing, power and IR figures are estimates.
-The mutant figures come from the bench of commit e5fc46d (`--only mutants`).
-route_04 (runs/route_04.rst) is the same flow with flat synthesis and the
-older grid, from a clean checkout of 6b1bbfc.
+Figures of route_07 come from the ECO stage with a second route over the
+whole die on route_06's routed database, then fill, final, GDS and `make
+signoff` with `RECORD=1`, in a clone of commit e2aef48 (runs/route_07.rst).
+The stages through the route stage were copied from route_06's checkout and
+kept by their keys. route_06 is `make signoff` on a clean clone of commit
+7a94e5f with an empty `build/` and `HOME`, on 4 threads and the detailed
+route on 12 (runs/route_06.rst). It was started again three times in the
+same checkout, after commits that changed only the ECO stage, the Makefile's
+exports, the views and documents, and each start kept the earlier stages by
+their keys. Its ECO stage reported the routed database's misses without a
+second route. The sign-off runs time both modes at SS, TT and FF with
+parasitics that they extract themselves. Paths at the fakeram and
+fakeregfile macros rest on their typical-only views and their power on fixed
+figures, so those timing, power and IR figures are estimates. The mutant
+figures come from `signoff run --only mutants` on the bench of commit
+9742147.
 
-The design is not signed off. The whole `signoff run` on route_05 ends in
-`SIGNOFF FAIL` with 23 checks passed, among them IR drop, DRC, LVS, routing,
-equivalence, power, the netlist simulations, crossings and the SDC. Of its
-fails, three were pending rows with nothing left under them (IR drop, clock
-port skew and func hold now pass) and one the recorded figures of route_03.
-It leaves open setup at SS on 11 endpoints (-19.5 ps), hold in shift where
-the resets enter their synchronizers (4 endpoints), slew on 142 pins at SS,
-most of them on the scan enable tree, and clock slew on 7 pins, each of which
-is in `signoff/pending` with its figure. With the rows renewed, `--only
-slack,ir,clocks,electrical` on the same database passed `ir` and left slack,
-clocks and electrical open. runs/signoff.csv still holds route_03's figures
-until a whole run with `RECORD=1`. The locked planned size
-(`cells = 96000`) is twice the requirement's 48,000 cells, so
-`signoff/pending` lists it as well.
+The design is not signed off. The whole `signoff run` on route_07 ends in
+`SIGNOFF OPEN hearne_fdb (not signed off): 26 passed; open: slack`.
+Routing, DRC, LVS, electrical, IR drop, clocks, equivalence, crossings,
+power, the netlist simulations, the SDC and the goals pass. One item stays
+open in `signoff/pending`: setup at SS misses by 3.3 ps on one endpoint, the
+address of way 0's second bank RAM, whose view is typical only. The learn
+queue's duplicate filter, which missed by 19.5 ps in route_05 and 17.9 ps in
+route_06 after two route stage repairs, meets after the ECO stage's repair
+on the routed extraction and its second route over the whole die. A route
+among the kept wires instead did not converge (runs/route_06.rst). That ECO
+route takes about an hour and 38 GB, so `make signoff` from a clean checkout
+now runs about four hours; it has not yet been run from a clean checkout
+with the ECO route in it.
+
+The locked `cells = 96000` is the reference of sign-off's size check, set at
+twice the estimate, and not the planned size, which is the 55,930 logic
+cells at synthesis (cells by unit in doc/plan.rst, Size).
+
+CI judges the four bench goals and the two outline goals on every landing:
+its function run takes signoff's bench and its placement check on the placed
+database (`-D layout=place`), which gives the die's area and aspect.
+`make signoff` judges all six again on the final database.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of route_07's database, the best routed one: the
+views that `make views` built from it (GDS, abstract LEF, timing models at SS
+and FF, netlist, SPEF, both modes' constraints, the sensor's views and the
+pin order table), which `make check-views` read back with 16 of 16 checks
+passing. The block is not signed off. `signoff run signoff/hearne_fdb.toml
+--release` on that database printed:
+
+    SIGNOFF FAIL hearne_fdb (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release run takes no pending row, so the open setup item fails there. A
+first release run on the same database also failed `record`, because the
+checkout's runs/signoff.csv had been reset to the committed figures of
+route_03 before the run read it; the run above read route_07's.
+
+| | route_07 |
+|---|---|
+| closed | function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, SDC and exceptions, hold in both modes at every corner, setup at TT and FF and in shift, electrical, clocks (port skew, clock slew), routing, DRC, LVS, power grid and IR drop, power, placement, the goals, and the own checks (feed points, sensor rail, scan shift, layout, clocks, four-state reset, pin order, views) |
+| open | setup at SS in func, -3.3 ps on one endpoint (`u_way_0.u_bank_1.u_ram.u_macro/addr_in[4]`, an estimate on the RAM's typical-only view) |
+| figures from | route_06's stages to the detailed route (`make signoff` on a clean clone of 7a94e5f), then the ECO stage with its second route, fill, final, GDS and `make signoff` at commit e2aef48 (runs/route_06.rst, runs/route_07.rst) |
 
 ## RTL freeze
 
@@ -93,12 +129,15 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, signoff's design, bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, the flow through placement with the floorplan check, signoff's design, bench, placement (on the placed database), goals, coverage and mutants, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
-| `make gds` | the whole flow: scan stitching, clock tree, global route with repair, useful skew, detailed route, fill, final database, netlist and SPEF, and the GDS |
+| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction, fill, final database, netlist and SPEF, and the GDS |
+| `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
+| `make pin-order` | the pin order table from the pin placement (scripts/hearne_fdb.pin_order.csv, generated) |
 | `make picture-final` | the routed layout picture (runs/final_layout.png) |
-| `make views` | the hand-off views: timing models at both corners, abstract LEF, netlist, SPEF, constraints and GDS |
-| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, four-state reset, layout, clocks at both corners); hours, outside CI; `RECORD=1` renews runs/signoff.csv |
+| `make views` | the hand-off views: timing models at both corners, abstract LEF, netlist, SPEF, both modes' constraints written out by OpenSTA, GDS, the sensor's views and the pin order table |
+| `make check-views` | reads the views back as the chip would (`scripts/check_views.py`) |
+| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, layout, clocks at both corners, four-state reset, pin order, hand-off views); hours, outside CI; `RECORD=1` renews runs/signoff.csv |
 | `make model` | the Murphi models of the table protocol (outside CI) |
 | `signoff run signoff/hearne_fdb.toml --only lock,design,bench --out DIR` | the testbench runs alone |
 
