@@ -154,10 +154,6 @@ REPAIR_CAP_MARGIN = 20
 REPAIR_HOLD_DELAY_CELL = HB4xp67_ASAP7_75t_L
 REPAIR_HOLD_SETUP_GUARD_PS = 150
 REPAIR_PORT_BUFFER = BUFx2_ASAP7_75t_L
-# The ECO stage repairs on the routed database's extraction. Its setup margin
-# covers the difference between a new net's estimate and its extraction.
-REPAIR_ECO_SETUP_MARGIN_PS = 15
-REPAIR_ECO_HOLD_MARGIN_PS = 10
 
 # Global route
 GROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
@@ -179,6 +175,14 @@ DROUTE_THREADS = 12
 # 3,611 s and at most 37.9 GB on 12 threads, alone on the machine.
 DROUTE_ECO_THREADS = 12
 ECO_REROUTE = 1
+# The ECO stage repairs on the routed database's extraction. Its setup margin
+# covers the second route over the whole die, which moves every net: on
+# route_07 a repair to +11.9 ps (margin 15 ps) came back from the second route
+# at -3.3 ps, 15.2 ps lower on another path. 25 ps keeps the +10 ps aim at SS
+# through a shift of that size. The names start with ECO_ so that only the ECO
+# stage's key holds them.
+ECO_SETUP_MARGIN_PS = 25
+ECO_HOLD_MARGIN_PS = 10
 ROUTE_END_ITERATION = 64
 ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

@@ -83,19 +83,19 @@ if {!$misses || !$::env(ECO_REROUTE)} {
 
   # Repair
   # Nets that a move changes are estimated from placement with a wire 1.5 times
-  # the platform's, as in the global route stage. Setup keeps REPAIR_ECO_SETUP_MARGIN_PS,
+  # the platform's, as in the global route stage. Setup keeps ECO_SETUP_MARGIN_PS,
   # since the estimate of a new net is not its extraction. Hold is repaired at
   # both corners under the flow's constraints, which time the scan paths and the
   # resets as the shift mode does.
   set_wire_rc -signal -resistance [expr {1.5 * 3.23151E-02}] -capacitance [expr {1.5 * 1.73323E-01}]
   global_route -start_incremental
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(REPAIR_ECO_SETUP_MARGIN_PS) -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
   set_dont_use $::env(REPAIR_SLVT_CELLS)
   unset_dont_use $::env(REPAIR_HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(REPAIR_ECO_HOLD_MARGIN_PS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
   set_dont_use $::env(REPAIR_HOLD_CELLS)
-  repair_hold_pins $::env(REPAIR_ECO_HOLD_MARGIN_PS) eco_hold_pin
+  repair_hold_pins $::env(ECO_HOLD_MARGIN_PS) eco_hold_pin
   set repaired [summary_line "repaired"]
   global_connect
 
