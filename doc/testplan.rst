@@ -393,10 +393,11 @@ Mutants
 Sign-off's mutants check runs every bench run against single-bit changes of
 the RTL. The cases below were added for mutants that had survived, and each
 states a rule of the Interface. Two survivors are answered by a proof
-instead, and two stay open. With the bench as it stands, ``signoff run
---only mutants`` catches 29 of the 30 mutants drawn over all modules (one
-more was proved equivalent by the check itself) and 17 of the 20 in control
-logic, and lists 19, 93, 100 and 102 of its draw as survivors.
+instead, and two stay open because no rule of the Interface tells them from
+the RTL. With the bench as it stands, ``signoff run --only mutants`` catches
+29 of the 30 mutants drawn over all modules (one more was proved equivalent
+by the check itself) and 17 of the 20 in control logic, against bars of 26
+and 14, and lists 19, 93, 100 and 102 of its draw as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -461,25 +462,115 @@ logic, and lists 19, 93, 100 and 102 of its draw as survivors.
        fff outlives three passes. From an all-zero start slot 000 shows it,
        and from a random start the case passes, since the slot is then
        random.
+   * - read-ahead of the next queue entry held back by any staging write
+       in the cycle in which the head leaves (``fdb_learn_queue``, survivor
+       93)
+     - No case. Only inserts queued behind others are delayed, and the
+       Interface bounds none of them (see below).
+   * - claim pick kept on CAM entry 0 when no insert waits
+       (``fdb_pending_cam``, survivor 100)
+     - No case. One claim moves by a cycle and can change places with
+       another, and the Interface leaves the claim order free (see below).
 
-Two survivors of the check stay open. Both move an insert by one cycle
-without changing what it does, and the Interface fixes neither the cycle in
-which an insert leaves the queue nor the order of pending inserts. A case
-for either would have to copy the RTL's own timing.
+Open survivors
+~~~~~~~~~~~~~~
 
-* The learn queue's read-ahead held back whenever a staging write comes in
-  the cycle in which the head leaves (``stage_addr == head_plus_one`` held
-  at 1 in ``fdb_learn_queue``). The next head is then read a cycle late, so
-  it can enter the pending inserts a cycle late, which happens only while
-  more learns arrive behind it. The learn latency of the Interface is
-  bounded only for a learn into an empty queue, where this path is not
-  used, and the insert rate of one every four cycles is still met in the
-  workload run.
-* The CAM's reclaim search always reporting a waiting entry
-  (``reclaim_found`` held at 1 in ``fdb_pending_cam``). The claim pick then
-  stays pointed at entry 0 when nothing waits, so an insert that starts
-  waiting in entry 0 in the next cycle is offered one cycle early, and
-  ahead of a higher entry that starts waiting in the same cycle.
+Survivor 93 holds ``stage_addr == head_plus_one`` at 1 in
+``fdb_learn_queue``. The read-ahead is then skipped whenever the head leaves
+in a cycle with a staging write, not only when that write goes to the next
+entry, so the next entry reaches the head and enters the CAM one cycle late.
+The staged word can differ from the next entry only while at least three
+inserts are queued, the head included, and a learn was queued in the cycle
+before. A learn that enters an empty queue is therefore never delayed. In a
+train of learns at one lookup a cycle the hand-over from the queue to the
+CAM slows from one insert every two cycles to one every three.
+
+We measured this on copies of the RTL with the change applied, with a probe
+on the CAM allocation added to a copy of the bench. It gives, for each key
+of a train of twelve new keys into an empty queue with the banks otherwise
+idle, the number of cycles from its learn to the first presentation from
+which its lookups hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 16
+
+   * - key of the train
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 12
+   * - original
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 23
+   * - survivor 93
+     - 12
+     - 14
+     - 16
+     - 18
+     - 19
+     - 20
+     - 21
+     - 26
+
+The Interface bounds this latency at 16 cycles only for a learn that finds
+the queue empty and a pending-insert entry free, which here is the first key
+(12 cycles in both). The later keys find earlier learns ahead of them, and
+for them the Interface gives no bound. The original already takes 17 cycles
+for the sixth key, so a bound on the first few keys of a train would only
+copy the RTL's timing. Both designs meet the other two figures of the
+Interface with room. Trains of 50 keys in the original and of 46 with the
+change are absorbed without a drop (trains of 52 and 48 are not), against 40
+required, and the workload's insert burst runs at 2.62 cycles per insert in
+the original and 3.00 with the change, against at most 4. At the ports the
+change shows only in the timing of single events: a lookup of a later key of
+a train may answer miss up to three cycles longer (and, with its learn flag,
+count in CNT_DROP_DUP rather than CNT_HITS), STATUS shows other queue and
+CAM levels during a burst, CNT_INSERTS counts a cycle later, and an insert
+can take another way when the free banks or the occupancy counters have
+changed in between. In the check's runs it first shows as a STATUS read in
+``core_reset`` and ``review_cases``, and in ``workload`` as a lookup of an
+idle entry that still hits where the original has already deleted it, both
+within the aging window of the Interface.
+
+Survivor 100 holds the condition that sets ``reclaim_found`` at 1 in
+``fdb_pending_cam``, so the claim pick counts as holding an entry in every
+cycle. When no insert waits to claim, both designs point the pick at entry 0,
+but only the changed one offers that entry in the next cycle. An insert
+that starts waiting in entry 0 in that cycle is then offered one cycle
+early, and ahead of a higher entry that starts waiting in the same cycle,
+which the original offers first. An insert starts waiting when it is
+admitted while the claim stages are busy, when its verify read finds the
+slot taken and ways remain in its mask, or when a CPU store or another
+unit's write sends it back. The change reaches neither the CAM allocation
+nor the CAM probe, so the learn latency and the lookups of pending inserts
+stay as they are. It moves work without adding any, so the trains above run
+as in the original, and the workload's insert burst takes 2.46 cycles per
+insert. What changes at the ports is the cycle of one claim and of the
+write after it, with the CAM level in STATUS, the cycle in which CNT_INSERTS
+counts and, where two inserts compete for a slot or the occupancy counters
+change between their claims, the way that each takes. The Interface lets an
+insert whose slot is reserved take another way or wait, and gives no order
+between pending inserts, so a placement check would copy the RTL's claim
+order. In the check's runs it first shows as a CPU table read in
+``workload`` and a STATUS read in ``review_cases``.
+
+Both stay listed as survivors, since the bars are met without them. A case
+for either would need a rule that the specification does not state, such
+as a rate at which the queue hands inserts to free CAM entries or a
+latency bound for the later learns of a train (survivor 93), or an order in
+which pending inserts claim (survivor 100). Adding one is a decision on the
+specification, not on the testbench.
 
 Proofs
 ~~~~~~
