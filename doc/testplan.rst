@@ -676,3 +676,12 @@ Limits
   cycles. Every such shift is legal stimulus, and the checks hold for each.
 * R7 and R8 are covered by other checks, and the model-checking
   counterexamples by ``make model``.
+* The duplicate filter's rule disagrees between the documents. The
+  Interface compares pending inserts by their full key, and the RTL does so,
+  so a new key whose signature equals that of an insert already in the
+  pending inserts is queued (seen in a scratch run while the survivors were
+  analysed). The plan's learn rule says that a signature is released only
+  when its insert leaves the pending inserts, and the reference model
+  (``_is_duplicate`` in model/fdb_model.py) drops such a key. The bench
+  follows the Interface and has no case for this. The plan and the model are
+  not yet brought in line.
