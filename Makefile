@@ -118,13 +118,14 @@ route: skew
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
-# repair and a second detailed route
+# repair and a second detailed route, then threshold swaps on the final wires
 export $(filter ECO_%,$(.VARIABLES))
 
 .PHONY: eco
 eco: route
-	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
-	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
+	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/eco_vt.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
+	  ( openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl && \
+	  $(OPENROAD) flow/eco_vt.tcl ))
 
 export FILL_OTHER_VT_CELLS
 

@@ -555,6 +555,13 @@ repair also meets hold on the scan paths, which only ``shift`` times, and
 keeps the slew of the scan enable tree, which is a constant in both modes.
 Sign-off never reads that file.
 
+After detailed routing, the ECO stage extracts the routed database and
+repairs setup, slew and hold on that extraction, with 25 ps of setup margin.
+It then removes every signal wire and routes the whole die again, which
+moves each path by some picoseconds. A last step swaps the threshold flavour
+of cells on paths still within 15 ps of setup at SS. The three flavours of a
+cell share their layout except the implant, so the swap keeps every wire.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
