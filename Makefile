@@ -118,19 +118,23 @@ route: skew
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
-# repair and a second detailed route, then threshold swaps on the final wires
-export $(filter ECO_%,$(.VARIABLES))
+# repair and a second detailed route
+export $(filter ECO_% SWAP_%,$(.VARIABLES))
 
-.PHONY: eco
+.PHONY: eco swap
 eco: route
-	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/eco_vt.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
-	  ( openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl && \
-	  $(OPENROAD) flow/eco_vt.tcl ))
+	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
+	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
+
+# Threshold swaps on the final wires
+swap: eco
+	$(call run_stage,swap,$(BUILD)/eco/$(DESIGN).odb flow/swap.tcl flow/hold.tcl $(FLOW_SDC) $(CORNER_FILES),SWAP_%,\
+	  $(OPENROAD) flow/swap.tcl)
 
 export FILL_OTHER_VT_CELLS
 
-fill: eco
-	$(call run_stage,fill,$(BUILD)/eco/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
+fill: swap
+	$(call run_stage,fill,$(BUILD)/swap/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
 	  $(OPENROAD) flow/fill.tcl)
 
 final: fill

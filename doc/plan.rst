@@ -558,9 +558,10 @@ Sign-off never reads that file.
 After detailed routing, the ECO stage extracts the routed database and
 repairs setup, slew and hold on that extraction, with 25 ps of setup margin.
 It then removes every signal wire and routes the whole die again, which
-moves each path by some picoseconds. A last step swaps the threshold flavour
-of cells on paths still within 15 ps of setup at SS. The three flavours of a
-cell share their layout except the implant, so the swap keeps every wire.
+moves each path by some picoseconds. A last stage (``make swap``) swaps the
+cells on paths still within 15 ps of setup at SS to their SLVT flavour. The
+three flavours of a cell share their layout except the implant, so the swap
+keeps every wire.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -186,7 +186,7 @@ ECO_HOLD_MARGIN_PS = 10
 # Threshold swaps after the second route keep the wires, so they aim at the
 # +10 ps margin at SS directly, with 5 ps for the difference between the flow's
 # extraction and sign-off's.
-ECO_VT_SETUP_MARGIN_PS = 15
+SWAP_SETUP_MARGIN_PS = 15
 ROUTE_END_ITERATION = 64
 ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

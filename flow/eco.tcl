@@ -1,7 +1,7 @@
 set design $::env(DESIGN)
 set out_dir build/flow/eco
 file mkdir $out_dir
-file delete -force $out_dir/eco.spef $out_dir/route.spef $out_dir/vt_report.txt
+file delete -force $out_dir/eco.spef $out_dir/route.spef
 read_db build/flow/route/$design.odb
 set block [ord::get_db_block]
 

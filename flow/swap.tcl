@@ -1,13 +1,14 @@
 set design $::env(DESIGN)
-set out_dir build/flow/eco
-read_db $out_dir/$design.odb
+set eco_dir build/flow/eco
+set out_dir build/flow/swap
+file mkdir $out_dir
+read_db $eco_dir/$design.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(LIB_DONT_USE)
 
 # Threshold swap on the final wires
 # The second detailed route moves every net, so the slack that the ECO repair
@@ -17,11 +18,10 @@ set_dont_use $::env(LIB_DONT_USE)
 # here needs no new route. The session reads the extraction that eco.tcl wrote
 # and extracts nothing itself, since an extraction drops the router's patches
 # from the database.
-set spef $out_dir/eco.spef
+set spef $eco_dir/eco.spef
 if {![file exists $spef]} {
-  set spef $out_dir/route.spef
+  set spef $eco_dir/route.spef
 }
-estimate_parasitics -placement
 proc read_extraction {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -39,14 +39,6 @@ proc figures {label} {
   return [list $line [sta::worst_slack_cmd max] [llength $hold_pins]]
 }
 
-proc masters {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-  }
-  return $state
-}
-
 # Pin shapes of a master, for the check that a swap keeps every wire's landing
 proc footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
@@ -61,49 +53,71 @@ proc footprint {master} {
   return [lsort $shapes]
 }
 
+# Faster twin of a cell, or none
+# Flops, delay cells and the clock tree stay as they are, and so do cells
+# whose twin the flow does not use.
+proc speed_twin {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $name] || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+    return ""
+  }
+  foreach pattern $::env(LIB_DONT_USE) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Swaps
+# Each round takes every cell of the worst path into each endpoint within the
+# margin. The swaps go straight to the database: the resizer's own threshold
+# swap stops with a segmentation fault on a detailed-routed database (in
+# grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster), while a plain
+# swapMaster there is sound.
 lassign [figures "routed"] before_line before_setup before_hold
-set margin [sta::time_ui_sta $::env(ECO_VT_SETUP_MARGIN_PS)]
+set margin [sta::time_ui_sta $::env(SWAP_SETUP_MARGIN_PS)]
 set swapped {}
 set verdict "no swap needed"
 if {$before_setup < $margin} {
-  # Delay cells share a footprint class with buffers, so the swap would turn
-  # them into buffers and give up their hold.
-  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
-  if {[llength $delay_cells] > 0} {
-    set_dont_touch $delay_cells
-  }
-  set state_before [masters $block]
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_VT_SETUP_MARGIN_PS) -skip_last_gasp
-  if {[llength $delay_cells] > 0} {
-    unset_dont_touch $delay_cells
-  }
-  set state_after [masters $block]
-  dict for {name state} $state_after {
-    if {![dict exists $state_before $name]} {
-      error "threshold swap added $name"
-    }
-    lassign [dict get $state_before $name] old_master x y
-    lassign $state new_master new_x new_y
-    if {$x != $new_x || $y != $new_y} {
-      error "threshold swap moved $name"
-    }
-    if {$old_master ne $new_master} {
-      if {[footprint $old_master] ne [footprint $new_master]} {
-        error "$name: [$old_master getName] and [$new_master getName] differ in outline or pins"
+  for {set round 1} {$round <= 8} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(SWAP_SETUP_MARGIN_PS)] {
+      foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set twin [speed_twin $inst]
+        if {$twin eq ""} continue
+        set old_master [$inst getMaster]
+        if {[footprint $old_master] ne [footprint $twin]} {
+          error "[$inst getName]: [$old_master getName] and [$twin getName] differ in outline or pins"
+        }
+        $inst swapMaster $twin
+        lappend swapped [list [$inst getName] $old_master $twin]
+        incr changed
       }
-      lappend swapped [list $name $old_master $new_master]
     }
-  }
-  if {[dict size $state_after] != [dict size $state_before]} {
-    error "threshold swap removed cells"
+    if {$changed == 0} break
+    read_extraction $spef
+    puts "round $round: $changed swaps, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   }
 
-  # The repair estimates the nets that it touched, so the figures come from
-  # the extraction read again.
-  read_extraction $spef
   lassign [figures "swapped"] after_line after_setup after_hold
   if {$after_hold > $before_hold || $after_setup < $before_setup} {
-    foreach swap $swapped {
+    foreach swap [lreverse $swapped] {
       lassign $swap name old_master new_master
       [$block findInst $name] swapMaster $old_master
     }
@@ -113,22 +127,22 @@ if {$before_setup < $margin} {
     set swapped {}
   } else {
     set verdict "[llength $swapped] swaps kept"
-    write_db $out_dir/$design.odb
   }
 } else {
   set after_line $before_line
 }
+write_db $out_dir/$design.odb
 
-set summary [open $out_dir/vt_report.txt w]
+set summary [open $out_dir/report.txt w]
 puts $summary "$design, threshold swap on the routed database, extraction of the ECO stage ($spef)"
 puts $summary ""
 puts $summary $before_line
 puts $summary $after_line
 puts $summary ""
-puts $summary "setup margin: $::env(ECO_VT_SETUP_MARGIN_PS) ps; $verdict"
+puts $summary "setup margin: $::env(SWAP_SETUP_MARGIN_PS) ps; $verdict"
 foreach swap $swapped {
   lassign $swap name old_master new_master
   puts $summary [format "  %-60s %s -> %s" $name [$old_master getName] [$new_master getName]]
 }
 close $summary
-puts [exec cat $out_dir/vt_report.txt]
+puts [exec cat $out_dir/report.txt]
