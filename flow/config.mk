@@ -187,6 +187,11 @@ ECO_HOLD_MARGIN_PS = 10
 # +10 ps margin at SS directly, with 5 ps for the difference between the flow's
 # extraction and sign-off's.
 SWAP_SETUP_MARGIN_PS = 15
+# SLVT cells on hold paths within 15 ps at the fast corner go back to LVT where
+# their setup slack is at least 40 ps, since sign-off read one such path 9.7 ps
+# below the flow (route_08).
+SWAP_HOLD_MARGIN_PS = 15
+SWAP_HOLD_SETUP_GUARD_PS = 40
 ROUTE_END_ITERATION = 64
 ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

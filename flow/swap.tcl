@@ -53,10 +53,10 @@ proc footprint {master} {
   return [lsort $shapes]
 }
 
-# Faster twin of a cell, or none
+# Twin of a cell in another threshold flavour, or none
 # Flops, delay cells and the clock tree stay as they are, and so do cells
 # whose twin the flow does not use.
-proc speed_twin {inst} {
+proc threshold_twin {inst from to} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -64,7 +64,7 @@ proc speed_twin {inst} {
     }
   }
   set name [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $name] || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $name] || ![regsub "${from}\$" $name $to twin]} {
     return ""
   }
   foreach pattern $::env(LIB_DONT_USE) {
@@ -79,6 +79,27 @@ proc speed_twin {inst} {
   return $master
 }
 
+# Swaps of the named cells that have a twin, after every path query, since a
+# swap invalidates the paths that the timer handed out
+proc swap_cells {names from to} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set twin [threshold_twin $inst $from $to]
+    if {$twin eq ""} continue
+    set old_master [$inst getMaster]
+    if {[footprint $old_master] ne [footprint $twin]} {
+      error "$name: [$old_master getName] and [$twin getName] differ in outline or pins"
+    }
+    $inst swapMaster $twin
+    lappend ::swapped [list $name $old_master $twin]
+    incr changed
+  }
+  return $changed
+}
+
 # Swaps
 # Each round takes every cell of the worst path into each endpoint within the
 # margin. The swaps go straight to the database: the resizer's own threshold
@@ -86,50 +107,67 @@ proc speed_twin {inst} {
 # grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster), while a plain
 # swapMaster there is sound.
 lassign [figures "routed"] before_line before_setup before_hold
-set margin [sta::time_ui_sta $::env(SWAP_SETUP_MARGIN_PS)]
 set swapped {}
-set verdict "no swap needed"
-if {$before_setup < $margin} {
-  for {set round 1} {$round <= 8} {incr round} {
-    set changed 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $::env(SWAP_SETUP_MARGIN_PS)] {
-      foreach point [get_property $path_end points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} continue
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set twin [speed_twin $inst]
-        if {$twin eq ""} continue
-        set old_master [$inst getMaster]
-        if {[footprint $old_master] ne [footprint $twin]} {
-          error "[$inst getName]: [$old_master getName] and [$twin getName] differ in outline or pins"
-        }
-        $inst swapMaster $twin
-        lappend swapped [list [$inst getName] $old_master $twin]
-        incr changed
-      }
+for {set round 1} {$round <= 8} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(SWAP_SETUP_MARGIN_PS)] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      lappend candidates [get_full_name [get_cells -of_objects $pin]]
     }
-    if {$changed == 0} break
-    read_extraction $spef
-    puts "round $round: $changed swaps, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   }
+  set changed [swap_cells [lsort -unique $candidates] {_ASAP7_75t_[LR]} _ASAP7_75t_SL]
+  if {$changed == 0} break
+  read_extraction $spef
+  puts "round $round: $changed swaps, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
 
-  lassign [figures "swapped"] after_line after_setup after_hold
-  if {$after_hold > $before_hold || $after_setup < $before_setup} {
-    foreach swap [lreverse $swapped] {
-      lassign $swap name old_master new_master
-      [$block findInst $name] swapMaster $old_master
+set setup_swaps [llength $swapped]
+
+# Hold
+# Setup repair in the ECO stage swaps cells to SLVT that hold paths share,
+# and sign-off's fast corner reads such paths up to 10 ps below the flow's
+# (route_08: lkp_valid to l1_valid, +7.0 ps here, -2.7 ps in sign-off). SLVT
+# cells on a path within the hold margin go back to LVT where setup allows.
+for {set round 1} {$round <= 4} {incr round} {
+  set outputs {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(SWAP_HOLD_MARGIN_PS)] {
+    set clock [$path_end target_clk]
+    if {$clock ne "NULL" && [get_name $clock] eq "ts_clk"} continue
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      lappend outputs [get_full_name $pin]
     }
-    read_extraction $spef
-    lassign [figures "reverted"] after_line after_setup after_hold
-    set verdict "[llength $swapped] swaps reverted"
-    set swapped {}
-  } else {
-    set verdict "[llength $swapped] swaps kept"
   }
-} else {
-  set after_line $before_line
+  set candidates {}
+  foreach name [lsort -unique $outputs] {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup < $::env(SWAP_HOLD_SETUP_GUARD_PS)} continue
+    lappend candidates [get_full_name [get_cells -of_objects $pin]]
+  }
+  set changed [swap_cells [lsort -unique $candidates] _ASAP7_75t_SL _ASAP7_75t_L]
+  if {$changed == 0} break
+  read_extraction $spef
+  puts "hold round $round: $changed swaps"
+}
+set hold_swaps [expr {[llength $swapped] - $setup_swaps}]
+
+lassign [figures "swapped"] after_line after_setup after_hold
+set verdict "$setup_swaps swaps for setup and $hold_swaps back for hold kept"
+if {$after_hold > $before_hold || $after_setup < min($before_setup, [sta::time_ui_sta $::env(SWAP_SETUP_MARGIN_PS)])} {
+  foreach swap [lreverse $swapped] {
+    lassign $swap name old_master new_master
+    [$block findInst $name] swapMaster $old_master
+  }
+  read_extraction $spef
+  lassign [figures "reverted"] after_line after_setup after_hold
+  set verdict "[llength $swapped] swaps reverted"
+  set swapped {}
 }
 write_db $out_dir/$design.odb
 
