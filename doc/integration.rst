@@ -10,10 +10,9 @@ slices. This page gives what the chip team needs at the boundary. The ports
 and their behaviour are specified in Interface, and the floorplan in the
 specification.
 
-The figures below come from route_07's database (runs/route_07.rst), which
-is routed but not signed off: setup misses by 3.3 ps at SS in ``func`` on one
-endpoint inside the block, a bank RAM's address, whose timing rests on the
-RAM's typical-only view.
+The figures below come from route_08's database (runs/route_08.rst), which
+is routed but not signed off: hold misses by 0.53 ps at FF on one endpoint
+inside the block, from ``lkp_valid`` to ``l1_valid``.
 
 Hand-off files
 --------------
@@ -169,15 +168,18 @@ reset.
 The hand-off SDC cannot measure the mean arrival without our Tcl, so it
 refers each port delay to the clock pin of the one register whose arrival
 was nearest the mean at the slow corner when the file was written. On
-route_07 that is ``u_result_merge.retained_result[16]$_DFFE_PP_/CLK``. Read back with its SPEF at the
+route_08 that is ``u_regs.lookup_error_syndrome_q[2]$_DFF_P_/CLK``. Read back with its SPEF at the
 slow corner, the hand-off SDC gives the same worst setup and hold slack in
 both modes as the source constraints.
 
 For hold, every clocked port is timed with 0 ps outside (its minimum delay),
 counted from the same arrival. The chip's path to or from a port therefore
 needs at least 0 ps outside, and the block's own margin comes on top of that.
-The block keeps at least 2.7 ps of hold slack at the fast corner in both
-modes, and 14.3 ps at SS and TT (route_07). On route_06 the worst port path
+The block keeps 14.9 ps of hold slack at SS and 13.2 ps at TT in both
+modes, and at FF it misses by 0.53 ps from ``lkp_valid`` to ``l1_valid``
+(route_08), so a chip path into ``lkp_valid`` must not count on any margin
+of the block at FF until that miss is closed. On route_07 the block kept
+2.7 ps at FF. On route_06 the worst port path
 was ``pt_in_data[101]`` into the pass-through's first stage, at +3.1 ps. That margin is small, so the chip should meet
 its own hold with at least 0 ps outside at every port and not count on it.
 
@@ -275,7 +277,7 @@ bank, two-port and sensor power that the Requirements give.
 
    * - rail
      - limit
-     - route_07
+     - route_08
      - check
    * - ``VDD``
      - 3%

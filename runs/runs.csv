@@ -27,3 +27,5 @@ route_04,2026-12-21,signoff (whole run),-66.1,-370.5,-54.5,0,0,9897.4
 route_05,2026-12-21,signoff (whole run),-19.5,-59.2,-40.6,0,0,9819.6
 route_06,2026-12-21,signoff (whole run),-17.9,-17.9,3.1,0,0,9886.5
 route_07,2026-12-21,signoff (whole run),-3.3,-3.3,2.7,0,0,9936.2
+route_08a,2026-12-22,signoff (whole run),19.0,0.0,-2.7,0,0,9937.2
+route_08b,2026-12-22,signoff (whole run),19.0,0.0,-0.5,0,0,9937.2

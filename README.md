@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_07 (`make picture-final`).
+The picture is the routed database of run route_08 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -26,56 +26,48 @@ to the east pins over the grey standard cells.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload`, signoff `goals` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
-| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,486 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_07, runs/cam_depth.rst |
+| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,492 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_08, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
-| utilization after routing | | 57.8% (cells and macros over the core; taps, fill and decaps not counted) | route_07, signoff `placement` |
-| setup, 840 ps | slack at least 0 | func: -3.3 ps at SS (1 endpoint, into a bank RAM's address), +129.2 ps at TT, +180.0 ps at FF; shift +448.1 ps | route_07, signoff `slack` |
-| hold | slack at least 0 | met in both modes at every corner: +14.7 ps at SS, +14.3 ps at TT, +2.7 ps at FF | route_07, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 367.7 ps and 55.1 ps at SS, 252.4 ps and 46.5 ps at FF; port skew within 42 ps in func; clock slew 23.8 ps at TT (limit 60 ps) | route_07, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 51.9 ps at SS, one buffer, no register | route_06 and route_07, `scripts/check_clocks.tcl`, signoff `slack` |
-| slew | 320 ps | 0 pins over; worst 290.9 ps at SS (route_06 before the ECO: 7 pins over at SS, 11 at FF) | route_07, signoff `electrical` |
-| SLVT share | at most 25% | 1.6% (1,075 of 68,486 cells) | route_07, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_06, route_07 |
-| detailed route | no marker | 0 router markers, 0 antenna violations; signoff `routing` passes | route_07 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,264 markers of the rules that stock blocks break too); `lvs` passes | route_07 |
-| power | | 159.5 mW on the workload at 840 ps | route_07, signoff `power` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_07, signoff `ir`, `scripts/check_sensor_ir.py` |
+| utilization after routing | | 57.8% (cells and macros over the core; taps, fill and decaps not counted) | route_08, signoff `placement` |
+| setup, 840 ps | slack at least 0 | func: +19.0 ps at SS, +133.6 ps at TT, +183.9 ps at FF; shift +447.9 ps | route_08, signoff `slack` |
+| hold | slack at least 0 | +14.9 ps at SS, +13.2 ps at TT; at FF -0.53 ps on one endpoint (`lkp_valid` to `l1_valid`), in both modes | route_08, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 366.4 ps and 53.3 ps at SS, insertion 251.3 ps at FF; port skew 29.5 ps (limit 42 ps in func); clock slew 24.9 ps at TT (limit 60 ps) | route_08, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 52.1 ps at SS, one buffer, no register | route_08, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 287.5 ps at SS (before the ECO stage, route_06: 7 pins over at SS, 11 at FF) | route_08, signoff `electrical` |
+| SLVT share | at most 25% | 1.9% (1,298 of 68,492 cells) | route_08, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_08 |
+| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_08 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,332 markers of the rules that stock blocks break too); `lvs` passes | route_08 |
+| power | | 159.5 mW on the workload at 840 ps | route_08, signoff `power` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_08, signoff `ir`, `scripts/check_sensor_ir.py` |
 | line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 17 of 20; 19 and 102 proved equivalent by runs, 93 and 100 open | signoff `mutants`, doc/testplan.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 17 of 20; 19 and 102 proved equivalent by runs, 93 and 100 open (no rule of the Interface tells them apart, doc/testplan.rst) | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_07, runs/stitch_01.rst |
-| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_07 |
+| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_08, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_08 |
 
-Figures of route_07 come from the ECO stage with a second route over the
-whole die on route_06's routed database, then fill, final, GDS and `make
-signoff` with `RECORD=1`, in a clone of commit e2aef48 (runs/route_07.rst).
-The stages through the route stage were copied from route_06's checkout and
-kept by their keys. route_06 is `make signoff` on a clean clone of commit
-7a94e5f with an empty `build/` and `HOME`, on 4 threads and the detailed
-route on 12 (runs/route_06.rst). It was started again three times in the
-same checkout, after commits that changed only the ECO stage, the Makefile's
-exports, the views and documents, and each start kept the earlier stages by
-their keys. Its ECO stage reported the routed database's misses without a
-second route. The sign-off runs time both modes at SS, TT and FF with
-parasitics that they extract themselves. Paths at the fakeram and
-fakeregfile macros rest on their typical-only views and their power on fixed
-figures, so those timing, power and IR figures are estimates. The mutant
-figures come from `signoff run --only mutants` on the bench of commit
-9742147.
+Figures of route_08 come from `make signoff` with `RECORD=1` in a clean
+clone with an empty `build/` and `HOME`, on 8 threads and the detailed
+routes on 12 (runs/route_08.rst). The stages through the route stage ran at
+commit e3dbd87. The checkout was then brought to fd96b92, whose commits
+changed only the ECO stage and the new swap stage, and `make signoff` kept
+the earlier stages by their keys. The ECO stage repairs on the routed
+database's extraction and routes the whole die again (about an hour and
+38 GB), and the swap stage then swaps cells along the worst paths between
+threshold flavours, which keeps every wire. The sign-off runs time both
+modes at SS, TT and FF with parasitics that they extract themselves. Paths
+at the fakeram and fakeregfile macros rest on their typical-only views and
+their power on fixed figures, so those timing, power and IR figures are
+estimates. The mutant figures come from `signoff run --only mutants` on the
+bench of commit 9742147, repeated at b5bb965 with the same verdicts.
 
-The design is not signed off. The whole `signoff run` on route_07 ends in
-`SIGNOFF OPEN hearne_fdb (not signed off): 26 passed; open: slack`.
-Routing, DRC, LVS, electrical, IR drop, clocks, equivalence, crossings,
-power, the netlist simulations, the SDC and the goals pass. One item stays
-open in `signoff/pending`: setup at SS misses by 3.3 ps on one endpoint, the
-address of way 0's second bank RAM, whose view is typical only. The learn
-queue's duplicate filter, which missed by 19.5 ps in route_05 and 17.9 ps in
-route_06 after two route stage repairs, meets after the ECO stage's repair
-on the routed extraction and its second route over the whole die. A route
-among the kept wires instead did not converge (runs/route_06.rst). That ECO
-route takes about an hour and 38 GB, so `make signoff` from a clean checkout
-now runs about four hours; it has not yet been run from a clean checkout
-with the ECO route in it.
+The design is not signed off. The whole `signoff run` on route_08 ends in
+`SIGNOFF FAIL hearne_fdb (not signed off): 26 passed; failed: slack`, where
+the failing items are hold at FF by 0.53 ps on one endpoint, in both modes,
+and the setup row in `signoff/pending`, under which nothing failed any more
+and which was then removed. Setup meets with +19.0 ps at SS. The hold miss
+runs from `lkp_valid` to `l1_valid`, and it is in `signoff/pending` with its
+cause and next step.
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
 twice the estimate, and not the planned size, which is the 55,930 logic
@@ -108,6 +100,12 @@ route_03 before the run read it; the run above read route_07's.
 | open | setup at SS in func, -3.3 ps on one endpoint (`u_way_0.u_bank_1.u_ram.u_macro/addr_in[4]`, an estimate on the RAM's typical-only view) |
 | figures from | route_06's stages to the detailed route (`make signoff` on a clean clone of 7a94e5f), then the ECO stage with its second route, fill, final, GDS and `make signoff` at commit e2aef48 (runs/route_06.rst, runs/route_07.rst) |
 
+route_08's database now misses less than route_07's (hold by 0.53 ps at FF
+against setup by 3.3 ps at SS), and `make signoff` built and read back its
+views with 16 of 16 checks passing (`lkp_*` setup 276.5 ps and `rsp_*`
+clock-to-output 242.0 ps against 355 ps in the slow model). No `--release`
+run has been made on it yet, so release 1.0 still stands on route_07.
+
 ## RTL freeze
 
 The RTL is frozen from commit 209b2c0. The outline was fixed then from the
@@ -131,7 +129,7 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, the flow through placement with the floorplan check, signoff's design, bench, placement (on the placed database), goals, coverage and mutants, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
-| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction, fill, final database, netlist and SPEF, and the GDS |
+| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction with its second route, threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
 | `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
 | `make pin-order` | the pin order table from the pin placement (scripts/hearne_fdb.pin_order.csv, generated) |
 | `make picture-final` | the routed layout picture (runs/final_layout.png) |
