@@ -9,8 +9,6 @@ set block [ord::get_db_block]
 write_db $out_dir/$design.odb
 
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
@@ -39,6 +37,15 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/route.spef
 }
+
+# Constraints
+# They come after the extraction, since the port budgets take their reference
+# register (the one nearest the mean clock arrival) when they are read. Read
+# before any parasitics, they took a register that the extraction puts later
+# than sign-off's at the fast corner, and the flow read the hold of lkp_valid
+# to l1_valid 7 to 10 ps above sign-off (route_08).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set before [summary_line "routed"]
 set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.txt

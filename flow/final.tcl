@@ -22,13 +22,15 @@ write_verilog -remove_cells $physical_only $out_dir/$design.v
 
 # Extraction
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 read_spef -corner slow $out_dir/$design.spef
 read_spef -corner fast $out_dir/$design.spef
+# The constraints come after the extraction, so that the port budgets take
+# their reference register on the final wires, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # Timing by corner
 set summary [open $out_dir/report.txt w]

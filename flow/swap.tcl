@@ -6,8 +6,6 @@ read_db $eco_dir/$design.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Threshold swap on the final wires
@@ -28,6 +26,11 @@ proc read_extraction {spef} {
   }
 }
 read_extraction $spef
+
+# The constraints come after the extraction, so that the port budgets take
+# their reference register on the final wires, as sign-off does (see eco.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 source flow/hold.tcl
 proc figures {label} {

@@ -54,9 +54,9 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
+read_spef build/flow/final/$design.spef
 set ::clock_tree_built 1
 read_sdc $out_dir/func_$corner.sdc
-read_spef build/flow/final/$design.spef
 
 set model $out_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model
