@@ -111,8 +111,9 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
      - floorplan check in CI (``scripts/check_floorplan.py``). At RTL
        freeze the outline came to 314.7 x 185.0 um (core), so the strips
        are 16.95 um high with 617 tracks. The first full pass routed
-       globally without overflow (runs/groute_02.rst), and route_06 routed
-       to 0 markers with 0 DRC violations in sign-off (runs/route_06.rst).
+       globally without overflow (runs/groute_02.rst), and route_09 routed
+       to 0 markers and passed sign-off's ``routing`` and ``drc``
+       (runs/route_09.rst).
    * - R8
      - With the divide-by-16 counter on a scan chain, its top bit follows the
        scan data, so ``ts_clk`` can toggle at 125 MHz in ``shift`` while
@@ -121,8 +122,8 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
      - The four counter flops stay off the chains and count in both modes.
      - scan shift simulation of the final netlist (``scripts/scan_shift.sh``
        in ``make signoff``), which also measures the ``ts_clk`` period: 54
-       rising edges in 873 cycles, every period 16 cycles (route_06). Sign-off
-       times ``ts_clk`` in ``shift`` as ``clk``/16 (route_06).
+       rising edges in 873 cycles, every period 16 cycles (route_09). Sign-off
+       times ``ts_clk`` in ``shift`` as ``clk``/16 (route_09).
    * - R9
      - An entry that is hit in each cycle can be deleted by the sweeper. Its
        lookups coalesce and read no bank, so a cancel counted from a bank
@@ -163,7 +164,7 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        and the synchronizer output is used as a synchronous reset.
      - ``core_reset`` and ``axi_reset``, each reset alone in mid-traffic.
        Sign-off ``crossings`` passes its synchronizer check on the two reset
-       crossings and finds no crossing without an entry (route_06).
+       crossings and finds no crossing without an entry (route_09).
    * - R13
      - Five keys repeating at line rate are five lookups apart, beyond the
        coalescing window. If their buckets in one way share a bank, that

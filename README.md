@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_08 (`make picture-final`).
+The picture is the routed database of run route_09 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -26,48 +26,49 @@ to the east pins over the grey standard cells.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload`, signoff `goals` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
-| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,492 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_08, runs/cam_depth.rst |
+| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,519 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_09, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
-| utilization after routing | | 57.8% (cells and macros over the core; taps, fill and decaps not counted) | route_08, signoff `placement` |
-| setup, 840 ps | slack at least 0 | func: +19.0 ps at SS, +133.6 ps at TT, +183.9 ps at FF; shift +447.9 ps | route_08, signoff `slack` |
-| hold | slack at least 0 | +14.9 ps at SS, +13.2 ps at TT; at FF -0.53 ps on one endpoint (`lkp_valid` to `l1_valid`), in both modes | route_08, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 366.4 ps and 53.3 ps at SS, insertion 251.3 ps at FF; port skew 29.5 ps (limit 42 ps in func); clock slew 24.9 ps at TT (limit 60 ps) | route_08, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 52.1 ps at SS, one buffer, no register | route_08, `scripts/check_clocks.tcl`, signoff `slack` |
-| slew | 320 ps | 0 pins over; worst 287.5 ps at SS (before the ECO stage, route_06: 7 pins over at SS, 11 at FF) | route_08, signoff `electrical` |
-| SLVT share | at most 25% | 1.9% (1,298 of 68,492 cells) | route_08, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_08 |
-| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_08 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,332 markers of the rules that stock blocks break too); `lvs` passes | route_08 |
-| power | | 159.5 mW on the workload at 840 ps | route_08, signoff `power` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_08, signoff `ir`, `scripts/check_sensor_ir.py` |
+| utilization after routing | | 57.2% (cells and macros over the core; taps, fill and decaps not counted) | route_09, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: +17.7 ps at SS, +122.7 ps at TT, +173.8 ps at FF; shift +448.0 ps | route_09, signoff `slack` |
+| hold | slack at least 0 | +13.6 ps at SS, +14.1 ps at TT, +3.3 ps at FF, in both modes | route_09, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 363.7 ps and 51.2 ps at SS, insertion 248.3 ps at FF; port skew 24.2 ps (limit 42 ps in func); clock slew 25.2 ps at TT (limit 60 ps) | route_09, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 52.0 ps at SS, one buffer, no register | route_09, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 292.5 ps at SS (before the ECO stage, route_06: 7 pins over at SS, 11 at FF) | route_09, signoff `electrical` |
+| SLVT share | at most 25% | 1.9% (1,292 of 68,519 cells) | route_09, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_09 |
+| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_09 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,914 markers of the rules that stock blocks break too); `lvs` passes | route_09 |
+| power | | 159.5 mW on the workload at 840 ps | route_09, signoff `power` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_09, signoff `ir`, `scripts/check_sensor_ir.py` |
 | line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 17 of 20; 19 and 102 proved equivalent by runs, 93 and 100 open (no rule of the Interface tells them apart, doc/testplan.rst) | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_08, runs/stitch_01.rst |
-| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_08 |
+| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_09, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_09 |
 
-Figures of route_08 come from `make signoff` with `RECORD=1` in a clean
+Figures of route_09 come from `make signoff` with `RECORD=1` in a clean
 clone with an empty `build/` and `HOME`, on 8 threads and the detailed
-routes on 12 (runs/route_08.rst). The stages through the route stage ran at
-commit e3dbd87. The checkout was then brought to fd96b92, whose commits
-changed only the ECO stage and the new swap stage, and `make signoff` kept
-the earlier stages by their keys. The ECO stage repairs on the routed
-database's extraction and routes the whole die again (about an hour and
-38 GB), and the swap stage then swaps cells along the worst paths between
-threshold flavours, which keeps every wire. The sign-off runs time both
-modes at SS, TT and FF with parasitics that they extract themselves. Paths
-at the fakeram and fakeregfile macros rest on their typical-only views and
-their power on fixed figures, so those timing, power and IR figures are
-estimates. The mutant figures come from `signoff run --only mutants` on the
-bench of commit 9742147, repeated at b5bb965 with the same verdicts.
+routes on 12 (runs/route_09.rst). The stages through the route stage ran at
+commit e3dbd87, and the checkout was then brought to later commits, which
+changed only the stages after it; `make signoff` kept the earlier stages by
+their keys. The ECO stage and the stages after it ran at 9c4d8d0, and the
+last sign-off and own checks at 0e59468. The ECO stage repairs on the
+routed database's extraction and routes the whole die again (about an hour
+and 38 GB), and the swap stage then swaps cells along the worst paths
+between threshold flavours, which keeps every wire. The sign-off runs time
+both modes at SS, TT and FF with parasitics that they extract themselves.
+Paths at the fakeram and fakeregfile macros rest on their typical-only
+views and their power on fixed figures, so those timing, power and IR
+figures are estimates. The mutant figures come from the whole sign-off run
+of route_09, as they did from `signoff run --only mutants` at 9742147 and
+b5bb965.
 
-The design is not signed off. The whole `signoff run` on route_08 ends in
-`SIGNOFF FAIL hearne_fdb (not signed off): 26 passed; failed: slack`, where
-the failing items are hold at FF by 0.53 ps on one endpoint, in both modes,
-and the setup row in `signoff/pending`, under which nothing failed any more
-and which was then removed. Setup meets with +19.0 ps at SS. The hold miss
-runs from `lkp_valid` to `l1_valid`, and it is in `signoff/pending` with its
-cause and next step.
+The block is signed off on route_09's database. The whole `signoff run` on
+it ends in `SIGNOFF PASS hearne_fdb: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record`, with signoff/pending
+empty, and every own check of `make signoff` passes (10 passed, 0 failed).
+The thinnest margins are hold at FF, +3.3 ps on a scan path in both modes,
+and setup at SS, +17.7 ps from `l6_key` to the duplicate filter.
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
 twice the estimate, and not the planned size, which is the 55,930 logic
