@@ -129,3 +129,23 @@ FF is a scan path, ``u_way_4.syndrome[3]`` to the SI pin of
   355 ps in the slow model) and the four-state reset.
 
 runs/signoff.csv was renewed from route_09b.
+
+Release run
+-----------
+
+``signoff run signoff/hearne_fdb.toml --release --out build/release`` on the
+same database, in the same clone at a780981 (runs/signoff.csv as renewed and
+committed), ran from 06:58 to 07:18 and printed::
+
+   SIGNOFF PASS hearne_fdb: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults
+
+``record`` compared 22 of 22 figures with runs/signoff.csv. ``lock`` has
+nothing to compare in a clone that has no locked limits beside it;
+``signoff lock`` in the working checkout printed ``LOCK PASS``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of a780981 with an empty ``HOME`` ran beside the
+release run and ended in 7 passed, 0 failed.

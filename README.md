@@ -79,33 +79,31 @@ its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the hand-off of route_07's database, the best routed one: the
-views that `make views` built from it (GDS, abstract LEF, timing models at SS
-and FF, netlist, SPEF, both modes' constraints, the sensor's views and the
-pin order table), which `make check-views` read back with 16 of 16 checks
-passing. The block is not signed off. `signoff run signoff/hearne_fdb.toml
---release` on that database printed:
+Release 1.1 is the hand-off of route_09's database, the first signed off:
+the views that `make views` built from it (GDS, abstract LEF, timing models
+at SS and FF, netlist, SPEF, both modes' constraints, the sensor's views and
+the pin order table), which `make check-views` read back with 16 of 16
+checks passing (`lkp_*` setup 286.8 ps and `rsp_*` clock-to-output 254.7 ps
+against 355 ps in the slow model). `signoff run signoff/hearne_fdb.toml
+--release` on that database, in the clone of route_09 at commit a780981
+with runs/signoff.csv as committed, printed:
 
-    SIGNOFF FAIL hearne_fdb (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hearne_fdb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release run takes no pending row, so the open setup item fails there. A
-first release run on the same database also failed `record`, because the
-checkout's runs/signoff.csv had been reset to the committed figures of
-route_03 before the run read it; the run above read route_07's.
+Its `record` check compared 22 of 22 figures with runs/signoff.csv. `lock`
+was not applicable in that clone, which has no copy of the locked limits
+beside it; `signoff lock` in the working checkout compares them.
 
-| | route_07 |
+| | route_09 |
 |---|---|
-| closed | function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, SDC and exceptions, hold in both modes at every corner, setup at TT and FF and in shift, electrical, clocks (port skew, clock slew), routing, DRC, LVS, power grid and IR drop, power, placement, the goals, and the own checks (feed points, sensor rail, scan shift, layout, clocks, four-state reset, pin order, views) |
-| open | setup at SS in func, -3.3 ps on one endpoint (`u_way_0.u_bank_1.u_ram.u_macro/addr_in[4]`, an estimate on the RAM's typical-only view) |
-| figures from | route_06's stages to the detailed route (`make signoff` on a clean clone of 7a94e5f), then the ECO stage with its second route, fill, final, GDS and `make signoff` at commit e2aef48 (runs/route_06.rst, runs/route_07.rst) |
+| closed | function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, SDC and exceptions, setup and hold in both modes at every corner, electrical, clocks (port skew, clock slew), routing, DRC, LVS, power grid and IR drop, power, placement, the goals, the run record, and the own checks (feed points, sensor rail, scan shift, layout, clocks, four-state reset, pin order, views) |
+| open | nothing in sign-off; the open items of the test plan (mutants 93 and 100, the duplicate filter's rule between the documents) are listed in doc/testplan.rst |
+| figures from | route_08's stages to the detailed route (`make signoff` on a clean clone of e3dbd87), then the ECO stage with its second route, swap, fill, final, GDS and views at 9c4d8d0, and `make signoff` at 0e59468 (runs/route_08.rst, runs/route_09.rst) |
 
-route_08's database now misses less than route_07's (hold by 0.53 ps at FF
-against setup by 3.3 ps at SS), and `make signoff` built and read back its
-views with 16 of 16 checks passing (`lkp_*` setup 276.5 ps and `rsp_*`
-clock-to-output 242.0 ps against 355 ps in the slow model). No `--release`
-run has been made on it yet, so release 1.0 still stands on route_07.
+Release 1.0 was route_07's database, not signed off: its release run failed
+setup at SS by 3.3 ps on one endpoint (runs/route_07.rst).
 
 ## RTL freeze
 
