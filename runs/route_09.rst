@@ -149,3 +149,21 @@ CI
 
 ``.ci/run`` on a clean clone of a780981 with an empty ``HOME`` ran beside the
 release run and ended in 7 passed, 0 failed.
+
+Repeat from an empty checkout
+-----------------------------
+
+A second clean clone of 0e59468 (empty ``build/`` and ``HOME``, 8 threads,
+``route_10``) ran ``make signoff`` from synthesis to confirm route_09 in one
+piece. Its first detailed route was killed by the kernel's out-of-memory
+killer at 24 GB, 20% into the first pass, while the release run and CI ran
+beside it; it was started again alone and kept the stages before the route
+by their keys. Stage times: synthesis 63 s, placement 582 s, clock tree
+142 s, global route 738 s, useful skew 51 s, detailed route 3,660 s, ECO
+3,348 s. The ECO stage printed the same figures as route_09's, the swap
+and final reports were identical, and the final DEF was byte-identical to
+route_09's. The whole sign-off run ended in ``SIGNOFF PASS hearne_fdb: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+(28, since the committed runs/signoff.csv now makes ``record`` pass), with
+setup +17.7 ps at SS, hold +3.3 ps at FF and 159.55 mW, and the own checks
+of ``make signoff`` ended in 10 passed, 0 failed.

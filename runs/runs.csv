@@ -31,3 +31,4 @@ route_08a,2026-12-22,signoff (whole run),19.0,0.0,-2.7,0,0,9937.2
 route_08b,2026-12-22,signoff (whole run),19.0,0.0,-0.5,0,0,9937.2
 route_09a,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
 route_09b,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
+route_10,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0

@@ -69,6 +69,9 @@ frozen, antenna, rebuilt, levels, faults, record`, with signoff/pending
 empty, and every own check of `make signoff` passes (10 passed, 0 failed).
 The thinnest margins are hold at FF, +3.3 ps on a scan path in both modes,
 and setup at SS, +17.7 ps from `l6_key` to the duplicate filter.
+A repeat of `make signoff` from synthesis in an empty clone of 0e59468
+(route_10) wrote a final DEF byte-identical to route_09's and passed sign-off
+and the own checks again (runs/route_09.rst, Repeat from an empty checkout).
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
 twice the estimate, and not the planned size, which is the 55,930 logic
