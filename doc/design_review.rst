@@ -30,10 +30,11 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        after the signature has left the queue, so K is queued again and ends
        up valid in two ways.
      - high
-     - The duplicate filter covers the queue and the CAM. A signature is
-       released only when its insert leaves the CAM, the L6 learn decision
-       compares against the CAM keys, and a CAM entry lives until every
-       lookup that probed before it arrived has passed L6.
+     - The duplicate filter covers the queue by signature and the CAM by
+       full key. A signature is released when its insert moves into the
+       CAM, the L6 learn decision compares against the CAM keys, and a CAM
+       entry lives until every lookup that probed before it arrived has
+       passed L6.
      - ``ordering``, with lookups of one new key 1 to 7 cycles apart,
        then a CPU read of all eight buckets. Message-level model,
        ``make model``.

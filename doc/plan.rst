@@ -388,8 +388,11 @@ Design review are the reason for most of them.
    insert engine. The filter covers the queue by 24-bit signature
    (``key[23:0] ^ key[47:24] ^ {8'b0, key[63:48]}``), the learns decided in
    earlier cycles that are not yet in the queue, and the CAM by full key,
-   compared again against the L6 key. A signature is released only when its
-   insert leaves the CAM.
+   compared again against the L6 key. A signature is released when its
+   insert moves into the CAM, whose full-key compare covers the insert from
+   that cycle on. Holding the signature until the insert leaves the CAM, as
+   the architecture first had it, would also drop a different key of equal
+   signature while the insert is pending, which the Interface does not allow.
 2. **Insert.** The queue head moves into a free CAM entry, and from then on
    each lookup that probes the CAM sees it. In each cycle the insert may
    claim a way of its mask whose bank is free that cycle and whose index no

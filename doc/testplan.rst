@@ -227,10 +227,34 @@ Runs
        word, and all must be gone four passes later. Six bursts of 24 learns,
        each followed by three CPU writes while the inserts go on, where every
        write must end with OKAY within 16 cycles of its TBL_CMD handshake.
-     - R2(b), Aging, Interface, Registers, Latency
+       Duplicate filter (below): two pairs of keys of equal signature, the
+       first key of each held among the pending inserts or in the queue.
+     - R2(b), Aging, Interface, Registers, Latency, duplicate filter
 
 The two streams of ``line_rate`` are one run and the five-key stream is
 another, so that R4 and R13 show apart.
+
+The duplicate filter case in ``review_cases`` checks both sides of the rule
+in the Interface, which compares queued inserts by their 24-bit signature and
+pending inserts by their full key. All its keys read only even banks, and
+eight blocking keys that do the same are looked up at line rate, so no insert
+is written while the case runs. The second key of each pair is built by
+XORing the first with a difference of signature zero and bank signature
+zero.
+
+* A key is learned, and 16 cycles later STATUS must show an empty queue and
+  one pending insert. A key of equal signature is learned after that read
+  (26 cycles after the first in the RTL run). CNT_DROP_DUP must stay 0,
+  CNT_LEARN_QUEUED must read 2, and CNT_INSERTS must still be 0 after the
+  second learn is decided, so the first was pending and unwritten at that
+  point.
+* Learns of new keys then fill the CAM, a third key waits in the queue
+  (STATUS shows one queued insert and a CAM level of ``CAM_DEPTH``), and a
+  key of its signature is learned after that read. It must be counted in
+  CNT_DROP_DUP, with CNT_INSERTS still 0.
+* Once the blocking lookups stop, CNT_INSERTS must reach ``CAM_DEPTH`` + 1.
+  Both keys of the first pair and the third key must hit with their own
+  results, and the dropped key must miss.
 
 Figures
 -------
@@ -386,6 +410,37 @@ fault, built and run outside the repository.
      - ``ordering`` (R2 and R3), ``cpu_collide`` (R2(c)), ``workload``
    * - pass-through stage 2 bypassed, so data leaves after two cycles
      - every run (pass-through)
+   * - the duplicate filter's CAM compare also matches on signature, so a
+       pending insert drops a different key of its signature
+       (``fdb_pending_cam``)
+     - ``review_cases`` (the second key of the pending pair is counted in
+       CNT_DROP_DUP and misses after the inserts)
+   * - the queue's signature compare left out of the duplicate filter
+       (``fdb_learn_queue``)
+     - ``review_cases`` (the key of the queued pair is queued and inserted
+       instead of dropped)
+
+The two filter faults were run on copies of ``rtl/`` outside the repository,
+with the bench built by the Verilator command of sign-off and run from the
+project root. With the CAM compare on signature, the run gives nine errors,
+the first two from the pending pair:
+
+::
+
+  $ obj/bench +test=review_cases +period_ns=0.84
+  ERROR cycle 16942: CNT_DROP_DUP for a key whose signature only a pending insert holds is 1, expected 0
+  ERROR cycle 16948: CNT_LEARN_QUEUED for two keys of one signature is 1, expected 2
+  ...
+  ERROR cycle 17080: keys ed08c60cffc0e5ef and 09c3d3b464d5b9bf of signature 060418: 1 and 0 hits after their inserts, expected both
+  9 errors in run review_cases
+  BENCH FAIL
+
+Without the queue compare the pending pair passes and the queued pair fails
+(``CNT_DROP_DUP for a key whose signature a queued insert holds is 0,
+expected 1``, six errors). The setup checks were also seen to fail on copies
+of the bench. With the blocking stream left out, CNT_INSERTS reads 1 after
+the second learn. With the STATUS read moved to two cycles after the first
+learn, STATUS shows neither a queued nor a pending insert.
 
 Mutants
 -------
@@ -676,12 +731,12 @@ Limits
   cycles. Every such shift is legal stimulus, and the checks hold for each.
 * R7 and R8 are covered by other checks, and the model-checking
   counterexamples by ``make model``.
-* The duplicate filter's rule disagrees between the documents. The
-  Interface compares pending inserts by their full key, and the RTL does so,
-  so a new key whose signature equals that of an insert already in the
-  pending inserts is queued (seen in a scratch run while the survivors were
-  analysed). The plan's learn rule says that a signature is released only
-  when its insert leaves the pending inserts, and the reference model
-  (``_is_duplicate`` in model/fdb_model.py) drops such a key. The bench
-  follows the Interface and has no case for this. The plan and the model are
-  not yet brought in line.
+* The duplicate filter is checked at one spacing on each side, with the
+  first key of a pair held in the CAM or the queue well before the second is
+  learned. A second key decided in or next to the cycle in which the first
+  leaves the queue is not tried, since the ports do not show that cycle and
+  the Interface leaves it open. The bench sees where the first insert waits
+  only through STATUS and CNT_INSERTS. The reference model
+  (``_is_duplicate`` in model/fdb_model.py) follows the same rule, and its
+  test ``test_duplicate_filter_takes_queued_signatures_and_pending_keys``
+  covers both sides.

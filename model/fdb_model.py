@@ -210,11 +210,11 @@ class FdbModel:
 
     # Learning
     def _is_duplicate(self, key, key_signature):
+        # A signature is released when its insert leaves the queue, so a
+        # pending insert drops only a learn of its own key.
         if any(pending.key == key for pending in self.cam):
             return True
-        held = [pending.signature for pending in self.queue]
-        held += [pending.signature for pending in self.cam]
-        return key_signature in held
+        return any(pending.signature == key_signature for pending in self.queue)
 
     def _learn(self, key, result, free_mask):
         key_signature = signature(key)

@@ -244,18 +244,27 @@ def test_queue_full_drops_the_33rd_learn():
     assert model.counters["CNT_DROP_FULL"] == 1
 
 
-def test_duplicate_filter_holds_the_signature_until_the_insert_leaves_the_cam():
+def test_duplicate_filter_takes_queued_signatures_and_pending_keys():
     model = FdbModel()
     key = 0x0000_1111_2222_3333
     alias = key ^ 0x0000_0000_00AB_CDEF ^ 0x0000_00AB_CDEF_0000 << 8
     assert alias != key and signature(alias) == signature(key)
 
-    model.lookup(key, learn=True)
-    assert model.lookup(alias, learn=True).learn == "duplicate"
+    # While the key is queued, its signature drops the alias
+    model.lookup(key, learn=True, src_result=0x111)
+    assert model.lookup(alias, learn=True, src_result=0x222).learn == "duplicate"
+    assert model.counters["CNT_DROP_DUP"] == 1
+
+    # Once it is a pending insert only the key itself is a duplicate
     model.admit()
+    assert model.lookup(key, learn=True).hit
+    assert model.lookup(alias, learn=True, src_result=0x222).learn == "queued"
     assert model.lookup(alias, learn=True).learn == "duplicate"
-    model.commit()
-    assert model.lookup(alias, learn=True).learn == "queued"
+    assert model.counters["CNT_LEARN_QUEUED"] == 2 and model.counters["CNT_DROP_DUP"] == 2
+
+    model.drain()
+    assert model.lookup(key).result == 0x111 and model.lookup(alias).result == 0x222
+    assert model.counters["CNT_INSERTS"] == 2
 
 
 def test_signature_folds_three_key_fields():
