@@ -102,7 +102,7 @@ beside it; `signoff lock` in the working checkout compares them.
 | | route_09 |
 |---|---|
 | closed | function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, SDC and exceptions, setup and hold in both modes at every corner, electrical, clocks (port skew, clock slew), routing, DRC, LVS, power grid and IR drop, power, placement, the goals, the run record, and the own checks (feed points, sensor rail, scan shift, layout, clocks, four-state reset, pin order, views) |
-| open | nothing in sign-off; the open items of the test plan (mutants 93 and 100, the duplicate filter's rule between the documents) are listed in doc/testplan.rst |
+| open | nothing in sign-off; the open items of the test plan (mutants 93 and 100) are listed in doc/testplan.rst. The duplicate filter's rule, which differed between the documents, now reads alike in the Interface, the plan, the RTL and the reference model, and `review_cases` checks it (ff5a371) |
 | figures from | route_08's stages to the detailed route (`make signoff` on a clean clone of e3dbd87), then the ECO stage with its second route, swap, fill, final, GDS and views at 9c4d8d0, and `make signoff` at 0e59468 (runs/route_08.rst, runs/route_09.rst) |
 
 Release 1.0 was route_07's database, not signed off: its release run failed
