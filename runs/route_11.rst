@@ -6,9 +6,10 @@ scan path. We tried a swap stage that also takes LVT cells on hold paths
 within 15 ps on to RVT, delay cells included, where setup slack is at least
 40 ps. That change is not in the flow.
 
-Run ``route_11`` is ``make signoff`` with ``RECORD=1`` in an empty clone of
-02591ca on 8 threads, detailed routes on 12. The checkout was then brought to
-the trial change before the ECO stage. The stages through the ECO stage gave
+Run ``route_11`` ran ``make route`` in an empty clone of cbcc28c, on 8
+threads with the detailed routes on 12. The clone was then brought to the
+trial change, a branch on 02591ca, and ran ``make signoff`` with
+``RECORD=1``, which kept the stages through the route stage. The stages through the ECO stage gave
 the same figures as route_09's. This machine took 7,032 s for the detailed
 route and 7,015 s for the ECO stage, about twice route_10's times.
 
