@@ -6,6 +6,7 @@
 module fdb_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        axi_rst_n,
   input  logic        aclken,
 

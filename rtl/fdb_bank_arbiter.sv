@@ -12,6 +12,7 @@ module fdb_bank_arbiter
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_en,
 
   // L1B lookup
   input  logic                        l1b_read,

@@ -10,6 +10,7 @@ module fdb_cpu_access
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_en,
   input  logic                       init_done,
 
   // Commands from the registers

@@ -12,6 +12,7 @@ module fdb_hit_stale
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   // Table initialization
   input  logic                 init_active,
@@ -132,14 +133,15 @@ module fdb_hit_stale
   logic [HS_W-1:0]      ram_rdata;
 
   fdb_hit_stale_ram u_ram (
-    .clk   (clk),
-    .ren   (ram_ren),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata),
-    .wen   (port_valid),
-    .waddr (port_word),
-    .wdata (port_data),
-    .wmask (port_mask)
+    .clk     (clk),
+    .test_en (test_en),
+    .ren     (ram_ren),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata),
+    .wen     (port_valid),
+    .waddr   (port_word),
+    .wdata   (port_data),
+    .wmask   (port_mask)
   );
 
   // Held word window: read cycle, data cycle, write-back cycle

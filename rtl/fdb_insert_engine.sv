@@ -15,6 +15,7 @@ module fdb_insert_engine
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_en,
 
   // Learn queue head
   input  logic                         head_valid,

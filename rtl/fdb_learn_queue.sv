@@ -12,6 +12,7 @@ module fdb_learn_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
 
   // Learn requests in L6
   input  logic                l6_learn_req,
@@ -194,13 +195,14 @@ module fdb_learn_queue
   end
 
   fdb_queue_ram u_ram (
-    .clk   (clk),
-    .ren   (ram_ren),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata),
-    .wen   (stage_valid),
-    .waddr (stage_addr),
-    .wdata (stage_data)
+    .clk     (clk),
+    .test_en (test_en),
+    .ren     (ram_ren),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata),
+    .wen     (stage_valid),
+    .waddr   (stage_addr),
+    .wdata   (stage_data)
   );
 
   // Head check

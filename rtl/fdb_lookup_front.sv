@@ -14,6 +14,7 @@ module fdb_lookup_front
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_en,
 
   // Lookup port
   input  logic                         lkp_ready,

@@ -16,6 +16,7 @@ module fdb_pending_cam
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_en,
 
   // Lookup probe in L1, answer a cycle later
   input  logic                         l1_valid,

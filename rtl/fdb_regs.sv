@@ -10,6 +10,7 @@ module fdb_regs
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_en,
 
   // from fdb_axi_slave; address bits 1:0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */

@@ -11,6 +11,7 @@ module fdb_result_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_en,
   input  logic                          learn_en,
 
   // L5 lookup

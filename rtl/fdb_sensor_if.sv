@@ -6,6 +6,7 @@
 module fdb_sensor_if (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_en,
 
   // register side
   input  logic       ts_enable,

@@ -11,6 +11,7 @@ module fdb_sweeper
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
 
   // Control
   input  logic                init_active,

@@ -4,6 +4,7 @@ module fdb_table_init
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   output logic               init_active,
   output logic [WORD_AW-1:0] init_word,
   output logic               init_done

@@ -13,6 +13,7 @@ module fdb_way
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
 
   // L2 bank controls
   input  logic                lookup_read,
@@ -88,23 +89,25 @@ module fdb_way
   // u_way_W.u_bank_B.u_ram that the floorplan and constraints look for.
   if (1) begin : u_bank_0
     fdb_bank_ram u_ram (
-      .clk   (clk),
-      .ce    (bank_ce[0]),
-      .we    (bank_we[0]),
-      .addr  (bank_addr[0]),
-      .wdata (write_data),
-      .rdata (bank_rdata[0])
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (bank_ce[0]),
+      .we      (bank_we[0]),
+      .addr    (bank_addr[0]),
+      .wdata   (write_data),
+      .rdata   (bank_rdata[0])
     );
   end
 
   if (1) begin : u_bank_1
     fdb_bank_ram u_ram (
-      .clk   (clk),
-      .ce    (bank_ce[1]),
-      .we    (bank_we[1]),
-      .addr  (bank_addr[1]),
-      .wdata (write_data),
-      .rdata (bank_rdata[1])
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (bank_ce[1]),
+      .we      (bank_we[1]),
+      .addr    (bank_addr[1]),
+      .wdata   (write_data),
+      .rdata   (bank_rdata[1])
     );
   end
 

@@ -282,6 +282,7 @@ module hearne_fdb
   fdb_table_init u_table_init (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .init_active (init_active),
     .init_word   (init_word),
     .init_done   (init_done)
@@ -293,6 +294,7 @@ module hearne_fdb
   fdb_lookup_front u_lookup_front (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_en            (scan_en),
     .lkp_ready          (lkp_ready),
     .lkp_valid          (lkp_valid),
     .lkp_key            (lkp_key),
@@ -338,6 +340,7 @@ module hearne_fdb
   fdb_bank_arbiter u_bank_arbiter (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_en              (scan_en),
     .l1b_read             (l1b_read),
     .l1b_index            (l1b_index),
     .init_active          (init_active),
@@ -390,6 +393,7 @@ module hearne_fdb
   ) u_way_0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[0]),
     .bg_read_valid     (bg_read_valid),
@@ -415,6 +419,7 @@ module hearne_fdb
   ) u_way_1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[1]),
     .bg_read_valid     (bg_read_valid),
@@ -440,6 +445,7 @@ module hearne_fdb
   ) u_way_2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[2]),
     .bg_read_valid     (bg_read_valid),
@@ -465,6 +471,7 @@ module hearne_fdb
   ) u_way_3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[3]),
     .bg_read_valid     (bg_read_valid),
@@ -490,6 +497,7 @@ module hearne_fdb
   ) u_way_4 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[4]),
     .bg_read_valid     (bg_read_valid),
@@ -515,6 +523,7 @@ module hearne_fdb
   ) u_way_5 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[5]),
     .bg_read_valid     (bg_read_valid),
@@ -540,6 +549,7 @@ module hearne_fdb
   ) u_way_6 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[6]),
     .bg_read_valid     (bg_read_valid),
@@ -565,6 +575,7 @@ module hearne_fdb
   ) u_way_7 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .lookup_read       (l2_read),
     .lookup_index      (l2_index[7]),
     .bg_read_valid     (bg_read_valid),
@@ -588,6 +599,7 @@ module hearne_fdb
   fdb_result_merge u_result_merge (
     .clk                        (clk),
     .rst_n                      (core_rst_n),
+    .test_en                    (scan_en),
     .learn_en                   (learn_en),
     .l5_valid                   (l5_valid),
     .l5_key                     (l5_key),
@@ -637,6 +649,7 @@ module hearne_fdb
   ) u_pending_cam (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_en              (scan_en),
     .l1_valid             (l1_valid),
     .l1_key               (l1_key),
     .cam_hit              (cam_hit),
@@ -681,6 +694,7 @@ module hearne_fdb
   fdb_learn_queue u_learn_queue (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_en        (scan_en),
     .l6_learn_req   (l6_learn_req),
     .l6_key         (l6_key),
     .l6_src_result  (l6_src_result),
@@ -706,6 +720,7 @@ module hearne_fdb
   ) u_insert_engine (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .head_valid       (head_valid),
     .head_key         (head_key),
     .head_mask        (head_mask),
@@ -751,6 +766,7 @@ module hearne_fdb
   fdb_hit_stale u_hit_stale (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .init_active      (init_active),
     .init_word        (init_word),
     .hit_update       (hit_update),
@@ -770,6 +786,7 @@ module hearne_fdb
   fdb_sweeper u_sweeper (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_en              (scan_en),
     .init_active          (init_active),
     .sweep_en             (sweep_en),
     .sweep_interval       (sweep_interval),
@@ -806,6 +823,7 @@ module hearne_fdb
   fdb_axi_slave u_axi_slave (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_en        (scan_en),
     .axi_rst_n      (axi_rst_n),
     .aclken         (aclken),
     .axi_awvalid    (axi_awvalid),
@@ -843,6 +861,7 @@ module hearne_fdb
   ) u_regs (
     .clk                        (clk),
     .rst_n                      (core_rst_n),
+    .test_en                    (scan_en),
     .reg_wr_valid               (reg_wr_valid),
     .reg_wr_addr                (reg_wr_addr),
     .reg_wr_data                (reg_wr_data),
@@ -909,6 +928,7 @@ module hearne_fdb
   fdb_cpu_access u_cpu_access (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_en              (scan_en),
     .init_done            (init_done),
     .cmd_valid            (cmd_valid),
     .cmd_op               (cmd_op),
@@ -955,6 +975,7 @@ module hearne_fdb
   fdb_sensor_if u_sensor_if (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .ts_enable     (ts_enable),
     .ts_trim       (ts_trim),
     .ts_temp       (ts_temp),
