@@ -124,6 +124,10 @@ module fdb_bank_arbiter
   logic [ID_W-1:0]                 bg_id [1:BG_STAGES];
   logic [CODE_W-1:0]               bg_code_any;
   logic [CODE_W-1:0]               bg_code_q;
+  logic                            bg_code_enable;
+  logic                            bg_code_clk;
+  logic                            bg_decode_enable;
+  logic                            bg_decode_clk;
 
   // Banks free of the L1B lookup
   for (genvar way = 0; way < WAYS; way++) begin : lookup_way
@@ -361,12 +365,33 @@ module fdb_bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read data register and the decode's first stage load only behind a
+  // granted read, in its third and fourth cycles. Their outputs between reads
+  // are never used, since every requester takes bg_rsp_* only with
+  // bg_rsp_valid.
+  assign bg_code_enable = bg_valid[2];
+  assign bg_decode_enable = bg_valid[3];
+
+  fdb_clock_gate u_bg_code_gate (
+    .clk     (clk),
+    .en      (bg_code_enable),
+    .test_en (test_en),
+    .gclk    (bg_code_clk)
+  );
+
+  fdb_clock_gate u_bg_decode_gate (
+    .clk     (clk),
+    .en      (bg_decode_enable),
+    .test_en (test_en),
+    .gclk    (bg_decode_clk)
+  );
+
+  always_ff @(posedge bg_code_clk) begin
     bg_code_q <= bg_code_any;
   end
 
   fdb_ecc_decode u_decode (
-    .clk           (clk),
+    .clk           (bg_decode_clk),
     .code          (bg_code_q),
     .raw           (bg_rsp_raw),
     .syndrome      (bg_rsp_syndrome),

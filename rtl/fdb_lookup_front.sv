@@ -104,19 +104,30 @@ module fdb_lookup_front
   logic [WAYS-1:0][INDEX_W-1:0] l1_index;
 
   logic                         stage_valid [L1B:LAST];
-  logic [WAYS-1:0][INDEX_W-1:0] stage_index [L1B:LAST];
-  logic [KEY_W-1:0]             stage_key [L1B:5];
-  logic                         stage_learn [L1B:5];
-  logic [RESULT_W-1:0]          stage_src_result [L1B:5];
-  logic [TAG_W-1:0]             stage_tag [L1B:5];
-  logic                         stage_coalesced [L1B:LAST];
-  logic [1:0]                   stage_source [L1B:5];
-  logic                         stage_from_retained [L1B:LAST];
-  logic                         stage_retain [L1B+1:LAST];
-  logic                         stage_cam_hit [L1B+1:5];
-  logic [RESULT_W-1:0]          stage_cam_result [L1B+1:5];
+
+  // The stage data are packed arrays, since their stages run on separate
+  // clock gates and synthesis keeps an unpacked array written on several
+  // clocks as a memory.
+  logic [LAST:L1B][WAYS-1:0][INDEX_W-1:0] stage_index;
+  logic [5:L1B][KEY_W-1:0]      stage_key;
+  logic [5:L1B]                 stage_learn;
+  logic [5:L1B][RESULT_W-1:0]   stage_src_result;
+  logic [5:L1B][TAG_W-1:0]      stage_tag;
+  logic [LAST:L1B]              stage_coalesced;
+  logic [5:L1B][1:0]            stage_source;
+  logic [LAST:L1B]              stage_from_retained;
+  logic [LAST:L1B+1]            stage_retain;
+  logic [5:L1B+1]               stage_cam_hit;
+  logic [5:L1B+1][RESULT_W-1:0] stage_cam_result;
   logic                         stage_void [L1B+2:NEAREST];
   logic                         stage_read_l2;
+
+  logic                         l1b_enable;
+  logic                         l1b_clk;
+  logic [5:L1B+1]               stage_enable;
+  logic [5:L1B+1]               stage_clk;
+  logic                         retained_enable;
+  logic                         retained_clk;
 
   logic                         retained_valid;
   logic [KEY_W-1:0]             retained_key;
@@ -252,7 +263,18 @@ module fdb_lookup_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The retain decision comes too late for a gate, so the gate opens with
+  // every lookup in L1B that reads, which retain implies.
+  assign retained_enable = l1b_read;
+
+  fdb_clock_gate u_retained_gate (
+    .clk     (clk),
+    .en      (retained_enable),
+    .test_en (test_en),
+    .gclk    (retained_clk)
+  );
+
+  always_ff @(posedge retained_clk) begin
     if (retain) begin
       retained_key <= stage_key[L1B];
       retained_index <= stage_index[L1B];
@@ -275,7 +297,20 @@ module fdb_lookup_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage data loads only with a valid lookup. Its values between lookups
+  // are never used, since every reader here is qualified by stage_valid or
+  // l1b_read, and the ways and the merge qualify theirs by l2_read, a way
+  // flag or l6_valid.
+  assign l1b_enable = l1_valid;
+
+  fdb_clock_gate u_l1b_gate (
+    .clk     (clk),
+    .en      (l1b_enable),
+    .test_en (test_en),
+    .gclk    (l1b_clk)
+  );
+
+  always_ff @(posedge l1b_clk) begin
     stage_index[L1B] <= l1_index;
     stage_key[L1B] <= l1_key;
     stage_learn[L1B] <= in_learn;
@@ -284,33 +319,52 @@ module fdb_lookup_front
     stage_coalesced[L1B] <= coalesce;
     stage_source[L1B] <= source;
     stage_from_retained[L1B] <= retained_taken;
-    stage_cam_hit[L1B+1] <= cam_hit;
-    stage_cam_result[L1B+1] <= cam_result;
+  end
 
-    for (int stage = L1B + 1; stage <= LAST; stage++) begin
+  for (genvar stage = L1B + 1; stage <= 5; stage++) begin : stage_data
+    assign stage_enable[stage] = stage_valid[stage-1];
+
+    fdb_clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (stage_enable[stage]),
+      .test_en (test_en),
+      .gclk    (stage_clk[stage])
+    );
+
+    always_ff @(posedge stage_clk[stage]) begin
       stage_index[stage] <= stage_index[stage-1];
       stage_from_retained[stage] <= stage_from_retained[stage-1];
-    end
-
-    for (int stage = L1B + 1; stage <= 5; stage++) begin
       stage_key[stage] <= stage_key[stage-1];
       stage_learn[stage] <= stage_learn[stage-1];
       stage_src_result[stage] <= stage_src_result[stage-1];
       stage_tag[stage] <= stage_tag[stage-1];
       stage_source[stage] <= stage_source[stage-1];
     end
+  end
 
+  always_ff @(posedge stage_clk[L1B+1]) begin
     stage_coalesced[L1B+1] <= stage_coalesced[L1B] && !revoke;
     stage_retain[L1B+1] <= retain;
-    for (int stage = L1B + 2; stage <= LAST; stage++) begin
+    stage_cam_hit[L1B+1] <= cam_hit;
+    stage_cam_result[L1B+1] <= cam_result;
+  end
+
+  for (genvar stage = L1B + 2; stage <= 5; stage++) begin : stage_flags
+    always_ff @(posedge stage_clk[stage]) begin
       stage_coalesced[stage] <= stage_coalesced[stage-1];
       stage_retain[stage] <= stage_retain[stage-1];
-    end
-
-    for (int stage = L1B + 2; stage <= 5; stage++) begin
       stage_cam_hit[stage] <= stage_cam_hit[stage-1];
       stage_cam_result[stage] <= stage_cam_result[stage-1];
     end
+  end
+
+  // L6 stays on the free clock, since without the unread L6 index it is
+  // only three flops.
+  always_ff @(posedge clk) begin
+    stage_index[LAST] <= stage_index[LAST-1];
+    stage_from_retained[LAST] <= stage_from_retained[LAST-1];
+    stage_coalesced[LAST] <= stage_coalesced[LAST-1];
+    stage_retain[LAST] <= stage_retain[LAST-1];
 
     for (int stage = L1B + 2; stage <= NEAREST; stage++) begin
       stage_void[stage] <= void_now[stage-1];

@@ -117,6 +117,13 @@ module fdb_result_merge
   logic                 l6_hit;
   logic [RESULT_W-1:0]  l6_result;
 
+  logic                 l6_enable;
+  logic                 l6_clk;
+  logic                 retained_enable;
+  logic                 retained_clk;
+  logic                 cpu_key_enable;
+  logic                 cpu_key_clk;
+
   logic                 cpu_write_now;
   logic [KEY_W-1:0]     cpu_key;
   logic                 cpu_entry_valid;
@@ -175,7 +182,19 @@ module fdb_result_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The L6 data registers load only with a lookup in L5. Between lookups
+  // their values reach only consumers that are qualified by l6_valid, by
+  // hit_update or by the learn request.
+  assign l6_enable = l5_valid;
+
+  fdb_clock_gate u_l6_gate (
+    .clk     (clk),
+    .en      (l6_enable),
+    .test_en (test_en),
+    .gclk    (l6_clk)
+  );
+
+  always_ff @(posedge l6_clk) begin
     l6_key <= l5_key;
     l6_learn <= l5_learn;
     l6_src_result <= l5_src_result;
@@ -230,13 +249,20 @@ module fdb_result_merge
   end
 
   // Retained table answer, kept until the lookup front retains another
-  always_ff @(posedge clk) begin
-    if (l6_valid && l6_retain) begin
-      retained_hit <= table_hit;
-      retained_id <= table_id;
-      retained_result <= table_result;
-      retained_free <= table_free;
-    end
+  assign retained_enable = l6_valid && l6_retain;
+
+  fdb_clock_gate u_retained_gate (
+    .clk     (clk),
+    .en      (retained_enable),
+    .test_en (test_en),
+    .gclk    (retained_clk)
+  );
+
+  always_ff @(posedge retained_clk) begin
+    retained_hit <= table_hit;
+    retained_id <= table_id;
+    retained_result <= table_result;
+    retained_free <= table_free;
   end
 
   // Newest CPU write. The arbiter spaces CPU writes six cycles apart, so at
@@ -257,10 +283,17 @@ module fdb_result_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cpu_write_now) begin
-      cpu_key <= tw_q_entry[E_KEY_LSB +: KEY_W];
-    end
+  assign cpu_key_enable = cpu_write_now;
+
+  fdb_clock_gate u_cpu_key_gate (
+    .clk     (clk),
+    .en      (cpu_key_enable),
+    .test_en (test_en),
+    .gclk    (cpu_key_clk)
+  );
+
+  always_ff @(posedge cpu_key_clk) begin
+    cpu_key <= tw_q_entry[E_KEY_LSB +: KEY_W];
   end
 
   // We compare the CPU keys with the lookup in L5 and register the result,
@@ -271,7 +304,7 @@ module fdb_result_merge
   assign newest_key = cpu_write_now ? tw_q_entry[E_KEY_LSB +: KEY_W] : cpu_key;
   assign newest_valid = cpu_write_now ? tw_q_entry[E_VALID] : (cpu_entry_valid && cpu_age < 3'(CPU_WINDOW));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l6_clk) begin
     recent_match_l6 <= newest_valid && newest_key == l5_key;
     request_match_l6 <= cpu_wr_entry[E_VALID] && cpu_wr_entry[E_KEY_LSB +: KEY_W] == l5_key;
   end

@@ -54,6 +54,11 @@ module fdb_way
   logic [WORD_AW-1:0]   bank_addr [2];
   logic [RAM_W-1:0]     bank_rdata [2];
 
+  logic                 l4_enable;
+  logic                 l4_clk;
+  logic                 l5_enable;
+  logic                 l5_clk;
+
   logic                 lookup_valid_l3;
   logic                 lookup_bank_l3;
   logic                 lookup_valid_l4;
@@ -132,11 +137,32 @@ module fdb_way
   assign bg_code = ({CODE_W{bg_select_l3[0]}} & bank_rdata[0][CODE_W-1:0])
                  | ({CODE_W{bg_select_l3[1]}} & bank_rdata[1][CODE_W-1:0]);
 
+  // L4 and L5 register gates. The decode's first-cycle registers and the
+  // key difference load only with a lookup in L3, the way results only with
+  // one in L4. Their values between lookups are never used, since every
+  // reader is qualified by lookup_valid_l4 or by the way flags that carry it.
+  assign l4_enable = lookup_valid_l3;
+  assign l5_enable = lookup_valid_l4;
+
+  fdb_clock_gate u_l4_gate (
+    .clk     (clk),
+    .en      (l4_enable),
+    .test_en (test_en),
+    .gclk    (l4_clk)
+  );
+
+  fdb_clock_gate u_l5_gate (
+    .clk     (clk),
+    .en      (l5_enable),
+    .test_en (test_en),
+    .gclk    (l5_clk)
+  );
+
   // Lookup decode
   assign lookup_code = lookup_bank_l3 ? bank_rdata[1][CODE_W-1:0] : bank_rdata[0][CODE_W-1:0];
 
   fdb_ecc_decode u_decode (
-    .clk           (clk),
+    .clk           (l4_clk),
     .code          (lookup_code),
     .raw           (),
     .syndrome      (syndrome),
@@ -148,7 +174,7 @@ module fdb_way
 
   // We take the key difference before correction, so that L4 only has to
   // cancel the corrected bit before the compare.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l4_clk) begin
     key_difference <= lookup_code[E_KEY_LSB +: KEY_W] ^ l3_key;
   end
 
@@ -169,7 +195,7 @@ module fdb_way
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l5_clk) begin
     way_static <= entry[E_STATIC];
     way_result <= entry[E_RESULT_LSB +: RESULT_W];
     way_syndrome <= syndrome;
