@@ -81,6 +81,13 @@ module fdb_axi_slave (
   logic command_match;
   logic command_end;
 
+  logic tag_enable;
+  logic tag_clk;
+  logic read_enable;
+  logic read_clk;
+  logic rdata_enable;
+  logic rdata_clk;
+
   // Handshakes, on aclken edges only
   assign aw_take = aclken & awready_q & axi_awvalid;
   assign w_take = aclken & wready_q & axi_wvalid;
@@ -130,7 +137,6 @@ module fdb_axi_slave (
       // end it here with SLVERR.
       if (write_issue) begin
         write_issued_q <= 1'b1;
-        wait_tag_q <= command_tag_q;
         if (reg_wr_command && rst_n) begin
           command_wait_q <= 1'b1;
         end else begin
@@ -157,11 +163,25 @@ module fdb_axi_slave (
   // Command tag
   // Kept through an AXI reset, so that a command started after it never
   // shares its tag with the one still running in the core.
-  always_ff @(posedge clk) begin
+  assign tag_enable = !rst_n || write_issue;
+
+  fdb_clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      (tag_enable),
+    .test_en (test_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (!rst_n)
       command_tag_q <= '0;
-    else if (write_issue && reg_wr_command)
+    else if (reg_wr_command)
       command_tag_q <= command_tag_q + 4'd1;
+  end
+
+  always_ff @(posedge tag_clk) begin
+    if (axi_rst_n && write_issue)
+      wait_tag_q <= command_tag_q;
   end
 
   // Read channel state
@@ -177,7 +197,6 @@ module fdb_axi_slave (
 
       if (ar_held_q && !read_captured_q) begin
         read_captured_q <= 1'b1;
-        read_data_q <= reg_rd_data;
       end
 
       if (r_take) begin
@@ -185,6 +204,20 @@ module fdb_axi_slave (
         read_captured_q <= 1'b0;
       end
     end
+  end
+
+  // Read capture
+  assign read_enable = axi_rst_n && ar_held_q && !read_captured_q;
+
+  fdb_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_enable),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_q <= reg_rd_data;
   end
 
   // Port registers
@@ -200,7 +233,6 @@ module fdb_axi_slave (
         bresp_error_q <= 1'b0;
         arready_q <= 1'b0;
         rvalid_q <= 1'b0;
-        rdata_q <= '0;
       end else begin
         awready_q <= ~((aw_held_q | aw_take) & ~b_take);
         wready_q <= ~((w_held_q | w_take) & ~b_take);
@@ -208,9 +240,28 @@ module fdb_axi_slave (
         bresp_error_q <= write_error_q;
         arready_q <= ~((ar_held_q | ar_take) & ~r_take);
         rvalid_q <= read_captured_q & ~r_take;
-        if (read_captured_q)
-          rdata_q <= read_data_q;
       end
+    end
+  end
+
+  // Read data port
+  // aclken is a port, so the gate opens on the registered part of the load
+  // condition and the aclken test stays inside.
+  assign rdata_enable = !axi_rst_n || !rst_n || read_captured_q;
+
+  fdb_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (rdata_enable),
+    .test_en (test_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (aclken) begin
+      if (!axi_rst_n || !rst_n)
+        rdata_q <= '0;
+      else
+        rdata_q <= read_data_q;
     end
   end
 

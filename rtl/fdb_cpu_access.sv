@@ -90,18 +90,34 @@ module fdb_cpu_access
   logic                      aborted;
   logic [WAYS-1:0][INDEX_W-1:0] hash_now;
 
+  logic                      command_enable;
+  logic                      command_clk;
+  logic                      wait_enable;
+  logic                      wait_clk;
+  logic                      read_enable;
+  logic                      read_clk;
+  logic                      hash_enable;
+  logic                      hash_clk;
+
   // Command register
-  always_ff @(posedge clk) begin
-    if (cmd_valid && !busy) begin
-      op <= cmd_op;
-      index <= cmd_index;
-      key <= cmd_key;
-      result <= cmd_result;
-      valid_bit <= cmd_valid_bit;
-      static_bit <= cmd_static_bit;
-      check_flip <= cmd_check_flip;
-      tag <= cmd_tag;
-    end
+  assign command_enable = cmd_valid && !busy;
+
+  fdb_clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (command_enable),
+    .test_en (test_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    op <= cmd_op;
+    index <= cmd_index;
+    key <= cmd_key;
+    result <= cmd_result;
+    valid_bit <= cmd_valid_bit;
+    static_bit <= cmd_static_bit;
+    check_flip <= cmd_check_flip;
+    tag <= cmd_tag;
   end
 
   // Requests
@@ -129,7 +145,6 @@ module fdb_cpu_access
       busy <= 1'b0;
       read_waiting <= 1'b0;
       read_granted_q <= 1'b0;
-      wait_count <= '0;
       done_q <= 1'b0;
       error_q <= 1'b0;
       cpu_timeout <= 1'b0;
@@ -141,7 +156,6 @@ module fdb_cpu_access
       if (done_q) begin
         busy <= 1'b0;
         read_waiting <= 1'b0;
-        wait_count <= '0;
       end else if (cmd_valid && !busy) begin
         busy <= 1'b1;
       end else if (busy && init_done) begin
@@ -149,9 +163,6 @@ module fdb_cpu_access
           done_q <= 1'b1;
           error_q <= 1'b1;
           cpu_timeout <= 1'b1;
-        end
-        if (requesting) begin
-          wait_count <= wait_count + 1'b1;
         end
         if (read_granted_q) begin
           read_waiting <= 1'b1;
@@ -163,13 +174,44 @@ module fdb_cpu_access
     end
   end
 
+  // Wait counter
+  // The gate opens for the whole command, and the counter still steps only
+  // while a request is up.
+  assign wait_enable = !rst_n || busy;
+
+  fdb_clock_gate u_wait_gate (
+    .clk     (clk),
+    .en      (wait_enable),
+    .test_en (test_en),
+    .gclk    (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    if (!rst_n || done_q) begin
+      wait_count <= '0;
+    end else if (requesting) begin
+      wait_count <= wait_count + 1'b1;
+    end
+  end
+
   // Read data and hash query results
   fdb_hash u_hash (
     .key   (key),
     .index (hash_now)
   );
 
-  always_ff @(posedge clk) begin
+  // The read data arrives on the bus of another unit, so the gate opens while
+  // the read waits for it and the requester test stays inside.
+  assign read_enable = !rst_n || read_waiting;
+
+  fdb_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_enable),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       rd_key <= '0;
       rd_result <= '0;
@@ -179,21 +221,32 @@ module fdb_cpu_access
       rd_corrected <= 1'b0;
       rd_uncorrectable <= 1'b0;
       rd_syndrome <= '0;
+    end else if (busy && !done_q && read_data) begin
+      rd_key <= bg_rsp_entry[E_KEY_LSB +: KEY_W];
+      rd_result <= bg_rsp_entry[E_RESULT_LSB +: RESULT_W];
+      rd_valid_bit <= bg_rsp_entry[E_VALID];
+      rd_static_bit <= bg_rsp_entry[E_STATIC];
+      rd_check <= bg_rsp_raw[CODE_W-1:ENTRY_W];
+      rd_corrected <= bg_rsp_corrected;
+      rd_uncorrectable <= bg_rsp_uncorrectable;
+      rd_syndrome <= bg_rsp_syndrome;
+    end
+  end
+
+  assign hash_enable = !rst_n || (busy && !done_q && init_done && op == OP_HASH);
+
+  fdb_clock_gate u_hash_gate (
+    .clk     (clk),
+    .en      (hash_enable),
+    .test_en (test_en),
+    .gclk    (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    if (!rst_n) begin
       hash_index <= '0;
     end else begin
-      if (busy && !done_q && read_data) begin
-        rd_key <= bg_rsp_entry[E_KEY_LSB +: KEY_W];
-        rd_result <= bg_rsp_entry[E_RESULT_LSB +: RESULT_W];
-        rd_valid_bit <= bg_rsp_entry[E_VALID];
-        rd_static_bit <= bg_rsp_entry[E_STATIC];
-        rd_check <= bg_rsp_raw[CODE_W-1:ENTRY_W];
-        rd_corrected <= bg_rsp_corrected;
-        rd_uncorrectable <= bg_rsp_uncorrectable;
-        rd_syndrome <= bg_rsp_syndrome;
-      end
-      if (busy && !done_q && init_done && op == OP_HASH) begin
-        hash_index <= hash_now;
-      end
+      hash_index <= hash_now;
     end
   end
 

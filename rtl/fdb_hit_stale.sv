@@ -113,7 +113,10 @@ module fdb_hit_stale
   logic                 init_write;
   logic                 writeback;
   logic                 hit_dropped;
+  // Each flag is written from its own block, on the clock of its quarter
+  /* verilator lint_off MULTIDRIVEN */
   logic [HS_WORDS-1:0]  lost_hit_word;
+  /* verilator lint_on MULTIDRIVEN */
   logic                 held_lost_hit;
 
   logic [HS_W-1:0]      gather_data;
@@ -131,6 +134,17 @@ module fdb_hit_stale
   logic                 ram_ren;
   logic [HS_AW-1:0]     ram_raddr;
   logic [HS_W-1:0]      ram_rdata;
+
+  logic                 read_enable;
+  logic                 read_clk;
+  logic                 data_enable;
+  logic                 data_clk;
+  logic                 place_enable;
+  logic                 place_clk;
+  logic [3:0]           lost_enable;
+  logic [3:0]           lost_clk;
+  logic                 port_enable;
+  logic                 port_clk;
 
   fdb_hit_stale_ram u_ram (
     .clk     (clk),
@@ -157,10 +171,26 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_read) begin
-      held_word <= sweep_word;
-    end
+  // Registers loaded in the read cycle and in the data cycle
+  assign read_enable = sweep_read;
+  assign data_enable = hold_phase1;
+
+  fdb_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_enable),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  fdb_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (data_enable),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    held_word <= sweep_word;
   end
 
   // Hit pipeline: A reads the word, B decides
@@ -335,24 +365,37 @@ module fdb_hit_stale
   // mark its word instead, and the sweeper's next visit takes every stale
   // entry of the word as hit. No entry is then deleted for a lost hit, and the
   // idle ones of that word age one pass late. A held word never drops a hit.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_hit_word <= '0;
-    end else begin
-      for (int word = 0; word < HS_WORDS; word++) begin
-        if (hit_dropped && hit_b_id[ID_W-1:SLOT_AW] == HS_AW'(word)) begin
-          lost_hit_word[word] <= 1'b1;
-        end else if (sweep_read && sweep_word == HS_AW'(word)) begin
-          lost_hit_word[word] <= 1'b0;
-        end
+  //
+  // The flags are gated in quarters of 32 words. A quarter opens for a hit in
+  // the check stage or a sweeper read of one of its words, since hit_dropped
+  // itself comes from the read data.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_lost_gate
+    assign lost_enable[quarter] = !rst_n
+                               || (hit_b_valid && hit_b_id[ID_W-1:ID_W-2] == 2'(quarter))
+                               || (sweep_read && sweep_word[HS_AW-1:HS_AW-2] == 2'(quarter));
+
+    fdb_clock_gate u_lost_gate (
+      .clk     (clk),
+      .en      (lost_enable[quarter]),
+      .test_en (test_en),
+      .gclk    (lost_clk[quarter])
+    );
+  end
+
+  for (genvar word = 0; word < HS_WORDS; word++) begin : g_lost_word
+    always_ff @(posedge lost_clk[word / (HS_WORDS/4)]) begin
+      if (!rst_n) begin
+        lost_hit_word[word] <= 1'b0;
+      end else if (hit_dropped && hit_b_id[ID_W-1:SLOT_AW] == HS_AW'(word)) begin
+        lost_hit_word[word] <= 1'b1;
+      end else if (sweep_read && sweep_word == HS_AW'(word)) begin
+        lost_hit_word[word] <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_read) begin
-      held_lost_hit <= lost_hit_word[sweep_word];
-    end
+  always_ff @(posedge read_clk) begin
+    held_lost_hit <= lost_hit_word[sweep_word];
   end
 
   always_ff @(posedge clk) begin
@@ -371,7 +414,18 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every store below needs a table write event, a restore or a hit in the
+  // check stage, so the gate opens on those three flops.
+  assign place_enable = tw_q_valid || sweep_restore || hit_b_valid;
+
+  fdb_clock_gate u_place_gate (
+    .clk     (clk),
+    .en      (place_enable),
+    .test_en (test_en),
+    .gclk    (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
     for (int place = 0; place < PLACES; place++) begin
       if ((tw_new && tw_place == PLACE_AW'(place)) || (tw_store && tw_match[place])) begin
         place_id[place] <= tw_q_id;
@@ -439,15 +493,14 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_read) begin
-      early_held_touch <= early_touch;
-      early_held_bits <= early_bits;
-    end
-    if (hold_phase1) begin
-      late_held_touch <= late_touch;
-      late_held_bits <= late_bits;
-    end
+  always_ff @(posedge read_clk) begin
+    early_held_touch <= early_touch;
+    early_held_bits <= early_bits;
+  end
+
+  always_ff @(posedge data_clk) begin
+    late_held_touch <= late_touch;
+    late_held_bits <= late_bits;
   end
 
   // The word as read, with the early bit writes applied
@@ -466,10 +519,8 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_phase1) begin
-      held_raw <= read_word;
-    end
+  always_ff @(posedge data_clk) begin
+    held_raw <= read_word;
   end
 
   // A hit still in the check stage in the data cycle was reported in the
@@ -490,13 +541,11 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_phase1) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        sweep_candidates[slot] <= read_word[2*slot +: 2] == BITS_STALE;
-      end
-      sweep_touched <= late_touch | pending_touch;
+  always_ff @(posedge data_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      sweep_candidates[slot] <= read_word[2*slot +: 2] == BITS_STALE;
     end
+    sweep_touched <= late_touch | pending_touch;
   end
 
   // Read port: the sweeper first, then the hit check
@@ -559,7 +608,18 @@ module fdb_hit_stale
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A buffer write needs choice_valid, so the gate opens on the three
+  // registered sources of a write and next_wen stays inside.
+  assign port_enable = init_active || hold_phase2 || choice_valid;
+
+  fdb_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_enable),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (next_wen) begin
       port_word <= next_waddr;
       port_data <= next_wdata;

@@ -169,7 +169,10 @@ module fdb_regs
   logic [ID_W-1:0] running_index_q;
   logic        timed_out_q;
 
+  // Each counter is written from the block of its own clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] counter_q [COUNTERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  counter_step [COUNTERS];
   logic [16:0] counter_low [COUNTERS];
   logic [15:0] counter_high [COUNTERS];
@@ -202,6 +205,16 @@ module fdb_regs
   logic        busy;
   logic [4:0]  queue_shown;
 
+  logic        config_enable;
+  logic        config_clk;
+  logic        table_enable;
+  logic        table_clk;
+  logic        running_enable;
+  logic        running_clk;
+  logic        counter_write_near;
+  logic        info_enable;
+  logic        info_clk;
+
   assign write_word = reg_wr_addr[15:2];
   assign read_word = reg_rd_addr[15:2];
 
@@ -209,36 +222,65 @@ module fdb_regs
   assign reg_wr_command = reg_wr_valid && write_word == ADDR_TBL_CMD && reg_wr_strb[0] && reg_wr_data[1:0] != 2'd0;
 
   // Read-write registers
-  always_ff @(posedge clk) begin
+  // The gates decode word address bit 3 only, which splits the configuration
+  // registers from the table registers (words 8 to 13). The full address
+  // compare stays inside.
+  assign config_enable = !rst_n || (reg_wr_valid && !write_word[3]);
+  assign table_enable = !rst_n || (reg_wr_valid && write_word[3]) || (cmd_valid && pending_op_q == OP_WRITE);
+
+  fdb_clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (config_enable),
+    .test_en (test_en),
+    .gclk    (config_clk)
+  );
+
+  fdb_clock_gate u_table_gate (
+    .clk     (clk),
+    .en      (table_enable),
+    .test_en (test_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       learn_en_q <= 1'b1;
       sweep_en_q <= 1'b0;
       sweep_interval_q <= 16'd256;
       cpu_timeout_q <= 16'd1024;
+      ts_enable_q <= 1'b0;
+      ts_trim_q <= 4'd8;
+    end else begin
+      case (write_word)
+        ADDR_CTRL: begin
+          learn_en_q <= write_merged[0];
+          sweep_en_q <= write_merged[1];
+        end
+        ADDR_SWEEP_INTERVAL: sweep_interval_q <= write_merged[15:0];
+        ADDR_CPU_TIMEOUT: cpu_timeout_q <= write_merged[15:0];
+        ADDR_TS_CTRL: begin
+          ts_enable_q <= write_merged[0];
+          ts_trim_q <= write_merged[7:4];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (!rst_n) begin
       tbl_index_q <= '0;
       tbl_key_q <= '0;
       tbl_result_q <= '0;
       tbl_check_flip_q <= '0;
-      ts_enable_q <= 1'b0;
-      ts_trim_q <= 4'd8;
     end else begin
       if (reg_wr_valid) begin
         case (write_word)
-          ADDR_CTRL: begin
-            learn_en_q <= write_merged[0];
-            sweep_en_q <= write_merged[1];
-          end
-          ADDR_SWEEP_INTERVAL: sweep_interval_q <= write_merged[15:0];
-          ADDR_CPU_TIMEOUT: cpu_timeout_q <= write_merged[15:0];
           ADDR_TBL_INDEX: tbl_index_q <= write_merged[11:0];
           ADDR_TBL_KEY_LO: tbl_key_q[31:0] <= write_merged;
           ADDR_TBL_KEY_HI: tbl_key_q[63:32] <= write_merged;
           ADDR_TBL_RESULT: tbl_result_q <= write_merged[25:0];
           ADDR_TBL_CHECK_FLIP: tbl_check_flip_q <= write_merged[7:0];
-          ADDR_TS_CTRL: begin
-            ts_enable_q <= write_merged[0];
-            ts_trim_q <= write_merged[7:4];
-          end
           default: ;
         endcase
       end
@@ -283,8 +325,6 @@ module fdb_regs
     end else begin
       if (reg_wr_command) begin
         pending_q <= 1'b1;
-        pending_op_q <= reg_wr_data[1:0];
-        pending_tag_q <= reg_wr_tag;
       end else if (cmd_valid) begin
         pending_q <= 1'b0;
       end
@@ -296,11 +336,26 @@ module fdb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      running_op_q <= pending_op_q;
-      running_index_q <= tbl_index_q;
+  // TBL_CMD is word 13, so its command fields share the table gate
+  always_ff @(posedge table_clk) begin
+    if (rst_n && reg_wr_command) begin
+      pending_op_q <= reg_wr_data[1:0];
+      pending_tag_q <= reg_wr_tag;
     end
+  end
+
+  assign running_enable = cmd_valid;
+
+  fdb_clock_gate u_running_gate (
+    .clk     (clk),
+    .en      (running_enable),
+    .test_en (test_en),
+    .gclk    (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    running_op_q <= pending_op_q;
+    running_index_q <= tbl_index_q;
   end
 
   assign cmd_valid = pending_q & ~cmd_busy;
@@ -389,12 +444,41 @@ module fdb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (!rst_n)
-        counter_q[i] <= '0;
-      else
-        counter_q[i] <= counter_next[i];
+  // CNT_LOOKUPS and CNT_HITS step in nearly every cycle at full load and stay
+  // on the free clock. Every other counter's gate opens on its registered
+  // step, on reset and on a write that may clear it. That write is decoded
+  // from word address bits 5 and 3:0 only, and counter_next keeps the count
+  // for any other word.
+  assign counter_write_near = reg_wr_valid && write_word[5];
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    if (i == CNT_LOOKUPS || i == CNT_HITS) begin : g_free
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          counter_q[i] <= '0;
+        else
+          counter_q[i] <= counter_next[i];
+      end
+    end else begin : g_gated
+      logic counter_enable;
+      logic counter_clk;
+
+      assign counter_enable = !rst_n || counter_step[i] != '0
+                           || (counter_write_near && write_word[3:0] == 4'(i));
+
+      fdb_clock_gate u_counter_gate (
+        .clk     (clk),
+        .en      (counter_enable),
+        .test_en (test_en),
+        .gclk    (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
+        if (!rst_n)
+          counter_q[i] <= '0;
+        else
+          counter_q[i] <= counter_next[i];
+      end
     end
   end
 
@@ -405,7 +489,19 @@ module fdb_regs
   assign capture_syndrome = lookup_error_q ? lookup_error_syndrome_q : rd_syndrome;
   assign info_capture = lookup_error_q | cpu_read_error_q;
 
-  always_ff @(posedge clk) begin
+  // The gate decodes word address bits 4:3 of a write, and the full compare
+  // stays inside.
+  assign info_enable = !rst_n || (reg_wr_valid && write_word[4] && write_word[3])
+                    || (info_capture && !info_valid_q);
+
+  fdb_clock_gate u_info_gate (
+    .clk     (clk),
+    .en      (info_enable),
+    .test_en (test_en),
+    .gclk    (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
     if (!rst_n) begin
       info_valid_q <= 1'b0;
       info_id_q <= '0;

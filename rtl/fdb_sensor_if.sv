@@ -37,6 +37,8 @@ module fdb_sensor_if (
   logic [9:0] temp_q;
   logic [7:0] droop_q;
   logic       valid_q;
+  logic       sample_enable;
+  logic       sample_clk;
 
   // Divider
   always_ff @(posedge clk) begin
@@ -63,12 +65,24 @@ module fdb_sensor_if (
   assign sensor_trim = trim_q;
 
   // Output sampling
-  always_ff @(posedge clk) begin
+  // These flops stay the endpoints of the multicycle paths from the sensor.
+  // Outside reset their gate opens only while the count is 11, which is what
+  // the exception relies on.
+  assign sample_enable = !rst_n || divider_q == SAMPLE_COUNT;
+
+  fdb_clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (sample_enable),
+    .test_en (test_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (!rst_n) begin
       temp_q <= '0;
       droop_q <= '0;
       valid_q <= 1'b0;
-    end else if (divider_q == SAMPLE_COUNT) begin
+    end else begin
       temp_q <= sensor_temp;
       droop_q <= sensor_droop;
       valid_q <= sensor_valid;

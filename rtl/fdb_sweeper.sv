@@ -70,7 +70,6 @@ module fdb_sweeper
 
   logic [HS_AW-1:0]   next_word;
   logic [15:0]        elapsed;
-  logic [15:0]        interval_last;
   logic               word_active;
   logic               word_loaded;
   logic [SLOTS-1:0]   pending;
@@ -114,28 +113,49 @@ module fdb_sweeper
   logic               write_request;
   logic [ID_W-1:0]    request_id;
 
+  logic [15:0]        elapsed_next;
+  logic [15:0]        interval_next;
+  logic               interval_reached;
+  logic               word_enable;
+  logic               word_clk;
+  logic               word_changed;
+  logic               candidate_enable;
+  logic               candidate_clk;
+
   // Walk timing
-  always_ff @(posedge clk) begin
-    interval_last <= (sweep_interval < INTERVAL_MIN ? INTERVAL_MIN : sweep_interval) - 1'b1;
+  // The interval compare is made a cycle ahead on the next values of elapsed
+  // and of the interval, so that start_read is a few gates on flops and can
+  // open a gate.
+  assign interval_next = (sweep_interval < INTERVAL_MIN ? INTERVAL_MIN : sweep_interval) - 1'b1;
+
+  always_comb begin
+    elapsed_next = elapsed;
+    if (!rst_n || start_read) begin
+      elapsed_next = '0;
+    end else if (elapsed != '1) begin
+      elapsed_next = elapsed + 1'b1;
+    end
   end
 
-  assign start_read = !word_active && !init_active && sweep_en && elapsed >= interval_last;
+  always_ff @(posedge clk) begin
+    interval_reached <= elapsed_next >= interval_next;
+  end
+
+  assign start_read = !word_active && !init_active && sweep_en && interval_reached;
+
+  always_ff @(posedge clk) begin
+    elapsed <= elapsed_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_word <= '0;
-      elapsed <= '0;
       sweep_read <= 1'b0;
       word_active <= 1'b0;
       word_loaded <= 1'b0;
     end else begin
       sweep_read <= start_read;
       if (start_read) begin
-        elapsed <= '0;
-        next_word <= next_word + 1'b1;
         word_active <= 1'b1;
-      end else if (elapsed != '1) begin
-        elapsed <= elapsed + 1'b1;
       end
       if (sweep_rsp_valid) begin
         word_loaded <= sweep_candidates != '0;
@@ -147,12 +167,29 @@ module fdb_sweeper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Word registers
+  assign word_enable = !rst_n || start_read;
+
+  fdb_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_enable),
+    .test_en (test_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n) begin
+      next_word <= '0;
       sweep_word <= '0;
-    end else if (start_read) begin
+    end else begin
+      next_word <= next_word + 1'b1;
       sweep_word <= next_word;
     end
+  end
+
+  // sweep_word loaded at the last edge
+  always_ff @(posedge clk) begin
+    word_changed <= word_enable;
   end
 
   // Cancel events: a hit reported in L6, or another unit's table write.
@@ -212,7 +249,20 @@ module fdb_sweeper
   assign following = lowest(pending & ~current);
   assign last_pending = (pending & ~current) == '0;
 
-  always_ff @(posedge clk) begin
+  // Candidate registers
+  // Outside a loaded word no candidate can finish and current is zero, so
+  // these registers change only after reset, a new sweep_word or the word's
+  // read data.
+  assign candidate_enable = !rst_n || word_changed || sweep_rsp_valid || word_loaded;
+
+  fdb_clock_gate u_candidate_gate (
+    .clk     (clk),
+    .en      (candidate_enable),
+    .test_en (test_en),
+    .gclk    (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (!rst_n) begin
       current <= '0;
     end else if (sweep_rsp_valid) begin
@@ -325,27 +375,36 @@ module fdb_sweeper
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge candidate_clk) begin
     request_id <= {sweep_word, slot_next};
   end
 
+  always_ff @(posedge candidate_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (sweep_rsp_valid) begin
+      pending <= sweep_candidates;
+    end else begin
+      pending <= pending & ~(current & {SLOTS{finish}});
+    end
+  end
+
+  // cancelled takes the cancels of hits and table writes on sweep_word in
+  // every cycle, also between words, so it stays on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= READ;
       wait_count <= '0;
       read_granted_q <= 1'b0;
       write_granted_q <= 1'b0;
-      pending <= '0;
       cancelled <= '0;
     end else begin
       read_granted_q <= swp_rd_gnt;
       write_granted_q <= swp_wr_gnt;
 
       if (sweep_rsp_valid) begin
-        pending <= sweep_candidates;
         cancelled <= sweep_touched | hit_cancel_q | cancel_now;
       end else begin
-        pending <= pending & ~(current & {SLOTS{finish}});
         cancelled <= (cancelled | cancel_now) & ~(current & {SLOTS{finish}});
       end
 
@@ -374,13 +433,13 @@ module fdb_sweeper
   // it only with sweep_restore. Loaded every cycle, it would equal the lookup
   // front's delete_id_q, and synthesis would merge the two into one flop
   // whose restore loads slow the delete write grant.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge candidate_clk) begin
     if (finish_skip) begin
       sweep_restore_id <= request_id;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge candidate_clk) begin
     aged_way <= sweep_word[HS_AW-1:HS_AW-3];
   end
 
