@@ -117,6 +117,14 @@ module fdb_insert_engine
   logic [COUNT_W-1:0]           occupancy [WAYS];
   logic [PAIRS-1:0]             lower_preferred;
 
+  logic                         hash_enable;
+  logic                         hash_clk;
+  logic                         slot_enable;
+  logic                         slot_clk;
+  logic                         preference_update;
+  logic                         preference_enable;
+  logic                         preference_clk;
+
   // Writes that may cancel or re-verify an insert, one cycle after the grant.
   // The CAM acts on them a cycle later still, so we hold claims and writes
   // over both cycles, and a CPU store drops the claim pipeline when the CAM
@@ -193,12 +201,19 @@ module fdb_insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hash_take) begin
-      hash_entry <= key_entry;
-      hash_stage_index <= hash_index;
-      hash_mask <= key_mask;
-    end
+  assign hash_enable = hash_take;
+
+  fdb_clock_gate u_hash_gate (
+    .clk     (clk),
+    .en      (hash_enable),
+    .test_en (test_en),
+    .gclk    (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    hash_entry <= key_entry;
+    hash_stage_index <= hash_index;
+    hash_mask <= key_mask;
   end
 
   // Claim slot. The CAM compares the index that the slot holds next cycle
@@ -225,11 +240,21 @@ module fdb_insert_engine
 
   always_ff @(posedge clk) begin
     conflict_q <= slot_conflict | claim_conflict;
-    if (slot_take) begin
-      slot_entry <= hash_entry;
-      held_index <= hash_stage_index;
-      slot_mask <= hash_mask;
-    end
+  end
+
+  assign slot_enable = slot_take;
+
+  fdb_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (slot_enable),
+    .test_en (test_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_entry <= hash_entry;
+    held_index <= hash_stage_index;
+    slot_mask <= hash_mask;
   end
 
   // Verify read claim. A claim of an entry that a CPU store cancels is
@@ -366,8 +391,23 @@ module fdb_insert_engine
   end
 
   // Preference order, one cycle behind the counters; a tie goes to the lower
-  // way
+  // way. The order can only change in the cycle after a counter has moved,
+  // so its gate opens on a registered copy of the counters' load condition,
+  // and during the reset.
   always_ff @(posedge clk) begin
+    preference_update <= !rst_n || write_granted_q || aged_delete;
+  end
+
+  assign preference_enable = preference_update || !rst_n;
+
+  fdb_clock_gate u_preference_gate (
+    .clk     (clk),
+    .en      (preference_enable),
+    .test_en (test_en),
+    .gclk    (preference_clk)
+  );
+
+  always_ff @(posedge preference_clk) begin
     for (int low = 0; low < WAYS; low++) begin
       for (int high = 0; high < WAYS; high++) begin
         if (high > low) begin

@@ -45,8 +45,13 @@ module fdb_learn_queue
   localparam int PARITY_W = QUEUE_W - DATA_W;
   localparam int PARITY_SPAN = DATA_W / PARITY_W;
 
-  logic [SIG_W-1:0]       signature [QUEUE_DEPTH];
-  logic [WAYS-1:0]        free_mask [QUEUE_DEPTH];
+  // Packed, so that synthesis keeps the slots as flops under their own gates
+  // instead of a memory with one write clock
+  /* verilator lint_off MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0][SIG_W-1:0] signature;
+  logic [QUEUE_DEPTH-1:0][WAYS-1:0]  free_mask;
+  /* verilator lint_on MULTIDRIVEN */
+
   logic [QUEUE_DEPTH-1:0] live;
 
   logic [QUEUE_AW-1:0]    tail;
@@ -94,6 +99,13 @@ module fdb_learn_queue
   logic                   stage_on_head;
   logic                   stage_on_next;
   logic                   read_issue;
+
+  logic                   stage_enable;
+  logic                   stage_clk;
+  logic [QUEUE_DEPTH-1:0] slot_enable;
+  logic [QUEUE_DEPTH-1:0] slot_clk;
+  logic                   head_enable;
+  logic                   head_clk;
 
   function automatic logic [SIG_W-1:0] key_signature(input logic [KEY_W-1:0] key);
     key_signature = key[23:0] ^ key[47:24] ^ {8'b0, key[63:48]};
@@ -185,12 +197,34 @@ module fdb_learn_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      stage_addr <= tail;
-      stage_data <= {data_parity({decide_result, decide_key}), decide_result, decide_key};
-      signature[tail] <= decide_signature;
-      free_mask[tail] <= decide_mask;
+  assign stage_enable = push;
+
+  fdb_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (stage_enable),
+    .test_en (test_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_addr <= tail;
+    stage_data <= {data_parity({decide_result, decide_key}), decide_result, decide_key};
+  end
+
+  // Signature and free ways, one gate per slot
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    assign slot_enable[slot] = push && tail == QUEUE_AW'(slot);
+
+    fdb_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_enable[slot]),
+      .test_en (test_en),
+      .gclk    (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      signature[slot] <= decide_signature;
+      free_mask[slot] <= decide_mask;
     end
   end
 
@@ -212,14 +246,21 @@ module fdb_learn_queue
   assign read_good = ram_rdata[QUEUE_W-1:DATA_W] == data_parity(ram_rdata[DATA_W-1:0])
                   && live[head] && !cancel_match_q[head];
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      head_key <= ram_rdata[KEY_W-1:0];
-      head_result <= ram_rdata[DATA_W-1:KEY_W];
-      head_mask <= free_mask[head];
-      head_good <= read_good;
-      head_signature <= key_signature(ram_rdata[KEY_W-1:0]);
-    end
+  assign head_enable = read_pending;
+
+  fdb_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_enable),
+    .test_en (test_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_key <= ram_rdata[KEY_W-1:0];
+    head_result <= ram_rdata[DATA_W-1:KEY_W];
+    head_mask <= free_mask[head];
+    head_good <= read_good;
+    head_signature <= key_signature(ram_rdata[KEY_W-1:0]);
   end
 
   // The head's own cancel compare, so that head_valid comes from flops. The

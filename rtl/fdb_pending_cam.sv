@@ -81,10 +81,16 @@ module fdb_pending_cam
 
   logic [2:0]          state [CAM_DEPTH];
   logic [2:0]          state_next [CAM_DEPTH];
-  logic [KEY_W-1:0]    entry_key [CAM_DEPTH];
-  logic [RESULT_W-1:0] entry_result [CAM_DEPTH];
-  logic [WAYS-1:0]     entry_mask [CAM_DEPTH];
-  logic [ID_W-1:0]     entry_id [CAM_DEPTH];
+
+  // The entry fields are packed arrays, so that synthesis keeps them as flops
+  // under each entry's own gates. An unpacked array would become a memory,
+  // and memory mapping needs a single write clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [CAM_DEPTH-1:0][KEY_W-1:0]    entry_key;
+  logic [CAM_DEPTH-1:0][RESULT_W-1:0] entry_result;
+  logic [CAM_DEPTH-1:0][WAYS-1:0]     entry_mask;
+  logic [CAM_DEPTH-1:0][ID_W-1:0]     entry_id;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [CAM_DEPTH-1:0] busy;
   logic [CAM_DEPTH-1:0] reserved;
@@ -119,6 +125,13 @@ module fdb_pending_cam
   logic [CAM_DEPTH-1:0] probe_match;
   logic [CAM_DEPTH-1:0] l6_match;
   logic [RESULT_W-1:0]  probe_result;
+
+  logic [CAM_DEPTH-1:0] contents_enable;
+  logic [CAM_DEPTH-1:0] contents_clk;
+  logic [CAM_DEPTH-1:0] mask_enable;
+  logic [CAM_DEPTH-1:0] mask_clk;
+  logic [CAM_DEPTH-1:0] id_enable;
+  logic [CAM_DEPTH-1:0] id_clk;
 
   // Entry classes
   always_comb begin
@@ -247,16 +260,58 @@ module fdb_pending_cam
   end
 
   // Entry contents
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+  // The gates open on the state flops alone, ahead of the compares. An
+  // allocation takes the lowest free entry (the engine raises alloc only with
+  // free_valid), so key and result can load only in a free entry whose
+  // neighbour below is busy, or in entry 0. The mask also narrows in VERIFY,
+  // and the slot id loads only in SLOT.
+  for (genvar entry = 0; entry < CAM_DEPTH; entry++) begin : g_entry
+    if (entry == 0) begin : g_lowest
+      assign contents_enable[entry] = !busy[entry];
+    end else begin : g_above
+      assign contents_enable[entry] = !busy[entry] && busy[entry-1];
+    end
+    assign mask_enable[entry] = contents_enable[entry] || state[entry] == VERIFY;
+    assign id_enable[entry] = state[entry] == SLOT;
+
+    fdb_clock_gate u_contents_gate (
+      .clk     (clk),
+      .en      (contents_enable[entry]),
+      .test_en (test_en),
+      .gclk    (contents_clk[entry])
+    );
+
+    fdb_clock_gate u_mask_gate (
+      .clk     (clk),
+      .en      (mask_enable[entry]),
+      .test_en (test_en),
+      .gclk    (mask_clk[entry])
+    );
+
+    fdb_clock_gate u_id_gate (
+      .clk     (clk),
+      .en      (id_enable[entry]),
+      .test_en (test_en),
+      .gclk    (id_clk[entry])
+    );
+
+    always_ff @(posedge contents_clk[entry]) begin
       if (alloc_here[entry]) begin
         entry_key[entry] <= alloc_key;
         entry_result[entry] <= alloc_result;
+      end
+    end
+
+    always_ff @(posedge mask_clk[entry]) begin
+      if (alloc_here[entry]) begin
         entry_mask[entry] <= alloc_mask;
       end else if (verify_hit[entry] && !verify_empty && !cancel_q[entry] && !reverify_q[entry]) begin
         entry_mask[entry] <= entry_mask[entry] & ~verify_way;
       end
-      if (claim_done && slot_entry == CAM_AW'(entry) && state[entry] == SLOT) begin
+    end
+
+    always_ff @(posedge id_clk[entry]) begin
+      if (claim_done && slot_entry == CAM_AW'(entry)) begin
         entry_id[entry] <= claim_id;
       end
     end

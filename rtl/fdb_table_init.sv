@@ -10,12 +10,25 @@ module fdb_table_init
   output logic               init_done
 );
 
-  always_ff @(posedge clk) begin
+  logic init_enable;
+  logic init_clk;
+
+  // Counter gate, shut once the initialization has ended
+  assign init_enable = !rst_n || init_active;
+
+  fdb_clock_gate u_init_gate (
+    .clk     (clk),
+    .en      (init_enable),
+    .test_en (test_en),
+    .gclk    (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_active <= 1'b1;
       init_word <= '0;
       init_done <= 1'b0;
-    end else if (init_active) begin
+    end else begin
       init_word <= init_word + 1'b1;
       if (init_word == '1) begin
         init_active <= 1'b0;
