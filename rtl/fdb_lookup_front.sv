@@ -97,6 +97,7 @@ module fdb_lookup_front
   logic                         read_uncoalesced;
   logic [LAST:L1B]              slot_match;
   logic [LAST:L1B+1]            delete_stage_match;
+  logic [LAST:L1B+1]            delete_stage_next;
   logic [ID_W-1:0]              delete_id_q;
   logic                         delete_in_bucket;
   logic                         delete_l1b_match;
@@ -394,14 +395,16 @@ module fdb_lookup_front
 
   assign delete_moved = swp_wr_id != delete_id_q;
 
+  for (genvar stage = L1B + 1; stage <= LAST; stage++) begin : g_delete_match
+    assign delete_stage_next[stage] = stage_valid[stage-1]
+                                   && stage_index[stage-1][swp_wr_id[ID_W-1:INDEX_W]] == swp_wr_id[INDEX_W-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delete_stage_match <= '0;
     end else begin
-      for (int stage = L1B + 1; stage <= LAST; stage++) begin
-        delete_stage_match[stage] <= stage_valid[stage-1]
-                                  && stage_index[stage-1][swp_wr_id[ID_W-1:INDEX_W]] == swp_wr_id[INDEX_W-1:0];
-      end
+      delete_stage_match <= delete_stage_next;
     end
   end
 

@@ -91,6 +91,7 @@ module fdb_pending_cam
   logic [CAM_DEPTH-1:0][WAYS-1:0]     entry_mask;
   logic [CAM_DEPTH-1:0][ID_W-1:0]     entry_id;
   /* verilator lint_on MULTIDRIVEN */
+  logic [ID_W-1:0]                    reserved_id;
 
   logic [CAM_DEPTH-1:0] busy;
   logic [CAM_DEPTH-1:0] reserved;
@@ -322,9 +323,9 @@ module fdb_pending_cam
   always_comb begin
     slot_conflict = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
-      if (reserved[entry]
-          && entry_id[entry][INDEX_W-1:0] == slot_index[entry_id[entry][ID_W-1:WAY_LSB]]) begin
-        slot_conflict[entry_id[entry][ID_W-1:WAY_LSB]] = 1'b1;
+      reserved_id = entry_id[entry];
+      if (reserved[entry] && reserved_id[INDEX_W-1:0] == slot_index[reserved_id[ID_W-1:WAY_LSB]]) begin
+        slot_conflict[reserved_id[ID_W-1:WAY_LSB]] = 1'b1;
       end
     end
   end

@@ -171,8 +171,9 @@ module fdb_regs
 
   // Each counter is written from the block of its own clock
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] counter_q [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter_q;
   /* verilator lint_on MULTIDRIVEN */
+  logic [31:0] counter_word;
   logic [3:0]  counter_step [COUNTERS];
   logic [16:0] counter_low [COUNTERS];
   logic [15:0] counter_high [COUNTERS];
@@ -430,14 +431,15 @@ module fdb_regs
       else
         counter_step[i] = {3'd0, event_q[i]};
 
-      counter_low[i] = {1'b0, counter_q[i][15:0]} + {13'd0, counter_step[i]};
-      counter_high[i] = counter_q[i][31:16] + 16'd1;
+      counter_word = counter_q[i];
+      counter_low[i] = {1'b0, counter_word[15:0]} + {13'd0, counter_step[i]};
+      counter_high[i] = counter_word[31:16] + 16'd1;
 
       if (counter_write && counter_select == 4'(i))
         counter_next[i] = {28'd0, counter_step[i]};
       else if (!counter_low[i][16])
-        counter_next[i] = {counter_q[i][31:16], counter_low[i][15:0]};
-      else if (&counter_q[i][31:16])
+        counter_next[i] = {counter_word[31:16], counter_low[i][15:0]};
+      else if (&counter_word[31:16])
         counter_next[i] = '1;
       else
         counter_next[i] = {counter_high[i], counter_low[i][15:0]};
