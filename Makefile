@@ -200,3 +200,9 @@ synth-units: synth
 	@mkdir -p $(BUILD)/synth_units
 	yosys -c flow/synth_units.tcl > $(BUILD)/synth_units/synth_units.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/synth_units/synth_units.log; echo "synth-units: FAILED"; exit 1; }
+
+# Power of the half-load bench (tests/fdb_load_tb.sv) on the final database,
+# with sign-off's power check, and its split by unit (build/power/)
+.PHONY: power-load
+power-load:
+	bash scripts/power_load.sh
