@@ -501,6 +501,83 @@ delay to any register or macro clock pin must stay within 450 ps, and the
 spread of arrivals within 100 ps, so that the port budgets, which count from
 the mean register arrival, stay close to every port register.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 clocked all 9,843 flops and the 22 macro clock pins in every
+cycle. On the workload it drew 159.55 mW, and 108.64 mW of it were the
+macros (runs/power_01.rst). The macros' views charge 1.345 pJ to every edge
+of a clock pin whatever ``ce_in``, ``ren_in`` or ``wen_in`` is, so only a
+stopped clock saves their power, and a bank is idle about half the time even
+at one lookup per cycle, because each lookup reads one of its way's two
+banks. Release 1.2 therefore gates the memory clocks and most register
+groups with ``fdb_clock_gate`` (``ICGx1_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - gates
+     - number
+     - flops
+     - enable
+   * - bank ``clk``, in ``fdb_bank_ram``
+     - 16
+     - \-
+     - ``ce``
+   * - learn queue ``rclk`` and ``wclk``, one gate a port for both halves
+     - 2
+     - \-
+     - ``ren``, ``wen``
+   * - hit and stale ``rclk`` and ``wclk``
+     - 2
+     - \-
+     - ``ren``, ``wen``
+   * - lookup stages L1B to L6 and the background read data
+     - 27
+     - 2,661
+     - the stage's valid bit
+   * - learn queue, pending CAM, insert engine, table initialization
+     - 62
+     - 2,310
+     - slot write, entry state, stage take
+   * - hit and stale, sweeper, registers and counters, AXI slave, CPU
+       access, sensor sampling
+     - 33
+     - 1,655
+     - the group's registered load condition
+
+Synthesis maps 142 gates and 9,829 flops, 6,626 of them on a gated clock
+(runs/synth_cells.txt). The units follow three rules. A group's enable is
+high in every cycle in which one of its registers loads, and a reset counts
+as a load. The enable is a flop output or a few gates on flop outputs of the
+unit, never an input port, a compare or an arbitration result, because the
+gate sits upstream in the tree and its clock arrives before the registers'.
+A group has at least 8 flops, because the gate's own clock pin and latch
+cost about as much as two or three flops. The lookup stages load their data
+only with a valid lookup, and every reader of that data is qualified by the
+valid bit that travels with it, so no port shows the held values.
+
+The pass-through stays on the free clock. Interface gives ``pt_out_data`` as
+``pt_in_data`` three cycles later in every cycle, whatever ``pt_out_valid``
+is, and a gate would hold it instead.
+
+The gates take ``scan_en`` as their test enable. In ``shift`` every gate is
+open, so each gated flop stays on its chain and shifts. With ``test_mode``
+as the test enable the gates would also stay open during capture, and no
+capture could then show a fault on an enable. The requirements name no
+capture mode, so neither mode times a transition of ``scan_en`` or
+``test_mode``, and the chip times them (Integration notes).
+
+Before the flow ran, the measurements gave these aims. The 22 memory gates
+should save 37.8 mW on the workload and 51.8 mW at half load, from the
+accesses counted on the RTL (51.8% of bank cycles and 12.9% of learn-queue
+cycles carry an access on the workload). The register gates can save at
+most 22.1 mW times the idle share of each group, about 7 mW on the workload
+and 10 mW at half load with the duties measured on the RTL. The aim is at
+most 120 mW on the workload and 100 mW at half load, from 159.55 and
+156.03 mW.
+
 Resets
 ~~~~~~
 
