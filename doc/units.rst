@@ -93,21 +93,37 @@ is one escaped instance name in the netlist.
 Wrappers
 --------
 
-``fdb_bank_ram``: ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
-``rdata[127:0]``. A read returns data in the cycle after ``ce``. A write cycle
-leaves ``rdata`` undefined, and ``rdata`` is undefined after a cycle without
-``ce``; no unit may use it then.
+``fdb_bank_ram``: ``clk``, ``test_en``, ``ce``, ``we``, ``addr[7:0]``,
+``wdata[127:0]``, ``rdata[127:0]``. A read returns data in the cycle after
+``ce``. A write cycle leaves ``rdata`` undefined, and ``rdata`` is undefined
+after a cycle without ``ce``; no unit may use it then. The macro's ``clk``
+comes through a clock gate enabled by ``ce``, so the macro sees an edge only
+in cycles with an access. With the clock stopped the model holds ``rdata``
+where a running clock would have made it undefined, which no unit can tell
+apart.
 
-``fdb_queue_ram``: ``clk``, ``ren``, ``raddr[4:0]``, ``rdata[91:0]``, ``wen``,
-``waddr[4:0]``, ``wdata[91:0]``. Read data is valid in the cycle after
-``ren``. A read and a write of one address in one cycle return the old word.
+``fdb_queue_ram``: ``clk``, ``test_en``, ``ren``, ``raddr[4:0]``,
+``rdata[91:0]``, ``wen``, ``waddr[4:0]``, ``wdata[91:0]``. Read data is valid
+in the cycle after ``ren``. A read and a write of one address in one cycle
+return the old word. One gate enabled by ``ren`` drives ``rclk`` of both
+halves, and one enabled by ``wen`` drives their ``wclk``.
 
-``fdb_hit_stale_ram``: ``clk``, ``ren``, ``raddr[6:0]``, ``rdata[63:0]``,
-``wen``, ``waddr[6:0]``, ``wdata[63:0]``, ``wmask[63:0]`` (bit set: written).
-Read timing as the queue RAM.
+``fdb_hit_stale_ram``: ``clk``, ``test_en``, ``ren``, ``raddr[6:0]``,
+``rdata[63:0]``, ``wen``, ``waddr[6:0]``, ``wdata[63:0]``, ``wmask[63:0]``
+(bit set: written). Read timing and clock gates as the queue RAM.
 
 ``fdb_clock_gate``: ``clk``, ``en``, ``test_en``, ``gclk``
-(``ICGx1_ASAP7_75t_L``). ``test_en`` is ``scan_en``.
+(``ICGx1_ASAP7_75t_L``). ``gclk`` follows ``clk`` in the cycles after ``en``
+or ``test_en`` was high at the rising edge. The enable is latched while
+``clk`` is low, so it must settle before the edge at the gate, which arrives
+ahead of the edge at the gate's registers. ``test_en`` is ``scan_en``.
+
+Every unit with registers except the pass-through and the reset
+synchronizers has an input ``test_en`` (``scan_en`` at the top) and puts its
+register groups behind gates (Specification, Clock gating). A gated group
+loads only in cycles whose enable is high, and its registers are written in
+``always_ff`` blocks on the gated clock (``X_clk`` from gate ``u_X_gate``
+with enable ``X_enable``).
 
 ``fdb_reset_sync``: ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``.
 Two plain flip-flops sample ``rst_in_n``, so that both edges are synchronized;
