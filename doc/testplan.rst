@@ -700,6 +700,221 @@ of PDR, which is why we prove the term instead.
   Output 0 of miter "check" was asserted in frame 3.  Time =     0.85 sec
   hit_stale_init: control NOT PROVED, see .../abc.log
 
+Clock gate bench
+----------------
+
+Most register groups, each bank clock and each port clock of the two-port
+macros pass a clock gate (``fdb_clock_gate``, the kit's
+``ICGx1_ASAP7_75t_L``) that opens only in cycles in which its registers or
+its macro have work, and ``scan_en`` opens every gate in ``shift``. A second
+bench, ``fdb_gate_tb`` in tests/fdb_gate_tb.sv, checks the gates. It is
+listed under ``[[extra_bench]]`` in signoff/hearne_fdb.toml, so sign-off's
+coverage and mutants checks run it beside ``hearne_fdb_tb``. The bench and
+gatesim checks run only the design's own bench, and at a release the gate
+bench does not count. Its three runs take 4,918, 3,346 and 1,826 cycles and
+about 0.4 s of simulation together on the RTL.
+
+Unlike the main bench, this one watches the inside of the design, but it
+names no instance. tests/fdb_gate_monitor.sv binds two monitors into cells,
+and each monitor enters itself in the package ``fdb_gate_pkg`` at time zero.
+Each run prints how many gates it found (142 in the RTL of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - monitor
+     - bound into
+     - counts
+   * - ``fdb_gate_monitor``
+     - every ``ICGx1_ASAP7_75t_L``
+     - rising edges of ``GCLK`` in each window of the run (active, idle,
+       shift), and rising edges of ``CLK`` in shift
+   * - ``fdb_macro_clock_monitor``
+     - each clock pin of ``fakeram_256x128`` (``clk``), ``fakeregfile_32x46``
+       and ``fakeregfile_128x64`` (``rclk``, ``wclk``)
+     - rising edges of the pin, and rising edges of ``clk`` at which the
+       pin's enable (``ce_in``, ``ren_in``, ``wen_in``) is high
+
+A gate added to any unit is checked as soon as it is instantiated. We bind to
+the cell and not to ``fdb_clock_gate`` because the mutants check simulates
+the design flattened, where the wrapper is gone but the cell and the macros
+remain. The bench changes the window only at falling edges of ``clk``, so no
+count depends on the order of processes at a rising edge.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - rule
+   * - macro clocks
+     - Outside shift, each macro clock pin pulses in exactly the cycles in
+       which its enable is high at the closing edge. The two counts are
+       compared at every falling edge of ``clk``, from the fourth cycle of
+       the run to its end, resets and initialization included. All 22 pins
+       must be found (16 banks, and the read and write clocks of the two
+       queue macros and of the hit and stale macro).
+   * - gates close
+     - In every idle window no gate gives a clock edge, unless it is listed
+       below with its reason. A window opens 16 to 64 cycles after the
+       bench's last lookup, AXI access or table command, so that work
+       already started, such as an insert, can end. The sweeper is stopped,
+       the sensor disabled and the pass-through inputs held.
+   * - gates open
+     - In ``activity``, from eight cycles after the reset pins rise to the
+       idle window, every gate gives at least one clock edge, and every
+       macro clock pin is enabled at least once. The window starts after
+       the reset because many gates also open while their unit is in reset,
+       which would hide a gate that never opens for its work.
+   * - shift
+     - With ``scan_en`` and ``test_mode`` high, ``clk`` at 4.0 ns and random
+       values on the lookup, AXI, pass-through and scan inputs for 64
+       cycles, every gate passes every ``clk`` edge.
+   * - function
+     - Lookups are answered in order eight cycles after presentation, with
+       their tags, with hit and result as the bench's model allows, and with
+       zeros when ``rsp_valid`` is low. The pass-through output equals its
+       input of three cycles before. A register access is answered within 8
+       cycles of its last handshake, and a table command whose bank is free
+       within 16. The master samples at AXI edges, so it allows two cycles
+       more. Table reads and hash queries are compared with the bench's own
+       hash and check bits from tests/cases, which it first checks against
+       hash_vectors.hex and ecc_vectors.hex.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - run
+     - what it does and checks
+     - checks
+   * - ``activity``
+     - The reset and the initialization, a hash query and a static CPU
+       entry, then 40 learns at line rate, which must all be queued and
+       inserted, and a lookup of each. The sweeper runs at SWEEP_INTERVAL 4
+       for about 1,800 cycles beside line-rate lookups of half the keys and
+       of absent keys, with a CPU read of the static entry every 160 cycles.
+       The other half must then miss and CNT_AGED read 20. Then the events
+       that plain traffic seldom brings, each with its counter: a single and
+       a double check-bit error, each counted once by a lookup and once by
+       a CPU read and captured in ECC_ERR_INFO, a learn repeated in the next
+       cycle (CNT_DROP_DUP), a learn into eight buckets that the CPU has
+       filled (CNT_BUCKET_FULL), and a table write behind five keys that
+       read bank 0 of way 0 at line rate, which must time out at
+       CPU_TIMEOUT 16 while a read at 64 goes through with the retained
+       lookup. Next, 41 learns whose keys all read the same bank in every
+       way, followed by five repeating keys on those banks, so that no
+       insert can claim a slot. STATUS must show a full queue and
+       ``CAM_DEPTH`` pending inserts, the last learn is counted in
+       CNT_DROP_FULL, and once the banks are free the other 40 are inserted
+       and hit. Every counter is then cleared by a write and must read zero.
+       For CNT_DELETE_CANCEL and CNT_SWEEP_SKIP that write is the only thing
+       that opens their gates in the run. TS_TEMP and TS_DROOP show the codes
+       set in the sensor model. A 320-cycle idle window follows, after which
+       CNT_LOOKUPS and CNT_HITS must equal the bench's counts since the
+       clearing writes.
+     - macro clocks, gates open, gates close, function
+   * - ``idle_cases``
+     - Directed cases with idle windows between them, 1,200 idle cycles in
+       all. A learned key hits after an idle gap and again after another,
+       and a learn-flagged hit keeps the stored result. Counters read after
+       idle equal the bench's counts. CNT_LOOKUPS (on the free clock) and
+       CNT_LEARN_QUEUED and CNT_INSERTS (gated) are cleared, read zero after
+       idle, and count one lookup and one learn after idle. A hash query
+       after idle matches, and the key's eight buckets, read after idle,
+       hold it exactly once with the right check bits. A CPU write is hit by
+       a lookup after idle and read back after idle. An error written with
+       TBL_CHECK_FLIP is captured and counted after idle. SWEEP_INTERVAL,
+       CPU_TIMEOUT and CTRL read back after idle, and with ``learn_en``
+       clear a learn-flagged miss is not queued. TS_TEMP follows the sensor
+       on and off.
+     - macro clocks, gates close, function after idle
+   * - ``shift``
+     - Eight learns and their hits, with the sweeper and the sensor
+       running, then 64 cycles of shift. Back in ``func`` both reset pins
+       are held low for eight cycles, because shifting leaves scan data in
+       every flop. ``lkp_ready`` must rise 256 to 273 cycles after the first
+       edge that samples ``rst_n`` high, and the registers and counters must
+       read their reset values. The keys learned before the test miss, the
+       buckets of one of them read as the all-zero word, and a new learn
+       hits. A 200-cycle idle window ends the run.
+     - shift, macro clocks, gates close after the test, function
+
+Gates that run while idle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three gates give clock edges in every idle window. They are listed in the
+bench (``idle_gate_parts``) by part of their instance name with the reason
+below, and each run prints how often they ran. Any other gate with an edge
+in an idle window fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gate
+     - reason, from the RTL
+   * - ``u_sensor_if.u_sample_gate``
+     - TS_TEMP and TS_DROOP sample the sensor while the free-running
+       divider counts 11, so the gate opens once in 16 cycles (20 edges in
+       the 320 cycles of ``activity``).
+   * - ``u_pending_cam.g_entry[0].u_contents_gate`` and ``u_mask_gate``
+     - The contents and mask gates of an entry open whenever it is free and
+       the entry below it is busy, from the state flops alone and ahead of
+       the allocation compare. Entry 0 has no entry below it, so both its
+       gates run in every cycle in which the CAM is empty, which is every
+       idle cycle. This is a choice for timing, not work that the idle
+       block does.
+
+Faults the gate bench catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was seen to fail on a copy of ``rtl/`` with one change, built
+with the bench outside the repository. Where a row names only gate checks,
+no function check of that run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - fault
+     - caught by
+   * - read gate of the hit and stale macro with ``en`` tied to 1
+     - every run, by macro clocks ("3862 cycles where its pulses differ
+       from its enable ... a pulse without enable" in ``activity``) and
+       gates close ("gave 320 clock edges in 320 idle cycles")
+   * - ``u_regs.u_config_gate`` with ``en`` tied to 1
+     - every run, by gates close only
+   * - write gate of the learn queue with ``en`` tied to 0
+     - every run, by macro clocks on both queue macros ("an enable without
+       a pulse") and function (CNT_INSERTS reads 8 after 40 learns, learned
+       keys miss). In ``activity`` also by gates open ("never opened in the
+       active part of the run").
+   * - the CNT_SWEEP_SKIP counter gate with ``en`` tied to 0
+     - ``activity``, by gates open only. The counter is zero in every run,
+       so no read can tell.
+   * - the gate of bank 0 of way 3 enabled by ``ce`` delayed one cycle
+     - every run, by macro clocks, first at the end of the initialization
+       ("a pulse without enable"). ``idle_cases`` shows nothing else.
+       ``activity`` also reads wrong CNT_ECC_UNCORR values, and ``shift``
+       finds a stale entry after the initialization.
+   * - write gate of the hit and stale macro with ``test_en`` tied to 0
+     - ``shift`` only, by shift ("passed 5 of 64 clock edges in shift")
+   * - counter gates without the term for a clearing write
+     - ``idle_cases`` ("CNT_LEARN_QUEUED cleared, after idle reads 00000002")
+       and ``activity`` (counters read nonzero after their clearing writes)
+
+The bench also passes on the design flattened by Yosys, the way the mutants
+check reads it, from an all-ones start and from a random one, with the same
+142 gates found.
+
 Four-state check
 ----------------
 

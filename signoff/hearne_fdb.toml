@@ -107,3 +107,9 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The clock gate bench. Coverage and mutants run it, a release does not.
+[[extra_bench]]
+top = "fdb_gate_tb"
+files = ["tests/fdb_gate_monitor.sv", "tests/fdb_gate_tb.sv"]
+plusargs = ["+test=activity", "+test=idle_cases", "+test=shift"]
