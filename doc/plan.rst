@@ -548,15 +548,46 @@ groups with ``fdb_clock_gate`` (``ICGx1_ASAP7_75t_L``).
      - the group's registered load condition
 
 Synthesis maps 142 gates and 9,829 flops, 6,626 of them on a gated clock
-(runs/synth_cells.txt). The units follow three rules. A group's enable is
-high in every cycle in which one of its registers loads, and a reset counts
-as a load. The enable is a flop output or a few gates on flop outputs of the
-unit, never an input port, a compare or an arbitration result, because the
-gate sits upstream in the tree and its clock arrives before the registers'.
-A group has at least 8 flops, because the gate's own clock pin and latch
-cost about as much as two or three flops. The lookup stages load their data
-only with a valid lookup, and every reader of that data is qualified by the
-valid bit that travels with it, so no port shows the held values.
+(runs/synth_cells.txt). The units follow these rules.
+
+* A group's enable is high in every cycle in which one of its registers
+  loads, and a reset counts as a load. An enable may be wider than that
+  (open in some cycles where nothing loads), never narrower.
+* The enable is a flop output or a few gates on flop outputs, never an input
+  port, a compare or an arbitration result, because the gate sits upstream in
+  the tree and its clock arrives before the registers'. A register that a
+  same-cycle compare, grant or input can load either takes the state flop
+  that covers the whole window in which such a load can come (an occupied
+  slot, a held word, an entry's state), or stays on the free clock.
+* A group has at least 8 flops, because the gate's own clock pin and latch
+  cost about as much as two or three flops.
+* Valid bits, grants, the background bank controls and the encoder's write
+  data, the AXI address and write-data registers and the ``rsp_*``
+  registers stay on the free clock. They load in a bubble too, or from
+  ports and grants.
+
+The lookup stages load their data (key, index, result and flags) only with
+a valid lookup in the stage before. Release 1.1 loaded it in every cycle,
+and every reader of it is qualified by the valid bit that travels with it,
+so no port shows the difference. Every other group holds exactly when its
+enable is low.
+
+The bank gates break the second rule. Their enable is the bank's ``ce``,
+which the way decodes from the L2 controls registered at the center, about
+250 um away, and a flop beside the bank would cost a pipeline stage. Each
+bank gate takes the place of the first of the bank's two clock buffers, so
+the bank is clocked at the registers' depth as before, and its enable has
+the clock-gating setup check of the gate instead of the 50 ps ``ce_in``
+setup of the macro. The flow reports the gating checks at every stage, and
+sign-off's slack includes them.
+
+The read and write clocks of a two-port macro come from two gates. The
+learn queue never reads the slot that it writes in the same cycle, and the
+hit and stale unit never writes the word that the sweeper reads in that
+cycle, but the hit check may read a word while a bit write goes to it, and
+then returns the old word. Both gates of a macro therefore hang on one
+clock net side by side, so that the two clocks arrive within a few
+picoseconds of each other, as they did when both pins shared a net.
 
 The pass-through stays on the free clock. Interface gives ``pt_out_data`` as
 ``pt_in_data`` three cycles later in every cycle, whatever ``pt_out_valid``
@@ -569,14 +600,18 @@ capture could then show a fault on an enable. The requirements name no
 capture mode, so neither mode times a transition of ``scan_en`` or
 ``test_mode``, and the chip times them (Integration notes).
 
-Before the flow ran, the measurements gave these aims. The 22 memory gates
-should save 37.8 mW on the workload and 51.8 mW at half load, from the
-accesses counted on the RTL (51.8% of bank cycles and 12.9% of learn-queue
-cycles carry an access on the workload). The register gates can save at
-most 22.1 mW times the idle share of each group, about 7 mW on the workload
-and 10 mW at half load with the duties measured on the RTL. The aim is at
-most 120 mW on the workload and 100 mW at half load, from 159.55 and
-156.03 mW.
+Before the flow ran, the measurements gave these aims. Each idle cycle of
+a macro clock pin saves 2 x 1.345 pJ, so a pin that never runs saves
+3.20 mW. On the workload 51.8% of bank cycles carry an access, 12.9% of
+learn-queue cycles on each port, and 74.6% and 64.7% of the hit and stale
+unit's read and write cycles. At half load these shares are 28.8%, 6.8%,
+47.1% and 48.1%. The 20 memory gates on the 22 macro clock pins should
+therefore save 37.8 mW on the workload and 51.8 mW at half load. The
+register gates can save at most 22.1 mW times the idle share of each group,
+about 7 mW on the workload and 10 mW at half load with the duties measured
+on the RTL, less about 1.2 mW that 142 gates of two or three flops' cost
+draw themselves. The aim is at most 120 mW on the workload and 100 mW at
+half load, from 159.55 and 156.03 mW.
 
 Resets
 ~~~~~~
