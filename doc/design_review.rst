@@ -5,7 +5,9 @@ The architecture was reviewed before design work by readers who had no part
 in it and were given only the requirements and the architecture. They worked
 concrete cases through it and reported faults that they could show, each with
 its failing case. A second review of the fixed architecture found R9
-to R13. The
+to R13. The clock gating of release 1.2 was reviewed the same way, from the
+requirements and the specification with its Clock gating section, and
+found R14 to R19. The
 fixes are now part of the specification, mainly its rules under Learning,
 aging and ordering.
 
@@ -179,3 +181,80 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        rule 8.
      - ``line_rate +keys=5``, with a five-key stream on one bank while a CPU
        read waits
+   * - R14
+     - The bank gate's clock arrives one buffer ahead of the bank, and its
+       enable is the bank's ``ce``, decoded in the way from L2 controls
+       registered about 250 um away at the center. At the first clock tree
+       with the memory gates, the gate of way 0, bank 0 kept 7.2 ps of
+       gating setup slack at SS, where its ``ce_in`` had kept 38.6 ps
+       (route_09). A late enable stops the bank's clock in a cycle with an
+       access, so the lookup reads a stale word.
+     - high
+     - The gate takes the place of the first of the bank's two clock
+       buffers, so the bank stays at the registers' depth. The bank gates
+       are the one exception to the rule that an enable comes from flops
+       beside the gate, and the flow repairs and reports the gating checks
+       at every stage.
+     - Sign-off ``slack`` (gating checks at SS and FF in both modes); the
+       gating reports of the flow's stages. The bench ``fdb_gate_tb``
+       checks on the RTL that each bank clock pulses exactly in its ``ce``
+       cycles.
+   * - R15
+     - A gate that stays closed in ``shift`` holds its flops while the chain
+       shifts, so the chain loses its pattern. Neither mode times a
+       transition of ``scan_en`` or ``test_mode``, and a block left in
+       functional mode after a shift runs from the scanned state.
+     - medium
+     - ``scan_en`` is the gates' test enable, so every gate is open in
+       ``shift``. Integration notes state that the chip times the
+       transitions of ``scan_en`` and ``test_mode`` and applies a core reset
+       after test.
+     - ``fdb_gate_tb +test=shift`` (every gate passes every edge, then a
+       reset and lookups); ``scripts/scan_shift.sh`` on the final netlist.
+   * - R16
+     - A group whose enable misses a load. (a) A register loaded by a grant
+       in a cycle without a lookup, such as the bank controls, loses a
+       write or an initialization if it sits under a lookup-stage gate. (b)
+       A queued key's cancel by a CPU write of the same key is a compare in
+       a cycle in which its slot is not written. (c) A sweeper merge of a
+       hit into the held word comes a cycle after the read. (d) A valid bit
+       also loads when it clears behind a bubble, so a gated valid bit would
+       answer a lookup twice.
+     - high
+     - An enable is high in every cycle in which one of its registers
+       loads. A register that a same-cycle compare, grant or input can load
+       takes the state flop that covers that window, or stays free. Valid
+       bits, grants, the background bank controls and the AXI channel
+       registers stay free.
+     - All runs of the released bench; ``fdb_gate_tb +test=activity``
+       (every gate opens at least once); mutants on the enables.
+   * - R17
+     - A gate that never closes costs power and shows nowhere else. The
+       lowest free pending CAM entry's gate is open whenever that entry is
+       free, so entry 0's is open all through an idle period.
+     - low
+     - Entry 0 and the sensor sampling gate, which opens with the divider
+       once in 16 cycles, are the only gates allowed to run in idle.
+     - ``fdb_gate_tb +test=idle_cases`` (no other gate pulses in an idle
+       window).
+   * - R18
+     - A two-port macro's ``rclk`` and ``wclk`` come from two gates. A hit
+       check may read the hit and stale word that a bit write writes in the
+       same cycle, and the model returns the old word only while both
+       clocks rise together. A bank whose clock stopped holds ``rdata``,
+       where a running clock left it undefined.
+     - medium
+     - Both gates of a macro hang on one clock net side by side. No unit
+       reads ``rdata`` after a cycle without an access.
+     - ``fdb_gate_tb`` (each macro clock pulses exactly in its enable
+       cycles); the arrivals of both pins in the flow's clock report;
+       ``scripts/xcheck.sh``.
+   * - R19
+     - The plan's power figures could not be rebuilt: it counted 22 memory
+       gates where there are 20 on 22 pins, gave no hit and stale duty, and
+       left out the gates' own power.
+     - low
+     - The plan gives every duty at both loads and the gates' cost, and the
+       aims still follow.
+     - runs/power_01.rst; sign-off ``power`` and ``make power-load`` on the
+       final database.
