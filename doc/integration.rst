@@ -103,6 +103,25 @@ data through both.
 In ``shift`` ``test_mode`` bypasses the synchronizers, and the resets are
 then ordinary inputs on ``clk``.
 
+Test control and clock gates
+----------------------------
+
+Most registers and all 22 macro clock pins are behind clock gates (``ICG``
+cells of the kit). ``scan_en`` is their test enable, so in ``shift`` every
+gate is open and every flop of the 16 chains shifts on every ``clk`` edge.
+Outside ``shift`` the gates follow their functional enables, whatever
+``test_mode`` is.
+
+The requirements name no capture mode, so the block's constraints hold
+``scan_en`` and ``test_mode`` constant in both modes, and neither mode times
+a transition of either pin. The chip must time the switching of ``scan_en``
+and ``test_mode`` to the scan flops and to the gates' test enables from the
+netlist and SPEF of the hand-off, since the timing views have no arc from
+these pins. After a test the chip must return ``scan_en`` and ``test_mode``
+low while ``rst_n`` is held low, and then release the core reset, because the
+table and the CAM hold the shifted pattern until the core reset and the
+table initialization clear them.
+
 Port budgets
 ------------
 
