@@ -447,12 +447,24 @@ Mutants
 
 Sign-off's mutants check runs every bench run against single-bit changes of
 the RTL. The cases below were added for mutants that had survived, and each
-states a rule of the Interface. Two survivors are answered by a proof
-instead, and two stay open because no rule of the Interface tells them from
-the RTL. With the bench as it stands, ``signoff run --only mutants`` catches
-29 of the 30 mutants drawn over all modules (one more was proved equivalent
-by the check itself) and 17 of the 20 in control logic, against bars of 26
-and 14, and lists 19, 93, 100 and 102 of its draw as survivors.
+states a rule of the Interface. Two survivors of release 1.1 were answered
+by a proof instead, and two stay open because no rule of the Interface tells
+them from the RTL.
+
+The clock gates of release 1.2 changed the draw. With the released bench
+and the two extra benches (Clock gate bench, Gated register groups),
+``signoff run --only design,bench,coverage,mutants`` catches all 30 mutants
+drawn over all modules and 16 of the 20 in control logic, against bars of
+26 and 14. The released bench alone, which is what binds at a release,
+catches 28 and 15. The survivors are 92, 94, 99 and 101 of this draw. 94 and
+99 are the open survivors 93 and 100 of release 1.1, and 101 is its 102.
+92 is new and changes no port behaviour (Gated register groups).
+
+The two proof scripts (Proofs, below) no longer run on the gated RTL,
+because Yosys writes no AIG of the kit's clock gate cell, which the units now
+instantiate. Survivor 101 therefore rests on the argument given with its
+proof until the proof is rebuilt with a model of the gate, and 19 of the
+earlier draw is no longer drawn.
 
 .. list-table::
    :header-rows: 1
@@ -519,16 +531,20 @@ and 14, and lists 19, 93, 100 and 102 of its draw as survivors.
        random.
    * - read-ahead of the next queue entry held back by any staging write
        in the cycle in which the head leaves (``fdb_learn_queue``, survivor
-       93)
+       94, 93 in release 1.1's draw)
      - No case. Only inserts queued behind others are delayed, and the
        Interface bounds none of them (see below).
    * - claim pick kept on CAM entry 0 when no insert waits
-       (``fdb_pending_cam``, survivor 100)
+       (``fdb_pending_cam``, survivor 99, 100 in release 1.1's draw)
      - No case. One claim moves by a cycle and can change places with
        another, and the Interface leaves the claim order free (see below).
 
 Open survivors
 ~~~~~~~~~~~~~~
+
+The numbers in this section are those of release 1.1's draw, whose
+measurements it gives. In release 1.2's draw the same two changes are
+survivors 94 and 99.
 
 Survivor 93 holds ``stage_addr == head_plus_one`` at 1 in
 ``fdb_learn_queue``. The read-ahead is then skipped whenever the head leaves
@@ -699,6 +715,124 @@ of PDR, which is why we prove the term instead.
   check   : i/o = 3529/    1  lat = 2450  and =  40398  lev = 48
   Output 0 of miter "check" was asserted in frame 3.  Time =     0.85 sec
   hit_stale_init: control NOT PROVED, see .../abc.log
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 puts the register groups on clock gates whose enables come from
+state flops, and the mutants check drew 30 + 20 mutants on the gated RTL.
+Three survivors of that draw concern the gating. Two are answered by the
+extra bench ``fdb_gate_cases_tb`` in tests/fdb_gate_cases_tb.sv, and the third
+changes no port behaviour in any reachable state, as shown below. The numbers
+are those of the draw.
+
+The extra bench drives the ports with its own AXI master and lookup driver,
+with the clock, ``aclken`` phase and power-on reset of ``hearne_fdb_tb``, and
+reads the H3 rows from tests/cases/h3_rows.hex. It has one run per case
+(``+test=place_fold`` and ``+test=verify_narrow``), and each run ends with
+``BENCH PASS`` or ``BENCH FAIL``, with a watchdog at 12,000 cycles. Every
+lookup must be answered eight cycles after it is presented, in order, and as
+its case says. Sign-off runs the bench as an ``[[extra_bench]]`` in the
+coverage and mutants checks, and it does not count at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - case, and its outcome
+   * - 30: the compare of place 4 with the held word reads place 0's id
+       (``on_held_word`` in ``fdb_hit_stale``)
+     - ``place_fold``. Caught: place 4 holds a far word's hit while place 0
+       last held the near word that the sweeper folds, so the changed design
+       folds the far hit into the held word and frees its place. The far
+       entry keeps stale = 1 and is deleted at its next visit, and its
+       lookup in the next pass misses. The run ends with 41 errors.
+   * - 104: the VERIFY term of ``mask_enable`` inverted for CAM entry 1, so
+       that its mask gate is shut in VERIFY (``fdb_pending_cam``)
+     - ``verify_narrow``. Caught: B keeps way 0 in its mask, the tied
+       counters send each new claim to way 0, and B verify-reads A's slot
+       every ten cycles without end. STATUS still shows one pending insert
+       400 cycles after the stream, CNT_INSERTS reads 2 and B's way 1 slot
+       is empty (3 errors).
+   * - 92: the core reset left out of the gate enable of the lost-hit flags
+       of words 32 to 63 (``lost_enable`` in ``fdb_hit_stale``)
+     - No case. It changes no port behaviour (see below).
+
+``place_fold`` writes one entry into each of 24 near words (8 to 31) and 72
+far words (40 to 111) with the sweeper stopped, and then starts the sweeper at
+SWEEP_INTERVAL 4, so pass 0 makes every entry stale. In each of passes 1 to 5
+every entry is hit once before its visit, at one lookup a cycle. The near
+entry of word *k* is looked up 10 to 18 cycles before the predicted read of
+*k*, and three far entries follow in the same four cycles. The far hits back
+the bit writes up until place 4 is taken, while the sweeper folds the places
+of the near word into the word it holds. The Interface loses no hit around a
+sweeper read (Where requests meet), so every lookup must hit. Each entry is
+looked up once more halfway between its pass 5 and pass 6 visits, and
+CNT_AGED must then read 0. Which place a bit write takes depends on the cycle
+in which it meets the sweeper, so the lead grows by two cycles from pass to
+pass. With every lead moved by any amount from -6 to +6 cycles in a copy of
+the bench, the run still passed on the RTL and caught the mutant. It takes
+5,696 cycles.
+
+``verify_narrow`` first learns key P, whose way 0 bucket holds a CPU write,
+so P goes to way 1 and the way 0 and way 1 counters tie once insert A is in
+way 0. Key B shares A's way 0 bucket, and CPU writes fill its buckets in ways
+2 to 7, so only ways 0 and 1 are empty at its lookup. A and B are learned
+back to back, and 64 lookups of absent keys follow that all read B's way 1
+bank and none reads A's way 0 bank. B enters CAM entry 1 behind A and can
+claim only way 0, after A is written, where its verify read finds A. While
+the stream runs, CNT_INSERTS must read 2 and STATUS must show an empty queue
+and one pending insert. After it, the queue and the CAM must be empty within
+400 cycles, CNT_INSERTS must read 3 and CNT_BUCKET_FULL 0, A and B must sit
+in their way 0 and way 1 slots, and both must hit. The run takes about 770
+cycles.
+
+The checks were also seen to fail on copies of the bench. Without the
+stream, CNT_INSERTS reads 3 and STATUS shows no pending insert while B should
+wait. Without the CPU write in P's way 0 bucket, P and A land in other ways and the slot checks fail.
+With B's way 1 bucket filled as well, B is counted in CNT_BUCKET_FULL and
+misses. The bench was also built against the mutated netlist of the draw
+with sign-off's compile options. There mutant 30 fails ``place_fold`` and
+mutant 104 fails ``verify_narrow`` with the errors above, while mutant 92 and
+the unchanged design pass both runs, from the all-zero, all-ones and random
+starts.
+
+Survivor 92 holds the ``!rst_n`` term of ``lost_enable`` at 0 for the quarter
+of words 32 to 63. A core reset then opens that quarter's gate only when a
+hit in the check stage or a sweeper read of the quarter is under way, so a
+lost-hit flag set before the reset, or at power-up, can outlive it. A flag is
+read only through ``held_lost_hit``, which a sweeper read of its word loads,
+and which turns only slots that read stale = 1 and hit = 0 into hit. We
+looked at every state reachable after a core reset, split by whether the
+sweeper has read the word since.
+
+* Before the first sweeper read of a word after the reset, no slot of that
+  word can read as stale. The initialization writes all 128 words to zero
+  before the sweeper may start, and the core reset clears the live places,
+  the port register's valid bit and the held-word window. After that only
+  two writes carry stale = 1: the write-back of a visit to the word, and a
+  restore place, whose id the sweeper takes from the word it holds when it
+  skips a candidate, which needs a visit first. Hits, table writes and the
+  initialization write hit = 1 or clear both bits.
+* At that first read the macro data, the port-register merge and the early
+  merges therefore hold no stale slot, so the read word, the candidates, the
+  held copy and the write-back are the same whatever the flag is. The read
+  clears the flag in both designs, because a sweeper read of the quarter
+  opens its gate. A hit dropped on the word before the read sets the flag in
+  both, and a held word never drops a hit.
+* From then on the flags of that word agree, and no other register differs.
+
+In ``shift`` the test enable opens every gate, so the two designs are the
+same there too. The check's own proof cannot close this, because it cuts the
+hit-and-stale macro out at its pins and so lets the first read return stale
+slots. We also ran a copy of the bench on a copy of the RTL with the change,
+in which flags of words 32 to 63 were set at power-up (the all-ones start)
+and by dropped hits before a second core reset. The changed design carried
+them through both resets and read them at the first visits after each, and
+``lkp_ready``, the ``rsp_*`` ports and the AXI outputs matched the original
+in every one of 7,639 cycles. Survivor 92 stays among the draw's survivors,
+since a case would need a state that the design cannot reach.
 
 Clock gate bench
 ----------------

@@ -113,3 +113,9 @@ load_ff = 4
 top = "fdb_gate_tb"
 files = ["tests/fdb_gate_monitor.sv", "tests/fdb_gate_tb.sv"]
 plusargs = ["+test=activity", "+test=idle_cases", "+test=shift"]
+
+# Directed cases for the gated hit-and-stale places and pending-insert masks
+[[extra_bench]]
+top = "fdb_gate_cases_tb"
+files = ["tests/fdb_gate_cases_tb.sv"]
+plusargs = ["+test=place_fold", "+test=verify_narrow"]
