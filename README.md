@@ -40,8 +40,8 @@ to the east pins over the grey standard cells.
 | DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,914 markers of the rules that stock blocks break too); `lvs` passes | route_09 |
 | power | | 159.5 mW on the workload at 840 ps | route_09, signoff `power` |
 | static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_09, signoff `ir`, `scripts/check_sensor_ir.py` |
-| line and branch coverage | 90% each | 99.4% and 97.8% | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one equivalent), 17 of 20; 19 and 102 proved equivalent by runs, 93 and 100 open (no rule of the Interface tells them apart, doc/testplan.rst) | signoff `mutants`, doc/testplan.rst |
+| line and branch coverage | 90% each | 99.4% and 97.5% by the released bench (release 1.1: 99.4% and 97.8%) | signoff `coverage` in `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | gated RTL: 28 of 30 and 15 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (argued equivalent), 94 and 99 (release 1.1's 93 and 100, open: no rule of the Interface tells them apart) and 101 (release 1.1's 102, whose proof script does not yet run on the gated RTL), doc/testplan.rst. Release 1.1: 29 of 30, 17 of 20 | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
 | scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_09, runs/stitch_01.rst |
 | pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_09 |
@@ -81,6 +81,37 @@ CI judges the four bench goals and the two outline goals on every landing:
 its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
+
+## Release 1.2, in progress
+
+Release 1.2 is the block's first power recovery: clock gates on the memory
+clocks and on most register groups (doc/plan.rst, Clock gating). Its RTL is
+in this checkout from commit 27b83a0 on, and it is not signed off yet.
+Release 1.1 (commit 8587ce5, route_09's database) remains the signed-off
+release, and the targets table above gives its figures, except the coverage
+and mutant rows, which `make ci` measures on the checkout.
+
+The reasons for changing the RTL after the freeze are named in its commits.
+The netlist had no clock gate, although the plan gave the gates `scan_en` as
+their test enable, and a whole sign-off run of release 1.1 put 108.64 of its
+159.55 mW in the macros, whose views charge every clock edge whatever the
+enables are (runs/power_01.rst).
+
+| | release 1.1 (route_09) | release 1.2 RTL |
+|---|---|---|
+| clock gates | none | 142: 20 on the 22 macro clock pins, 122 on register groups |
+| flops on a gated clock | 0 of 9,843 | 6,626 of 9,829 |
+| cells at synthesis | 60,799 (55,930 logic) | 57,152 (52,774 logic) |
+| power, workload (1.0 lookup a cycle) | 159.55 mW | aim at most 120 mW; predicted 37.8 mW saved by the memory gates |
+| power, half load (0.49 lookup a cycle) | 156.03 mW | aim at most 100 mW; predicted 51.8 mW saved by the memory gates |
+| mutants, released bench alone | 29 of 30, 17 of 20 | 28 of 30, 15 of 20 (bars 26 and 14) |
+| mutants, with the gate benches | | 30 of 30, 16 of 20 |
+
+Release 1.1's power figures come from sign-off's power check on its
+database, the half load from `make power-load` (runs/power_01.rst). The
+gated RTL passes the released bench (11 of 11 runs), the four-state check,
+the clock gate bench `fdb_gate_tb` and the gate cases bench
+`fdb_gate_cases_tb`.
 
 ## Release 1.1
 
