@@ -460,11 +460,11 @@ catches 28 and 15. The survivors are 92, 94, 99 and 101 of this draw. 94 and
 99 are the open survivors 93 and 100 of release 1.1, and 101 is its 102.
 92 is new and changes no port behaviour (Gated register groups).
 
-The two proof scripts (Proofs, below) no longer run on the gated RTL,
-because Yosys writes no AIG of the kit's clock gate cell, which the units now
-instantiate. Survivor 101 therefore rests on the argument given with its
-proof until the proof is rebuilt with a model of the gate, and 19 of the
-earlier draw is no longer drawn.
+Survivor 101 is proved on the gated RTL by ``hit_stale_init.sh``, which now
+models each clock gate as an enable of the flops behind it (Proofs, below).
+For survivor 92 a proof in the same style stayed undecided, so it rests on
+the argument given with it (Gated register groups). Survivor 19 of the
+earlier draw is no longer drawn, and its script has been retired.
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +503,12 @@ earlier draw is no longer drawn.
        Caught in ``ecc``: each CPU write sends one repeat to its banks, and
        the counter reads 24 instead of 21 after the 3-cycle stream.
    * - learn queue macro written on the falling edge (``fdb_queue_ram``)
-     - No case, proved equivalent at the ports of ``fdb_learn_queue``
-       (see below). The write inputs come from flops, and the queue never
-       reads a word in the cycle in which it writes it, so a write half a
-       cycle early stores the same word and no read sees the difference.
+     - No case. Release 1.1 proved it equivalent at the ports of
+       ``fdb_learn_queue``. The write inputs come from flops, and the queue
+       never reads a word in the cycle in which it writes it, so a write
+       half a cycle early stores the same word and no read sees the
+       difference. The change has no counterpart in the gated RTL (see
+       below).
    * - buffer write allowed during the initialization (``fdb_hit_stale``)
      - No case, proved never to take effect in ``hearne_fdb`` (see below).
        The core reset clears every pending bit write, and no lookup, table
@@ -646,75 +648,221 @@ specification, not on the testbench.
 Proofs
 ~~~~~~
 
-The two proofs build their models with Yosys from the RTL and a copy of one
-file with the change applied, in a work folder (by default under
-``build/mutants``), and run ABC on them. Both start from all flip-flops and
-memory words at zero, like the proofs of the sign-off check, and take every
-input free in every cycle. Each has a control that must fail, to show that
-the check can find a difference.
+The proofs build their models with Yosys from the RTL, in a work folder (by
+default under ``build/mutants``), and run ABC on them. Every flip-flop and
+memory word starts at zero, like the proofs of the sign-off check, and every
+input and every undefined bit of the RTL is free in every cycle. Yosys makes
+the undefined bits free and gives the flip-flops their zero start before it
+optimizes the model, because it would otherwise turn a flip-flop that only
+ever loads a constant, and has no start value, into that constant. Each
+proof has a control that must fail, to show that the check can find a
+difference.
 
-``tests/mutants/queue_ram_clock.sh`` compares ``fdb_learn_queue``, with
-``fdb_queue_ram`` and the macro model ``rtl/models/fakeregfile_32x46.v``,
-with a copy in which the low macro's ``wclk`` is ``!clk``. Yosys's
-``clk2fflogic`` models both clock edges, and
-``tests/mutants/queue_ram_clock_top.v`` drives the clock, one edge a step,
-with the inputs free at every half cycle. ABC's phase abstraction folds two
-steps into one frame, in which both copies of each memory word agree, and
-signal correspondence and induction then close the proof. The control
-compares the macro pair alone, where a read in the cycle of a write to the
-same word shows the change.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - run
+     - must
+     - result
+     - ABC, time of the whole run
+   * - ``gate_to_enable.sh``
+     - prove
+     - proved
+     - PDR 0.05 s, run under 1 s
+   * - ``gate_to_enable.sh --control``
+     - fail
+     - fails
+     - frame 1, run under 1 s
+   * - ``hit_stale_init.sh``
+     - prove
+     - proved
+     - PDR 5 s, run 24 s
+   * - ``hit_stale_init.sh --unit``
+     - fail
+     - fails
+     - frame 7, run 36 s
+   * - ``hit_stale_init.sh --control``
+     - fail
+     - fails
+     - frame 4, run 20 s
+   * - ``hit_stale_lost_reset.sh``
+     - prove
+     - undecided
+     - PDR stopped at 900 s in frame 64, run 15 min
+   * - ``hit_stale_lost_reset.sh --copy``
+     - prove
+     - proved
+     - PDR 0.2 s, run 11 s
+   * - ``hit_stale_lost_reset.sh --control``
+     - fail
+     - fails
+     - frame 16, run 104 s
+
+Clock gates in the models
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Yosys writes no AIG of the kit's clock gate, so
+``tests/mutants/gate_to_enable.py`` takes the gates out of the flattened
+netlist first. Every ``ICGx1_ASAP7_75t_L`` must be clocked by ``clk``, and
+its GCLK may drive only the clock pins of rising-edge flip-flops. Each of
+those becomes a flip-flop on ``clk`` whose enable is ENA | SE of its gate.
+Where a gated clock reaches a port, which happens only at the clock pins of
+a macro that the model cuts out, the port gets the same enable, and it then
+tells whether the macro sees an edge in that cycle. Anything else stops the
+rewrite. We fed it a gate on another clock, a gated clock into an XOR and a
+falling-edge flip-flop behind a gate, and it refused all three.
+
+The rewrite is exact because the gate's latch is transparent while ``clk``
+is low and holds while it is high. GCLK is low in the low phase, and in the
+high phase it is high exactly when the latch closed on ENA | SE = 1. A
+flip-flop behind the gate therefore sees a rising edge exactly at those
+rising edges of ``clk`` before which ENA | SE was high, and there it loads
+the same D as a flip-flop with that enable. A change of ENA while ``clk`` is
+high makes no second edge, because the latch is closed then.
+
+``tests/mutants/gate_to_enable.sh`` checks this on one gate with flip-flops
+behind it (``tests/mutants/gate_to_enable_cell.v``). It compares the kit's
+behavioural model of the cell from ``tb/models/asap7_cells.v``, whose latch
+Yosys keeps as a latch, with the copy that ``gate_to_enable.py`` writes.
+Yosys's ``clk2fflogic`` models both clock edges, the clock toggles at every
+step, and the other inputs are free at every step, in either phase. With
+``--control`` the rewrite takes ENA alone as the enable, and the two part in
+the first cycle with SE high and ENA low. A copy of the check in which the
+latch was replaced by a plain AND gate failed in the first cycle as well,
+since ENA then passes to GCLK in the high phase.
+
+The gates' SE pin is ``scan_en``. ``hit_stale_init.sh`` leaves it free,
+which covers the sign-off runs, where it is held at 0, and any cycle in
+which it opens every gate. ``hit_stale_lost_reset.sh`` ties it to 0, for the
+reason given there.
 
 ::
 
-  $ tests/mutants/queue_ram_clock.sh
-  (null)  : i/o =  846/    2  lat =16388  and =  84056  lev = 20
-  (null)  : i/o =  846/    2  lat = 8875  and =  64690  lev = 19
-  Networks are equivalent.  Time =   190.82 sec
-  queue_ram_clock: fdb_learn_queue EQUIVALENT
+  $ tests/mutants/gate_to_enable.sh
+  gate_to_enable_cell: u_gate.u_icg: 4 flop bits
+  gate_to_enable: 1 gates rewritten
+  Property proved.  Time =     0.05 sec
+  gate_to_enable: design PROVED
 
-  $ tests/mutants/queue_ram_clock.sh --control
-  (null)  : i/o =  208/    2  lat =10673  and =  47631  lev = 16
-  (null)  : i/o =  208/    2  lat = 3037  and =  17735  lev = 16
-  Networks are not equivalent.
-  queue_ram_clock: fdb_queue_ram NOT PROVED, see .../abc.log
+  $ tests/mutants/gate_to_enable.sh --control
+  gate_to_enable_cell: u_gate.u_icg: 4 flop bits
+  gate_to_enable: 1 gates rewritten
+  Output 0 of miter "check" was asserted in frame 1.  Time =     0.02 sec
+  gate_to_enable: control NOT PROVED, see .../abc.log
 
-``tests/mutants/hit_stale_init.sh`` works on ``hearne_fdb``. The change
-lets ``buffer_write`` rise in a cycle with ``init_write`` high, so the two
-designs can part only after a cycle in which ``init_write`` and the rest of
-the buffer-write condition are both true. We prove with the observer in
+Buffer write during the initialization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/mutants/hit_stale_init.sh`` answers survivor 101 (102 in release
+1.1's draw) on ``hearne_fdb``. The change lets ``buffer_write`` rise in a
+cycle with ``init_write`` high, so the two designs can part only after a
+cycle in which ``init_write`` and the rest of the buffer-write condition are
+both true. We prove with the observer in
 ``tests/mutants/hit_stale_init_watch.v`` that the original never reaches
 such a cycle, so ``buffer_write`` is the same in every reachable state and
-both designs run alike. The table
-initialization, lookup front, bank arbiter, result merge, insert engine,
-sweeper and hit-and-stale unit are kept. The reset synchronizers, ways,
+both designs run alike. The table initialization, lookup front, bank
+arbiter, result merge, insert engine, sweeper and hit-and-stale unit are
+kept, with the 24 clock gates among them. The reset synchronizers, ways,
 CAM, learn queue, AXI slave, registers, CPU access, sensor interface,
 sensor, pass-through and the hit-and-stale macro are cut out at their pins,
 which leaves their outputs free and so covers more than the design can do.
 With ``--unit`` the script compares ``fdb_hit_stale`` alone with its
 changed copy and finds the difference, and with ``--control`` it asks for
-the buffer write without the initialization term, which is reachable. A
+the buffer write without the initialization term, which is reachable. Each
+copy of the unit has ten gates, two of them at the macro's clock pins. A
 miter of the two designs on the same cut stayed undecided after 15 minutes
-of PDR, which is why we prove the term instead.
+of PDR in release 1.1, which is why we prove the term instead.
 
 ::
 
   $ tests/mutants/hit_stale_init.sh
-  check   : i/o = 3527/    1  lat = 2488  and =  44008  lev = 50
-  check   : i/o = 3527/    1  lat = 2450  and =  40469  lev = 48
-  Property proved.  Time =     1.51 sec
+  gate_to_enable: 24 gates rewritten
+  check   : i/o = 3268/    1  lat = 2481  and =  46244  lev = 50
+  check   : i/o = 3268/    1  lat = 2440  and =  41781  lev = 48
+  Property proved.  Time =     5.08 sec
   hit_stale_init: design PROVED
 
   $ tests/mutants/hit_stale_init.sh --unit
-  check   : i/o = 3368/    1  lat = 1278  and =  39253  lev = 50
-  check   : i/o = 3368/    1  lat = 1182  and =  35221  lev = 49
-  Output 0 of miter "check" was asserted in frame 7.  Time =    21.25 sec
+  gate_to_enable: 20 gates rewritten
+  check   : i/o = 3433/    1  lat = 1438  and =  40942  lev = 50
+  check   : i/o = 3433/    1  lat = 1182  and =  34018  lev = 49
+  Output 0 of miter "check" was asserted in frame 7.  Time =    17.33 sec
   hit_stale_init: unit NOT PROVED, see .../abc.log
 
   $ tests/mutants/hit_stale_init.sh --control
-  check   : i/o = 3529/    1  lat = 2488  and =  44005  lev = 50
-  check   : i/o = 3529/    1  lat = 2450  and =  40398  lev = 48
-  Output 0 of miter "check" was asserted in frame 3.  Time =     0.85 sec
+  gate_to_enable: 24 gates rewritten
+  check   : i/o = 3268/    1  lat = 2481  and =  46241  lev = 50
+  check   : i/o = 3268/    1  lat = 2440  and =  41790  lev = 48
+  Output 0 of miter "check" was asserted in frame 4.  Time =     0.56 sec
   hit_stale_init: control NOT PROVED, see .../abc.log
+
+Lost-hit flags kept over a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/mutants/hit_stale_lost_reset.sh`` is the attempt at survivor 92,
+and it is undecided. The changed design differs from the RTL only in the
+lost-hit flags of words 32 to 63, and a flag reaches other registers only
+through ``held_lost_hit``, which turns stale slots of the read word into
+hit ones in the data cycle of a sweeper visit. One copy of the design is
+therefore enough. The observer ``tests/mutants/hit_stale_lost_reset_watch.v``
+follows one word, whose address is free in the first cycle and fixed after
+it, and keeps beside the design the flag that the changed gate would leave
+in that word. The property is that no data cycle of the word sees another
+held flag in the changed design while the read word has a stale slot. The
+hit-and-stale macro is replaced by ``tests/mutants/hit_stale_one_word.v``,
+which stores the followed word only and returns free data for every other
+read. The table initialization, hit-and-stale unit and sweeper are kept,
+and every other unit is cut out at its ports. ``scan_en`` is tied to 0,
+because a free ``scan_en`` opens the data gate in any cycle and loads a
+read word with the held flag of an earlier visit, which the argument does
+not cover.
+
+With ``--copy`` the observer's flag keeps the reset term, and it is proved
+equal to the RTL's flag in every reachable state, so the copy follows the
+RTL. With ``--control`` the term is left out, and the copy parts from the
+RTL's flag in frame 16, so the changed gate does keep a flag over a reset.
+The property itself was still open when PDR stopped after 900 seconds in
+frame 64. An invariant for it would have to tie the followed word's contents
+to the initialization counter and to the sweeper's word counter after a
+reset.
+The invariant would also have to follow the followed word through the
+port register and the places. After signal correspondence, ABC's
+localization abstraction (``&gla`` for 300 seconds, then PDR) kept 42 of
+the 1,036 flip-flops left and found a counterexample of that abstract model
+in frame 135, which says nothing about the design. Survivor 92 therefore rests
+on the argument in Gated register groups.
+
+::
+
+  $ tests/mutants/hit_stale_lost_reset.sh
+  gate_to_enable: 13 gates rewritten
+  check   : i/o = 2013/    1  lat = 1101  and =  25688  lev =108
+  Property UNDECIDED.  Time =   900.28 sec
+  hit_stale_lost_reset: design NOT PROVED, see .../abc.log
+
+  $ tests/mutants/hit_stale_lost_reset.sh --copy
+  gate_to_enable: 13 gates rewritten
+  check   : i/o = 2013/    1  lat = 1101  and =  25598  lev = 50
+  Property proved.  Time =     0.23 sec
+  hit_stale_lost_reset: copy PROVED
+
+  $ tests/mutants/hit_stale_lost_reset.sh --control
+  gate_to_enable: 13 gates rewritten
+  check   : i/o = 2013/    1  lat = 1101  and =  25599  lev = 50
+  Output 0 of miter "check" was asserted in frame 16.  Time =    89.73 sec
+  hit_stale_lost_reset: control NOT PROVED, see .../abc.log
+
+Learn queue macro on the falling edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 proved survivor 19 of its draw with ``queue_ram_clock.sh``,
+which compared ``fdb_learn_queue`` with a copy whose low macro took
+``!clk`` at ``wclk``. In the gated RTL both macros of ``fdb_queue_ram``
+take ``wclk`` from the write gate, so the change has nothing left to act
+on. The mutant is not in release 1.2's draw, and no survivor of that draw
+lies in the learn queue memory. The script and its clock top were removed
+rather than pointed at a change that nobody draws.
 
 Gated register groups
 ~~~~~~~~~~~~~~~~~~~~~

@@ -25,13 +25,20 @@ print(' '.join(json.load(open('design.json'))['files']))
 ")
 macros="rtl/models/fakeram_256x128.v rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_32x46.v tb/models/asap7_cells.v"
 
-# Common end of both flows: memories and flip-flops into an AIG. We run no
-# opt after techmap, since it turns some mux inputs into undefined bits
-# that then become free inputs.
-aig_steps="memory -nomap
+# Yosys writes no AIG of the kit's clock gate, so both flows stop after the
+# memories are mapped, and gate_to_enable.py moves every gated flop onto clk
+# with the gate's enable. Undefined bits become free inputs and every flop
+# gets its zero start before opt, which would otherwise turn a flop with a
+# constant input and no start value into that constant. We run no opt after
+# techmap, since it turns some mux inputs into undefined bits that then
+# become free inputs.
+memory_steps="memory -nomap
 memory_map
+opt_clean"
+aig_steps="setundef -undriven -anyseq
+setundef -anyseq
+setundef -zero -init
 opt -fast
-setundef -undriven -anyseq
 techmap
 opt_clean
 dffunmap
@@ -49,14 +56,16 @@ if [ "$mode" = "unit" ]; then
     exit 1
   fi
   diff rtl/fdb_hit_stale.sv "$out/fdb_hit_stale_changed.sv" || true
-  unit="rtl/fdb_pkg.sv rtl/fdb_hit_stale_ram.sv"
-  cat > "$out/check.ys" <<YOSYS
+  unit="rtl/fdb_pkg.sv rtl/fdb_clock_gate.sv rtl/fdb_hit_stale_ram.sv"
+  clock=clk
+  cat > "$out/gated.ys" <<YOSYS
 read_verilog -sv -lib $macros
 read_slang --top fdb_hit_stale $unit rtl/fdb_hit_stale.sv
 hierarchy -top fdb_hit_stale
 proc
 flatten
 expose -evert t:fakeregfile_128x64
+$memory_steps
 rename fdb_hit_stale gold
 design -stash gold
 read_verilog -sv -lib $macros
@@ -65,10 +74,15 @@ hierarchy -top fdb_hit_stale
 proc
 flatten
 expose -evert t:fakeregfile_128x64
+$memory_steps
 rename fdb_hit_stale gate
 design -stash gate
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+write_json $out/gated.json
+YOSYS
+  cat > "$out/check.ys" <<YOSYS
+read_json $out/enabled.json
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
 $aig_steps
@@ -85,7 +99,8 @@ else
   cut=$(for name in $cut; do printf 'hearne_fdb/%s ' "$name"; done)
   seen="init_write choice_valid place_live on_choice_word choice_blocked writeback"
   seen=$(for name in $seen; do printf 'hearne_fdb/u_hit_stale.%s ' "$name"; done)
-  cat > "$out/check.ys" <<YOSYS
+  clock=u_design.clk
+  cat > "$out/gated.ys" <<YOSYS
 read_verilog -sv -lib $macros
 read_slang --top hearne_fdb --keep-hierarchy --ignore-assertions $rtl
 hierarchy -top hearne_fdb
@@ -97,10 +112,26 @@ expose $seen
 read_verilog tests/mutants/hit_stale_init_watch.v
 hierarchy -top $top
 flatten
+$memory_steps
+write_json $out/gated.json
+YOSYS
+  cat > "$out/check.ys" <<YOSYS
+read_json $out/enabled.json
+hierarchy -top $top
 $aig_steps
 YOSYS
 fi
 
+if ! yosys -q -l "$out/gated.log" "$out/gated.ys" > /dev/null 2>&1; then
+  echo "hit_stale_init: yosys failed, see $out/gated.log"
+  exit 1
+fi
+if ! python3 tests/mutants/gate_to_enable.py --clock "$clock" "$out/gated.json" "$out/enabled.json" \
+    > "$out/gates.log" 2>&1; then
+  echo "hit_stale_init: gate rewrite failed, see $out/gates.log"
+  exit 1
+fi
+tail -1 "$out/gates.log"
 if ! yosys -q -l "$out/check.log" "$out/check.ys" > /dev/null 2>&1; then
   echo "hit_stale_init: yosys failed, see $out/check.log"
   exit 1
