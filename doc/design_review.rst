@@ -190,8 +190,9 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        (route_09). A late enable stops the bank's clock in a cycle with an
        access, so the lookup reads a stale word.
      - high
-     - The gate takes the place of the first of the bank's two clock
-       buffers, so the bank stays at the registers' depth. The bank gates
+     - The gate, sized to ``ICGx8DC``, takes the place of the second of the
+       bank's two clock buffers, beside the pin, so the bank stays at the
+       registers' depth. The bank gates
        are the one exception to the rule that an enable comes from flops
        beside the gate, and the flow repairs and reports the gating checks
        at every stage.

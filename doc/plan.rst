@@ -491,15 +491,24 @@ edge that launched them. The counter is reset by the core reset only, stays
 off the scan chains and runs in both modes, so ``ts_clk`` is ``clk`` divided
 by 16 in ``shift`` too.
 
-The ``clk`` tree is built on the registers alone, with the clock wire taken on
-M5. Each bank and two-port macro then gets two clock buffers of its own, fed
-from the level above the register leaf buffers, so that macros and registers
-sit at the same depth. A bank whose read data still misses setup after global
-routing, while its inputs have 40 ps or more of slack, is fed one level higher
-(about 35 ps earlier at the slow corner). At the slow corner the insertion
-delay to any register or macro clock pin must stay within 450 ps, and the
-spread of arrivals within 100 ps, so that the port budgets, which count from
-the mean register arrival, stay close to every port register.
+The ``clk`` tree is built on the registers, with the clock wire taken on M5. A
+register clock gate is moved to the centre of its registers first, and the
+tree is built through it. The macros' clock gates are kept off the tree while
+it is built. Each macro then gets one clock buffer of its own, fed from the
+level above the register leaf buffers, and its clock gates stand beside its
+clock pins, so that macros and registers sit at the same depth. The read and
+write gates of a two-port macro share the buffer. The macro gates are sized to
+``ICGx8DC``, which drives a bank's 25 fF pin in 32 ps at the slow corner,
+against 36 ps for the buffer that stood there before the gates. Its setup of
+83 to 90 ps is about 30 ps more than that of ``ICGx5``, which takes 49 ps for
+the pin. A bank whose read data still misses setup after global routing, while
+its inputs have 40 ps or more of slack, is fed one level higher (about 35 ps
+earlier at the slow corner).
+
+At the slow corner the insertion delay to any register or macro clock pin,
+gated or not, must stay within 450 ps, and the spread of arrivals within
+100 ps, so that the port budgets, which count from the mean register arrival,
+stay close to every port register.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -575,10 +584,12 @@ enable is low.
 The bank gates break the second rule. Their enable is the bank's ``ce``,
 which the way decodes from the L2 controls registered at the center, about
 250 um away, and a flop beside the bank would cost a pipeline stage. Each
-bank gate takes the place of the first of the bank's two clock buffers, so
-the bank is clocked at the registers' depth as before, and its enable has
-the clock-gating setup check of the gate instead of the 50 ps ``ce_in``
-setup of the macro. The flow reports the gating checks at every stage, and
+bank gate takes the place of the second of the bank's two clock buffers,
+beside the bank's clock pin, so the bank is clocked at the registers' depth
+as before, and its enable has the clock-gating setup check of the gate
+(83 to 90 ps for ``ICGx8DC``) on a clock about one buffer earlier, instead
+of the 50 ps ``ce_in`` setup of the macro. That costs the enable about 75 ps
+against ``ce_in``. The flow reports the gating checks at every stage, and
 sign-off's slack includes them.
 
 The read and write clocks of a two-port macro come from two gates. The
@@ -669,6 +680,14 @@ repair, after global routing, reads constraints/flow.sdc instead, which is
 repair also meets hold on the scan paths, which only ``shift`` times, and
 keeps the slew of the scan enable tree, which is a constant in both modes.
 Sign-off never reads that file.
+
+OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1,
+so with the ``shift`` constraints as written the registers behind a gate
+would have no clock in the flow's own timing. When the flow writes the
+hand-off constraints of ``shift``, it therefore holds the gates' ``SE`` pins
+at 0. With ``ENA`` free the gate passes the clock with the same delay, the
+port budgets count from the mean arrival over all registers, and the written
+file keeps the setting for the chip's timing.
 
 After detailed routing, the ECO stage extracts the routed database and
 repairs setup, slew and hold on that extraction, with 25 ps of setup margin.

@@ -22,7 +22,11 @@ LIB_MACRO_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                   $(SENSOR_LIB_SLOW)
-LIB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
+# The placement and timing stages may size the RTL's clock gates over the L
+# flavour's drive strengths, the only clock gates in the Liberty they read.
+# Synthesis bars every clock gate, so that the netlist holds only the gates
+# that the RTL instantiates.
+LIB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_L
 LIB_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LIB_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -42,6 +46,7 @@ SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
 SYNTH_CELL_REPORT ?= runs/synth_cells.txt
+SYNTH_DONT_USE = $(LIB_DONT_USE) ICG*
 
 # Floorplan
 # The outline was fixed at RTL freeze: 8,076.2 um2 of synthesized cells and
@@ -128,6 +133,10 @@ CTS_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+# A macro clock gate drives the macro's 25 fF clock pin, or two of them. At SS an
+# ICGx1 takes 140 ps with 290 ps of slew on one pin, ICGx5 49 ps and ICGx8DC
+# 32 ps, against 36 ps for the BUFx12 that stood there before the gates.
+CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_L
 # A leaf cluster of 30 um left its buffer at one side and the far flops at
 # 63.9 ps of clock slew at TT (route_05, limit 60 ps), so clusters span 20 um.
 CTS_CLUSTER_SIZE = 20

@@ -5,8 +5,6 @@ read_db build/flow/cts/$design.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 
 # Routing layers
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -33,6 +31,13 @@ close $channel
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
   error "no overflow total in the global route report (see $out_dir/layers.txt)"
 }
+
+# Constraints
+# The port budgets take their reference register as the SDC is read, so the
+# routed estimate comes first.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # Repair on the routed estimate
 # Placement parasitics miss most of the long nets between the banks and the

@@ -4,11 +4,7 @@ file mkdir $out_dir
 read_db build/flow/skew/$design.odb
 set block [ord::get_db_block]
 
-# The flow's constraints leave scan_en free, so that this stage's repairs see
-# the scan paths and the scan enable tree (see constraints/flow.sdc).
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
@@ -24,6 +20,14 @@ foreach {layer adjustment} $::env(GROUTE_LAYER_ADJUSTMENTS) {
 }
 grt::set_congestion_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 estimate_parasitics -global_routing
+
+# Constraints
+# The flow's constraints leave scan_en free, so that this stage's repairs see
+# the scan paths and the scan enable tree (see constraints/flow.sdc). They come
+# after the routed estimate, since the port budgets take their reference
+# register as they are read.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 report_wns
 report_tns
 

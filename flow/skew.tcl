@@ -5,8 +5,6 @@ read_db build/flow/groute/$design.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
@@ -14,11 +12,14 @@ foreach {layer adjustment} $::env(GROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # Useful skew at the banks
 # A bank whose read data misses setup while its inputs have room is clocked one
-# tree level earlier: its two clock buffers are fed from the net above their
-# branch buffer, which moves its clock about 35 ps at the slow corner.
+# tree level earlier: the clock buffer ahead of its clock gate is fed from the
+# net above its branch buffer, which moves its clock about 35 ps at the slow
+# corner.
 proc worst_slack_of {args} {
   sta::redirect_string_begin
   report_checks {*}$args -path_delay max -scenes slow -format end -group_path_count 1
@@ -35,11 +36,12 @@ foreach inst [$block getInsts] {
   set into [worst_slack_of -to [get_pins $name/*_in*]]
   set out [worst_slack_of -from [get_pins $name/clk]]
   if {$out >= 0 || $into < $::env(SKEW_ADVANCE_MIN_PS)} continue
-  set second [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-  set first [[[[$second findITerm A] getNet] getFirstOutput] getInst]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set first [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
   set branch [[[$first findITerm A] getNet] getFirstOutput]
-  if {![string match clkbuf_macro_* [$first getName]] || ![string match clkbuf* [[$branch getInst] getName]]} {
-    error "$name has no macro clock buffers under a tree buffer"
+  if {![string match ICG* [[$gate getMaster] getName]] || ![string match clkbuf_macro_* [$first getName]] \
+    || ![string match clkbuf* [[$branch getInst] getName]]} {
+    error "$name has no clock gate and macro clock buffer under a tree buffer"
   }
   set above [[[$branch getInst] findITerm A] getNet]
   [$first findITerm A] disconnect

@@ -9,13 +9,26 @@ set clock_net [[$block findBTerm $::env(STITCH_CLOCK_PORT)] getNet]
 # Chain members
 # Flops clocked by ts_clk capture once every 16 clk cycles, so they cannot pass
 # shift data at the clk rate and stay off the chains, as do any that
-# STITCH_OFF_CHAIN names.
+# STITCH_OFF_CHAIN names. Flops behind clock gates on clk stay on them, since
+# scan_en opens every gate.
+proc on_clock {net} {
+  global clock_net
+  while {$net ne "NULL" && $net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
 set members {}
 set off_chain {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
-  set excluded [expr {[[$inst findITerm CLK] getNet] ne $clock_net}]
+  set excluded [expr {![on_clock [[$inst findITerm CLK] getNet]]}]
   foreach pattern $::env(STITCH_OFF_CHAIN) {
     if {[string match $pattern $name]} {
       set excluded 1

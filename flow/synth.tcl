@@ -14,7 +14,7 @@ foreach lib $::env(LIB_MACRO_FILES) {
   read_liberty -lib $lib
 }
 set dont_use_args {}
-foreach pattern $::env(LIB_DONT_USE) {
+foreach pattern $::env(SYNTH_DONT_USE) {
   lappend dont_use_args -dont_use $pattern
 }
 

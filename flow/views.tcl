@@ -23,9 +23,22 @@ foreach lib $libs {
 # so each mode gets a slow-corner session of its own.
 if {[info exists ::env(VIEW_SDC)]} {
   read_spef build/flow/final/$design.spef
+  set mode [file rootname [file tail $::env(VIEW_SDC)]]
+
+  # Clock gates in shift
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+  # which would leave every register behind a gate without a clock in shift
+  # and out of the mean arrival that the port budgets count from. The gates'
+  # SE pins are held at 0 instead. With ENA free the gate then passes the clock
+  # with the same delay, and the handed-off constraints keep the setting so
+  # that the chip times those registers as well.
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+  if {$mode eq "shift" && [llength $gate_enables]} {
+    set_case_analysis 0 $gate_enables
+  }
+
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  set mode [file rootname [file tail $::env(VIEW_SDC)]]
   set sdc $out_dir/${design}_$mode.sdc
   write_sdc -no_timestamp $sdc
 

@@ -69,9 +69,9 @@ set unmatched [lmap name [dict keys $masters] {
 record "Liberty for every cell, $corner" [expr {![llength $unmatched]}] \
   [string trim "[llength $unmatched] of [dict size $masters] masters without a view [lrange $unmatched 0 4]"]
 
-# Constraints and parasitics
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# Parasitics and constraints
+# The port budgets take their reference register as the SDC is read, so the
+# parasitics come first.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   puts "parasitics: from $::env(CHECK_SPEF)"
@@ -81,6 +81,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement, no SPEF given"
 }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # This build's report_clock_skew fails on -clocks, so it reports every clock.
 report_clock_skew -setup -digits 1

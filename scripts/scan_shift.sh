@@ -42,9 +42,30 @@ yosys -q -l "$work/models.log" -p "
   write_verilog -noattr $work/cells.v;
   write_verilog -noattr -blackboxes $work/macros.v"
 
+# Clock gate models
+# Yosys leaves out every cell with a state table, so each clock gate of the
+# libraries gets a latch model here: the enable passes while CLK is low, and
+# SE opens the gate as ENA does.
+for cell in $(sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' $liberty | sort -u); do
+  cat << EOF
+module $cell (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+EOF
+done > "$work/clock_gates.v"
+
 # Simulation
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-  tb/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/macros.v" rtl/thermal_monitor.v \
+  tb/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/clock_gates.v" "$work/macros.v" rtl/thermal_monitor.v \
   > "$work/compile.log" 2>&1 || { head -n 20 "$work/compile.log"; echo "scan_shift: compile failed"; exit 1; }
 vvp -n "$work/scan_shift.vvp" $lengths | tee "$work/simulation.log"
 grep -q '^SCAN SHIFT PASS$' "$work/simulation.log"
