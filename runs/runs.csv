@@ -32,3 +32,5 @@ route_08b,2026-12-22,signoff (whole run),19.0,0.0,-0.5,0,0,9937.2
 route_09a,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
 route_09b,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
 route_10,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
+cts_02a,2026-12-23,cts (memory gates),7.2,0.0,-21.4,,,10074.9
+cts_02b,2026-12-23,cts (all 142 gates),-6.9,,-312.4,,,10315.5
