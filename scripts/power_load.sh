@@ -27,7 +27,7 @@ spec = json.load(open("design.json"))
 spec["bench"] = {
     "top": "fdb_load_tb",
     "files": ["tb/models/thermal_monitor_ctrl_pkg.sv", "tests/fdb_load_tb.sv"],
-    "inc": [],
+    "inc": ["tests"],
     "data": [],
     "seconds": 40,
     "plusargs": ["+seed=1"],

@@ -112,10 +112,12 @@ load_ff = 4
 [[extra_bench]]
 top = "fdb_gate_tb"
 files = ["tests/fdb_gate_monitor.sv", "tests/fdb_gate_tb.sv"]
+inc = ["tests"]
 plusargs = ["+test=activity", "+test=idle_cases", "+test=shift"]
 
 # Directed cases for the gated hit-and-stale places and pending-insert masks
 [[extra_bench]]
 top = "fdb_gate_cases_tb"
 files = ["tests/fdb_gate_cases_tb.sv"]
+inc = ["tests"]
 plusargs = ["+test=place_fold", "+test=verify_narrow"]

@@ -5,288 +5,25 @@ module fdb_gate_cases_tb;
 
   // Run selection
   string test_name = "";
-  real   period_ns = 0.84;
 
-  // Clock, phase and resets
-  logic   clk = 1'b0;
-  logic   rst_n = 1'b0;
-  logic   aresetn = 1'b0;
-  logic   aclken = 1'b0;
-  longint cycle = 0;
+  localparam longint unsigned RANDOM_START = 64'h9e37_79b9_7f4a_7c15;
 
-  // Lookup port
-  logic         lkp_valid = 1'b0;
-  logic [63:0]  lkp_key = '0;
-  logic         lkp_learn = 1'b0;
-  logic [23:0]  lkp_src_result = '0;
-  logic [7:0]   lkp_tag = '0;
-  logic         lkp_ready;
-  logic         rsp_valid;
-  logic         rsp_hit;
-  logic [23:0]  rsp_result;
-  logic [7:0]   rsp_tag;
+  // Lookups, each with what its answer must be
+  localparam int EXPECT_HIT = 1;
+  localparam int EXPECT_MISS = 2;
 
-  // Pass-through
-  logic         pt_out_valid;
-  logic [511:0] pt_out_data;
+  typedef struct {
+    bit          valid;
+    logic [63:0] key;
+    bit          learn;
+    logic [23:0] source;
+    int          expected;
+    logic [23:0] result;
+    logic [7:0]  tag;
+    longint      issued;
+  } lookup_t;
 
-  // AXI4-Lite
-  logic         axi_awvalid = 1'b0;
-  logic         axi_awready;
-  logic [15:0]  axi_awaddr = '0;
-  logic         axi_wvalid = 1'b0;
-  logic         axi_wready;
-  logic [31:0]  axi_wdata = '0;
-  logic         axi_bvalid;
-  logic         axi_bready = 1'b0;
-  logic [1:0]   axi_bresp;
-  logic         axi_arvalid = 1'b0;
-  logic         axi_arready;
-  logic [15:0]  axi_araddr = '0;
-  logic         axi_rvalid;
-  logic         axi_rready = 1'b0;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-
-  // Test pins and alarm
-  logic [15:0]  scan_out;
-  logic         ts_alarm;
-
-  hearne_fdb dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .aresetn        (aresetn),
-    .aclken         (aclken),
-    .lkp_valid      (lkp_valid),
-    .lkp_key        (lkp_key),
-    .lkp_learn      (lkp_learn),
-    .lkp_src_result (lkp_src_result),
-    .lkp_tag        (lkp_tag),
-    .lkp_ready      (lkp_ready),
-    .rsp_valid      (rsp_valid),
-    .rsp_hit        (rsp_hit),
-    .rsp_result     (rsp_result),
-    .rsp_tag        (rsp_tag),
-    .pt_in_valid    (1'b0),
-    .pt_in_data     (512'd0),
-    .pt_out_valid   (pt_out_valid),
-    .pt_out_data    (pt_out_data),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awprot     (3'b010),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (4'hf),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_bresp      (axi_bresp),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_araddr     (axi_araddr),
-    .axi_arprot     (3'b010),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (16'd0),
-    .scan_out       (scan_out),
-    .ts_alarm       (ts_alarm)
-  );
-
-  // Errors
-  int error_count = 0;
-
-  function automatic void fail(input string message);
-    error_count++;
-    if (error_count <= 40)
-      $display("ERROR cycle %0d: %s", cycle, message);
-  endfunction
-
-  function automatic void note(input string message);
-    $display("NOTE cycle %0d: %s", cycle, message);
-  endfunction
-
-  // Random numbers
-  // The bench's own xorshift keeps the keys the same on every simulator.
-  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
-
-  function automatic longint unsigned random64();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state;
-  endfunction
-
-  // Clock count and AXI phase
-  always @(posedge clk) cycle <= cycle + 1;
-
-  always @(posedge clk) aclken <= ~aclken;
-
-  // Watchdog
-  localparam longint WATCHDOG_CYCLES = 12000;
-
-  always @(posedge clk) begin
-    if (cycle >= WATCHDOG_CYCLES) begin
-      $display("ERROR cycle %0d: watchdog, run %s did not finish", cycle, test_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
-  end
-
-  // Registers
-  localparam logic [15:0] REG_CTRL             = 16'h0004;
-  localparam logic [15:0] REG_STATUS           = 16'h0008;
-  localparam logic [15:0] REG_SWEEP_INTERVAL   = 16'h000C;
-  localparam logic [15:0] REG_TBL_INDEX        = 16'h0020;
-  localparam logic [15:0] REG_TBL_KEY_LO       = 16'h0024;
-  localparam logic [15:0] REG_TBL_KEY_HI       = 16'h0028;
-  localparam logic [15:0] REG_TBL_RESULT       = 16'h002C;
-  localparam logic [15:0] REG_TBL_CMD          = 16'h0034;
-  localparam logic [15:0] REG_TBL_RD_KEY_LO    = 16'h003C;
-  localparam logic [15:0] REG_TBL_RD_KEY_HI    = 16'h0040;
-  localparam logic [15:0] REG_TBL_RD_RESULT    = 16'h0044;
-  localparam logic [15:0] REG_CNT_INSERTS      = 16'h0094;
-  localparam logic [15:0] REG_CNT_BUCKET_FULL  = 16'h0098;
-  localparam logic [15:0] REG_CNT_AGED         = 16'h009C;
-
-  localparam logic [1:0] CMD_READ = 2'd1;
-  localparam logic [1:0] CMD_WRITE = 2'd2;
-
-  // AXI master
-  // One engine does the handshakes. The slave samples only in cycles with
-  // aclken high, so the engine looks at the pins in those cycles alone.
-  localparam int AXI_WAIT_LIMIT = 200;
-
-  bit          axi_busy = 1'b0;
-  bit          axi_go = 1'b0;
-  bit          axi_is_write = 1'b0;
-  bit          axi_done = 1'b0;
-  logic [15:0] axi_address = '0;
-  logic [31:0] axi_data = '0;
-  logic [1:0]  axi_response = '0;
-  bit          axi_active = 1'b0;
-  bit          address_taken = 1'b0;
-  bit          data_taken = 1'b0;
-  longint      axi_start = 0;
-  longint      axi_handshake_cycle = 0;
-
-  always @(posedge clk) begin
-    if (!axi_active && axi_go) begin
-      axi_active = 1'b1;
-      axi_go = 1'b0;
-      address_taken = 1'b0;
-      data_taken = !axi_is_write;
-      axi_start = cycle;
-      if (axi_is_write) begin
-        axi_awvalid <= 1'b1;
-        axi_awaddr <= axi_address;
-        axi_wvalid <= 1'b1;
-        axi_wdata <= axi_data;
-        axi_bready <= 1'b1;
-      end else begin
-        axi_arvalid <= 1'b1;
-        axi_araddr <= axi_address;
-        axi_rready <= 1'b1;
-      end
-    end else if (axi_active) begin
-      bit finished;
-      finished = 1'b0;
-      if (aclken) begin
-        if (axi_is_write && axi_bvalid) begin
-          axi_response = axi_bresp;
-          finished = 1'b1;
-        end else if (!axi_is_write && axi_rvalid) begin
-          axi_data = axi_rdata;
-          axi_response = axi_rresp;
-          finished = 1'b1;
-        end else begin
-          if (axi_is_write && !address_taken && axi_awready) begin
-            address_taken = 1'b1;
-            axi_awvalid <= 1'b0;
-          end
-          if (axi_is_write && !data_taken && axi_wready) begin
-            data_taken = 1'b1;
-            axi_wvalid <= 1'b0;
-          end
-          if (!axi_is_write && !address_taken && axi_arready) begin
-            address_taken = 1'b1;
-            axi_arvalid <= 1'b0;
-          end
-          if (address_taken && data_taken && axi_handshake_cycle < axi_start)
-            axi_handshake_cycle = cycle;
-        end
-      end
-      if (!finished && cycle - axi_start > AXI_WAIT_LIMIT) begin
-        fail($sformatf("register access at 0x%04h got no response in %0d cycles", axi_address, AXI_WAIT_LIMIT));
-        axi_response = 2'b11;
-        finished = 1'b1;
-      end
-      if (finished) begin
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
-        axi_bready <= 1'b0;
-        axi_arvalid <= 1'b0;
-        axi_rready <= 1'b0;
-        axi_active = 1'b0;
-        axi_done = 1'b1;
-      end
-    end
-  end
-
-  task automatic axi_access(input bit is_write, input logic [15:0] address, inout logic [31:0] data);
-    while (axi_busy)
-      @(posedge clk);
-    axi_busy = 1'b1;
-    axi_is_write = is_write;
-    axi_address = address;
-    axi_data = data;
-    axi_done = 1'b0;
-    axi_go = 1'b1;
-    do
-      @(posedge clk);
-    while (!axi_done);
-    data = axi_data;
-    if (axi_response !== 2'b00)
-      fail($sformatf("%s of 0x%04h answered %0d", is_write ? "write" : "read", address, axi_response));
-    axi_busy = 1'b0;
-  endtask
-
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
-    logic [31:0] data;
-    data = value;
-    axi_access(1'b1, address, data);
-  endtask
-
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
-    logic [31:0] data;
-    data = '0;
-    axi_access(1'b0, address, data);
-    value = data;
-  endtask
-
-  task automatic expect_register(input logic [15:0] address, input logic [31:0] mask,
-                                 input logic [31:0] expected, input string name);
-    logic [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) !== expected)
-      fail($sformatf("%s reads %0h, expected %0h", name, data & mask, expected));
-  endtask
-
-  // Buckets
-  // Index bit b of way w is the parity of the key bits in row 9w + b of the
-  // reference model's H3 table.
-  logic [63:0] h3_rows [0:71];
-
-  function automatic logic [8:0] bucket_of(input logic [63:0] key, input int way);
-    logic [8:0] index;
-    for (int b = 0; b < 9; b++)
-      index[b] = ^(key & h3_rows[9 * way + b]);
-    return index;
-  endfunction
+  `include "tests/fdb_bench_common.svh"
 
   // A key whose bucket in the slot's way is that slot, with the upper half given
   function automatic logic [63:0] key_for_slot(input logic [11:0] id, input logic [31:0] upper);
@@ -329,26 +66,9 @@ module fdb_gate_cases_tb;
 
   // Lookup driver
   // A lookup either has a cycle of its own or goes out in the next free
-  // cycle. Each carries what its answer must be.
-  localparam int LOOKUP_LATENCY = 8;
-  localparam int EXPECT_HIT = 1;
-  localparam int EXPECT_MISS = 2;
-
-  typedef struct {
-    bit          valid;
-    logic [63:0] key;
-    bit          learn;
-    logic [23:0] source;
-    int          expected;
-    logic [23:0] result;
-    logic [7:0]  tag;
-    longint      issued;
-  } lookup_t;
-
-  lookup_t    scheduled_lookups [longint];
-  lookup_t    queued_lookups [$];
-  lookup_t    driven_lookup;
-  logic [7:0] next_tag = '0;
+  // cycle.
+  lookup_t scheduled_lookups [longint];
+  lookup_t queued_lookups [$];
 
   function automatic lookup_t make_lookup(input logic [63:0] key, input bit learn, input logic [23:0] source,
                                           input int expected, input logic [23:0] result);
@@ -398,55 +118,31 @@ module fdb_gate_cases_tb;
     lkp_tag <= next.tag;
   end
 
-  // Lookup monitor
-  lookup_t inflight [$];
-  bit      monitors_on = 1'b0;
-  longint  answered_lookups = 0;
-
+  // Lookup checks
   always @(posedge clk) begin
+    lookup_t accepted;
+    lookup_t answered;
     if (monitors_on) begin
       if (lkp_valid && !lkp_ready)
         fail("lookup presented with lkp_ready low");
 
-      if (lkp_valid && lkp_ready) begin
-        lookup_t accepted;
-        accepted = driven_lookup;
-        accepted.issued = cycle;
-        inflight.push_back(accepted);
+      if (lkp_valid && lkp_ready)
+        accept_lookup(accepted);
+
+      if (take_response(answered)) begin
+        if (!rsp_hit && rsp_result !== 24'd0)
+          fail($sformatf("miss of key %h with result %h", answered.key, rsp_result));
+        if (answered.expected == EXPECT_HIT && !rsp_hit)
+          fail($sformatf("key %h presented in cycle %0d missed, must hit", answered.key, answered.issued));
+        else if (answered.expected == EXPECT_HIT && rsp_result !== answered.result)
+          fail($sformatf("key %h hit with result %h, expected %h", answered.key, rsp_result,
+                         answered.result));
+        if (answered.expected == EXPECT_MISS && rsp_hit)
+          fail($sformatf("key %h presented in cycle %0d hit with result %h, must miss", answered.key,
+                         answered.issued, rsp_result));
       end
 
-      if (!rsp_valid && (rsp_hit || rsp_result != 0 || rsp_tag != 0))
-        fail($sformatf("rsp_hit, rsp_result or rsp_tag not zero without rsp_valid (%b %h %h)",
-                       rsp_hit, rsp_result, rsp_tag));
-
-      if (rsp_valid) begin
-        if (inflight.size() == 0) begin
-          fail($sformatf("response (tag %h) with no lookup outstanding", rsp_tag));
-        end else begin
-          lookup_t answered;
-          answered = inflight.pop_front();
-          if (cycle - answered.issued != LOOKUP_LATENCY)
-            fail($sformatf("lookup of key %h answered after %0d cycles", answered.key, cycle - answered.issued));
-          if (rsp_tag !== answered.tag)
-            fail($sformatf("response tag %h, expected %h", rsp_tag, answered.tag));
-          if (!rsp_hit && rsp_result !== 24'd0)
-            fail($sformatf("miss of key %h with result %h", answered.key, rsp_result));
-          if (answered.expected == EXPECT_HIT && !rsp_hit)
-            fail($sformatf("key %h presented in cycle %0d missed, must hit", answered.key, answered.issued));
-          else if (answered.expected == EXPECT_HIT && rsp_result !== answered.result)
-            fail($sformatf("key %h hit with result %h, expected %h", answered.key, rsp_result,
-                           answered.result));
-          if (answered.expected == EXPECT_MISS && rsp_hit)
-            fail($sformatf("key %h presented in cycle %0d hit with result %h, must miss", answered.key,
-                           answered.issued, rsp_result));
-          answered_lookups++;
-        end
-      end
-
-      while (inflight.size() > 0 && cycle - inflight[0].issued > LOOKUP_LATENCY) begin
-        fail($sformatf("lookup of key %h (tag %h) got no response", inflight[0].key, inflight[0].tag));
-        void'(inflight.pop_front());
-      end
+      drop_unanswered();
     end
   end
 
@@ -475,10 +171,6 @@ module fdb_gate_cases_tb;
     if (!idle)
       fail($sformatf("learn queue and pending inserts not empty %0d cycles on (STATUS %h)", limit, status));
   endtask
-
-  function automatic logic [23:0] source_of(input logic [63:0] key);
-    return key[23:0] ^ key[47:24] ^ {key[63:56], key[15:0]} ^ 24'h5a5a5a;
-  endfunction
 
   // Sweeper schedule
   // After a core reset the sweeper reads word 0 first, then one word every
@@ -664,21 +356,7 @@ module fdb_gate_cases_tb;
     if (h3_rows[0] == '0 || h3_rows[71] == '0)
       fail("hash rows in tests/cases/h3_rows.hex not loaded");
 
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
-
-    // Power-on reset, released between clock edges
-    repeat (8)
-      @(posedge clk);
-    #(period_ns * 0.3);
-    rst_n = 1'b1;
-    aresetn = 1'b1;
-    while (!lkp_ready && cycle < 400)
-      @(posedge clk);
-    if (!lkp_ready)
-      fail("lkp_ready did not rise after the reset");
-    @(posedge clk);
+    start_clock_and_reset();
     monitors_on = 1'b1;
 
     case (test_name)
@@ -691,13 +369,7 @@ module fdb_gate_cases_tb;
     if (inflight.size() > 0)
       fail($sformatf("%0d lookups unanswered at the end", inflight.size()));
     $display("run %s: %0d lookups answered in %0d cycles", test_name, answered_lookups, cycle);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors in run %s", error_count, test_name);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_with_verdict();
   end
 
 endmodule

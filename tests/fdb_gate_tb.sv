@@ -6,116 +6,14 @@ module fdb_gate_tb;
 
   // Run selection
   string test_name = "activity";
-  real   period_ns = 0.84;
   real   half_period_ns = 0.42;
   bit    list_gates = 1'b0;
 
-  // Clock, phase and resets
-  logic   clk = 1'b0;
-  logic   rst_n = 1'b0;
-  logic   aresetn = 1'b0;
-  logic   aclken = 1'b0;
-  longint cycle = 0;
+  localparam longint unsigned RANDOM_START = 64'h2f6b_1c4d_93a7_e058;
 
-  // Lookup port
-  logic         lkp_valid;
-  logic [63:0]  lkp_key;
-  logic         lkp_learn;
-  logic [23:0]  lkp_src_result;
-  logic [7:0]   lkp_tag;
-  logic         lkp_ready;
-  logic         rsp_valid;
-  logic         rsp_hit;
-  logic [23:0]  rsp_result;
-  logic [7:0]   rsp_tag;
-
-  // Pass-through
-  logic         pt_in_valid;
-  logic [511:0] pt_in_data;
-  logic         pt_out_valid;
-  logic [511:0] pt_out_data;
-
-  // AXI4-Lite
-  logic         axi_awvalid;
-  logic         axi_awready;
-  logic [15:0]  axi_awaddr;
-  logic [2:0]   axi_awprot;
-  logic         axi_wvalid;
-  logic         axi_wready;
-  logic [31:0]  axi_wdata;
-  logic [3:0]   axi_wstrb;
-  logic         axi_bvalid;
-  logic         axi_bready;
-  logic [1:0]   axi_bresp;
-  logic         axi_arvalid;
-  logic         axi_arready;
-  logic [15:0]  axi_araddr;
-  logic [2:0]   axi_arprot;
-  logic         axi_rvalid;
-  logic         axi_rready;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-
-  // Test and sensor alarm
-  logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-  logic         ts_alarm;
-
-  hearne_fdb dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .aresetn        (aresetn),
-    .aclken         (aclken),
-    .lkp_valid      (lkp_valid),
-    .lkp_key        (lkp_key),
-    .lkp_learn      (lkp_learn),
-    .lkp_src_result (lkp_src_result),
-    .lkp_tag        (lkp_tag),
-    .lkp_ready      (lkp_ready),
-    .rsp_valid      (rsp_valid),
-    .rsp_hit        (rsp_hit),
-    .rsp_result     (rsp_result),
-    .rsp_tag        (rsp_tag),
-    .pt_in_valid    (pt_in_valid),
-    .pt_in_data     (pt_in_data),
-    .pt_out_valid   (pt_out_valid),
-    .pt_out_data    (pt_out_data),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awprot     (axi_awprot),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_bresp      (axi_bresp),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_araddr     (axi_araddr),
-    .axi_arprot     (axi_arprot),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .ts_alarm       (ts_alarm)
-  );
-
-  // Errors
-  int error_count = 0;
-
-  function automatic void fail(input string message);
-    error_count++;
-    if (error_count <= 40)
-      $display("ERROR cycle %0d: %s", cycle, message);
-  endfunction
+  `define FDB_BENCH_OWN_PINS
+  `include "tests/fdb_bench_common.svh"
+  `undef FDB_BENCH_OWN_PINS
 
   // The gate verdicts come last, so they are printed past the limit
   function automatic void gate_fail(input string message);
@@ -123,36 +21,10 @@ module fdb_gate_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
-  function automatic void note(input string message);
-    $display("NOTE cycle %0d: %s", cycle, message);
-  endfunction
-
-  // Random numbers
-  longint unsigned random_state = 64'h2f6b_1c4d_93a7_e058;
-
-  function automatic longint unsigned random64();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state;
-  endfunction
-
-  // Clock and AXI phase
-  always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge clk) aclken <= ~aclken;
-
   // Hash and check bits from the reference tables
-  logic [63:0]  h3_rows [0:71];
   logic [89:0]  ecc_rows [0:7];
   logic [135:0] hash_vectors [0:255];
   logic [97:0]  ecc_vectors [0:255];
-
-  function automatic logic [8:0] bucket_of(input logic [63:0] key, input int way);
-    logic [8:0] index;
-    for (int bit_index = 0; bit_index < 9; bit_index++)
-      index[bit_index] = ^(key & h3_rows[9 * way + bit_index]);
-    return index;
-  endfunction
 
   function automatic logic [11:0] slot_of(input logic [63:0] key, input int way);
     return {3'(way), bucket_of(key, way)};
@@ -381,45 +253,6 @@ module fdb_gate_tb;
   end
 
   // AXI master
-  localparam logic [15:0] REG_ID                = 16'h0000;
-  localparam logic [15:0] REG_CTRL              = 16'h0004;
-  localparam logic [15:0] REG_STATUS            = 16'h0008;
-  localparam logic [15:0] REG_SWEEP_INTERVAL    = 16'h000C;
-  localparam logic [15:0] REG_CPU_TIMEOUT       = 16'h0010;
-  localparam logic [15:0] REG_TBL_INDEX         = 16'h0020;
-  localparam logic [15:0] REG_TBL_KEY_LO        = 16'h0024;
-  localparam logic [15:0] REG_TBL_KEY_HI        = 16'h0028;
-  localparam logic [15:0] REG_TBL_RESULT        = 16'h002C;
-  localparam logic [15:0] REG_TBL_CHECK_FLIP    = 16'h0030;
-  localparam logic [15:0] REG_TBL_CMD           = 16'h0034;
-  localparam logic [15:0] REG_TBL_STATUS        = 16'h0038;
-  localparam logic [15:0] REG_TBL_RD_KEY_LO     = 16'h003C;
-  localparam logic [15:0] REG_TBL_RD_KEY_HI     = 16'h0040;
-  localparam logic [15:0] REG_TBL_RD_RESULT     = 16'h0044;
-  localparam logic [15:0] REG_TBL_RD_CHECK      = 16'h0048;
-  localparam logic [15:0] REG_HASH_0_1          = 16'h0050;
-  localparam logic [15:0] REG_ECC_ERR_INFO      = 16'h0060;
-  localparam logic [15:0] REG_CNT_LOOKUPS       = 16'h0080;
-  localparam logic [15:0] REG_CNT_HITS          = 16'h0084;
-  localparam logic [15:0] REG_CNT_LEARN_QUEUED  = 16'h0088;
-  localparam logic [15:0] REG_CNT_DROP_FULL     = 16'h008C;
-  localparam logic [15:0] REG_CNT_DROP_DUP      = 16'h0090;
-  localparam logic [15:0] REG_CNT_INSERTS       = 16'h0094;
-  localparam logic [15:0] REG_CNT_BUCKET_FULL   = 16'h0098;
-  localparam logic [15:0] REG_CNT_AGED          = 16'h009C;
-  localparam logic [15:0] REG_CNT_CPU_TIMEOUT   = 16'h00A8;
-  localparam logic [15:0] REG_CNT_ECC_CORRECTED = 16'h00AC;
-  localparam logic [15:0] REG_CNT_ECC_UNCORR    = 16'h00B0;
-  localparam logic [15:0] REG_TS_CTRL           = 16'h00C0;
-  localparam logic [15:0] REG_TS_TEMP           = 16'h00C4;
-  localparam logic [15:0] REG_TS_DROOP          = 16'h00C8;
-
-  localparam logic [31:0] ID_VALUE = 32'h4846_4442;
-  localparam logic [1:0]  CMD_READ = 2'd1;
-  localparam logic [1:0]  CMD_WRITE = 2'd2;
-  localparam logic [1:0]  CMD_HASH = 2'd3;
-  localparam logic [1:0]  AXI_OKAY = 2'b00;
-
   // A register answers within 8 cycles of its last handshake, and a table
   // command with a free bank within 16. The master samples at AXI edges, so
   // it sees a response up to two cycles after it rises.
@@ -1232,29 +1065,12 @@ module fdb_gate_tb;
     judge_gates(1'b0, 1'b1, 1'b1);
   endtask
 
-  // Watchdog
-  longint watchdog_cycles = 8000;
-
-  always @(posedge clk) begin
-    if (cycle >= watchdog_cycles) begin
-      $display("ERROR cycle %0d: watchdog, run %s did not finish", cycle, test_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
-  end
-
   task automatic finish_run();
     wait_lookups_done();
     $display("FIGURE cycles %0d", cycle);
     if (in_flight.size() > 0)
       fail($sformatf("%0d lookups left unanswered", in_flight.size()));
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors in run %s", error_count, test_name);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_with_verdict();
   endtask
 
   // Main sequence
