@@ -81,13 +81,16 @@ with delay buffers, so the gated registers came about 28 ps early on the
 mean. Built over the 3,198 free registers alone, the tree already spread
 91 ps (262.6 to 353.8 ps).
 
-Three fixes were tried and none is in the flow:
+Four changes were tried and none is in the flow:
 
 * hanging each gate on the tree net whose arrival suits its subtree
   overloaded the trunks (setup -90.5 ps)
 * a buffer for each group of gates with delay trimming gave -124.3 ps
 * the stock tree with a delay buffer for each gate left the free registers
   spread over 86 ps and hold at FF at -150.5 ps
+* the committed stage with ``-balance_levels`` added to
+  ``clock_tree_synthesis`` (a scratch copy, same placed database) printed
+  every figure of the table above unchanged
 
 Next
 ----
