@@ -491,10 +491,21 @@ edge that launched them. The counter is reset by the core reset only, stays
 off the scan chains and runs in both modes, so ``ts_clk`` is ``clk`` divided
 by 16 in ``shift`` too.
 
-The ``clk`` tree is built on the registers, with the clock wire taken on M5. A
-register clock gate is moved to the centre of its registers first, and the
-tree is built through it. The macros' clock gates are kept off the tree while
-it is built. Each macro then gets one clock buffer of its own, fed from the
+The ``clk`` tree is built on the registers, with the clock wire taken on M5,
+as if no register were gated: each register clock gate is taken out first and
+its registers put on ``clk``. The tree builder would take a gate's clock pin
+for a macro pin and balance the gate's own subtree only coarsely against the
+free registers, which spread the arrivals over about 112 ps. Once the tree
+stands, each gate is cloned for every group of its registers that share the
+net above their leaf buffers, at most 20 registers within 25 um. A clone is
+fed from that net, so it stands at the depth of a leaf buffer, and it takes
+the size, from ``ICGx1`` to ``ICGx5``, whose registers come nearest the
+arrival that the leaf buffers gave them. All these sizes have the same
+2.1 fF clock pin, about twice a leaf buffer's input, so a feed net that
+comes late under its new loads has them split over two copies of its driver.
+The clones keep the gate's enable, and take their test enable from the
+nearest leaf of the scan enable tree. The macros' clock gates are kept off the
+tree while it is built. Each macro then gets one clock buffer of its own, fed from the
 level above the register leaf buffers, and its clock gates stand beside its
 clock pins, so that macros and registers sit at the same depth. The read and
 write gates of a two-port macro share the buffer. The macro gates are sized to

@@ -137,6 +137,14 @@ CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 # ICGx1 takes 140 ps with 290 ps of slew on one pin, ICGx5 49 ps and ICGx8DC
 # 32 ps, against 36 ps for the BUFx12 that stood there before the gates.
 CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_L
+# Register gate clones, smallest first: each leaf's clone takes the first size
+# whose registers arrive within the tolerance of what the leaf buffer gave them.
+CTS_GATE_SIZES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+CTS_GATE_TOLERANCE_PS = 5
+CTS_GATE_DIAMETER_UM = 25
+CTS_GATE_FEED_TOLERANCE_PS = 8
+CTS_GATE_SMALLEST_LOADS = 4
+CTS_GATE_FEED_ROUNDS = 3
 # A leaf cluster of 30 um left its buffer at one side and the far flops at
 # 63.9 ps of clock slew at TT (route_05, limit 60 ps), so clusters span 20 um.
 CTS_CLUSTER_SIZE = 20
