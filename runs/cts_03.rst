@@ -111,6 +111,31 @@ reset (a reset counts as a load), through the reset's buffer tree:
 ``u_rst_sync_core.stage2_q`` to ``u_regs.g_counter[11]...u_icg_leaf_1/ENA``,
 +9.6 ps.
 
+Global route: groute_05
+-----------------------
+
+``make groute`` on the kept tree (commit 9ac95d5, 4 threads, 1,330 s): no
+overflow on any layer (usage 26.3%), and on the routed estimate after three
+repair rounds:
+
+=========================================  ===================
+global route stage                         groute_05
+=========================================  ===================
+setup WNS, SS / FF                         -4.9 / +160.7 ps
+setup TNS, both corners                    -31.6 ps
+hold worst slack, SS / FF                  +14.1 / -46.6 ps
+hold worst slack of ``clk`` paths, FF      -1.1 ps
+gating setup SS / hold FF                  +9.9 / +34.1 ps
+=========================================  ===================
+
+The rounds read -153.9, then -12.4 ps (release 1.1's global route: -143.6,
+-21.3, -3.6 ps, and +0.2 ps at the end). The worst path runs from
+``l1_key[4]``, a gated register clocked at 384.1 ps, to ``cam_result[15]``,
+clocked at 323.6 ps, so 60 ps of the period go to skew between the two
+groups; it also passes a hold buffer of 67.9 ps. The hold misses at FF are
+again the ``ts_clk`` sensor paths; the worst ``clk`` path is a scan hop.
+Detailed routing was started from this database.
+
 Cost
 ----
 

@@ -34,3 +34,5 @@ route_09b,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
 route_10,2026-12-22,signoff (whole run),17.7,0.0,3.3,0,0,9940.0
 cts_02a,2026-12-23,cts (memory gates),7.2,0.0,-21.4,,,10074.9
 cts_02b,2026-12-23,cts (all 142 gates),-6.9,,-312.4,,,10315.5
+cts_03i,2026-12-23,cts (gate clones at the leaf level),2.0,0.0,-31.9,,,9940.4
+groute_05,2026-12-23,groute (gate clones),-4.9,-31.6,-46.6,0,,

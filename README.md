@@ -113,12 +113,17 @@ gated RTL passes the released bench (11 of 11 runs), the four-state check,
 the clock gate bench `fdb_gate_tb` and the gate cases bench
 `fdb_gate_cases_tb`.
 
-The flow builds the clock tree through the gates (runs/cts_02.rst). With the
-memory gates alone the clock tree stage meets the plan's insertion and spread
-at SS (363.7 and 78.9 ps) with setup +7.2 ps, on the gating check of a bank.
-With all 142 gates the arrivals spread about 112 ps, over the 100 ps limit,
-and hold repair stops short, so the register gates' tree is still open, and
-no later stage has run on the gated design.
+The flow builds the clock tree through the gates (runs/cts_02.rst,
+runs/cts_03.rst). Built through the 142 gates themselves, the arrivals spread
+about 112 ps at SS, over the plan's 100 ps. The tree is now built over all
+registers as if none were gated, and each register gate is then cloned at the
+level of the leaf buffers for every group of its registers under one feed net
+(670 clones of the 122 register gates). At the clock tree stage (cts_03i)
+all registers and macro pins arrive within 285.2 to 349.7 ps at SS (spread
+64.5 ps), with setup +2.0 ps and every `clk` hold path met at FF. Global
+route (groute_05) has no overflow and setup -4.9 ps at SS on its estimate.
+Detailed routing and the later stages have not finished on the gated design,
+and no sign-off run has been made on it.
 
 ## Release 1.1
 
