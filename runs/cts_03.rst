@@ -136,6 +136,16 @@ groups; it also passes a hold buffer of 67.9 ps. The hold misses at FF are
 again the ``ts_clk`` sensor paths; the worst ``clk`` path is a scan hop.
 Detailed routing was started from this database.
 
+Detailed route: route_12
+------------------------
+
+``make route`` from groute_05 (12 threads, 6,287 s): the stage's repair on
+the routed estimate ended at setup WNS +25.2 ps with one endpoint inside its
+margin; hold repair left only the ``ts_clk`` sensor paths (-49.0 ps at FF),
+which the ECO stage mends. The detailed router reached 0 markers, with 0
+antenna violations. Timing on the routed database's own extraction, the ECO
+stage and everything after it have not run yet.
+
 Cost
 ----
 

@@ -36,3 +36,4 @@ cts_02a,2026-12-23,cts (memory gates),7.2,0.0,-21.4,,,10074.9
 cts_02b,2026-12-23,cts (all 142 gates),-6.9,,-312.4,,,10315.5
 cts_03i,2026-12-23,cts (gate clones at the leaf level),2.0,0.0,-31.9,,,9940.4
 groute_05,2026-12-23,groute (gate clones),-4.9,-31.6,-46.6,0,,
+route_12,2026-12-23,route (gate clones),,,,0,0,

@@ -122,8 +122,9 @@ level of the leaf buffers for every group of its registers under one feed net
 all registers and macro pins arrive within 285.2 to 349.7 ps at SS (spread
 64.5 ps), with setup +2.0 ps and every `clk` hold path met at FF. Global
 route (groute_05) has no overflow and setup -4.9 ps at SS on its estimate.
-Detailed routing and the later stages have not finished on the gated design,
-and no sign-off run has been made on it.
+Detailed routing (route_12) ends with 0 router markers and 0 antenna
+violations. The ECO stage and the later stages have not run on the gated
+design, and no sign-off run has been made on it.
 
 ## Release 1.1
 
