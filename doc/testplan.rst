@@ -462,8 +462,9 @@ catches 28 and 15. The survivors are 92, 94, 99 and 101 of this draw. 94 and
 
 Survivor 101 is proved on the gated RTL by ``hit_stale_init.sh``, which now
 models each clock gate as an enable of the flops behind it (Proofs, below).
-For survivor 92 a proof in the same style stayed undecided, so it rests on
-the argument given with it (Gated register groups). Survivor 19 of the
+Survivor 92 is proved by ``hit_stale_lost_reset.sh``, whose observer
+states the argument of Gated register groups as lemmas that are proved with
+the property. Survivor 19 of the
 earlier draw is no longer drawn, and its script has been retired.
 
 .. list-table::
@@ -688,8 +689,12 @@ difference.
      - frame 4, run 20 s
    * - ``hit_stale_lost_reset.sh``
      - prove
-     - undecided
-     - PDR stopped at 900 s in frame 64, run 15 min
+     - proved
+     - BMC over 2 frames and induction in 14 s, run 27 s
+   * - ``hit_stale_lost_reset.sh --no-init``
+     - fail
+     - fails
+     - induction step fails, PDR frame 9, run 173 s
    * - ``hit_stale_lost_reset.sh --copy``
      - prove
      - proved
@@ -697,7 +702,7 @@ difference.
    * - ``hit_stale_lost_reset.sh --control``
      - fail
      - fails
-     - frame 16, run 104 s
+     - frame 14, run 92 s
 
 Clock gates in the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -800,57 +805,113 @@ of PDR in release 1.1, which is why we prove the term instead.
 Lost-hit flags kept over a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``tests/mutants/hit_stale_lost_reset.sh`` is the attempt at survivor 92,
-and it is undecided. The changed design differs from the RTL only in the
-lost-hit flags of words 32 to 63, and a flag reaches other registers only
-through ``held_lost_hit``, which turns stale slots of the read word into
-hit ones in the data cycle of a sweeper visit. One copy of the design is
-therefore enough. The observer ``tests/mutants/hit_stale_lost_reset_watch.v``
-follows one word, whose address is free in the first cycle and fixed after
-it, and keeps beside the design the flag that the changed gate would leave
-in that word. The property is that no data cycle of the word sees another
-held flag in the changed design while the read word has a stale slot. The
-hit-and-stale macro is replaced by ``tests/mutants/hit_stale_one_word.v``,
-which stores the followed word only and returns free data for every other
-read. The table initialization, hit-and-stale unit and sweeper are kept,
-and every other unit is cut out at its ports. ``scan_en`` is tied to 0,
-because a free ``scan_en`` opens the data gate in any cycle and loads a
-read word with the held flag of an earlier visit, which the argument does
-not cover.
+``tests/mutants/hit_stale_lost_reset.sh`` proves survivor 92. The changed
+design differs from the RTL only in the lost-hit flags of words 32 to 63,
+and a flag reaches other registers only through ``held_lost_hit``, which
+turns stale slots of the read word into hit ones in the data cycle of a
+sweeper visit. One copy of the design is therefore enough. The observer
+``tests/mutants/hit_stale_lost_reset_watch.v`` follows one word, whose
+address is free in the first cycle and fixed after it, and keeps beside the
+design the flag that the changed gate would leave in that word. The property
+is that no data cycle of the word sees another held flag in the changed
+design while the read word has a stale slot. The hit-and-stale macro is
+replaced by ``tests/mutants/hit_stale_one_word.v``, which stores the
+followed word only and returns free data for every other read. The table
+initialization, hit-and-stale unit and sweeper are kept, and every other
+unit is cut out at its ports. ``scan_en`` is tied to 0, because a free
+``scan_en`` opens the data gate in any cycle and loads a read word with the
+held flag of an earlier visit, which the argument does not cover.
 
-With ``--copy`` the observer's flag keeps the reset term, and it is proved
-equal to the RTL's flag in every reachable state, so the copy follows the
-RTL. With ``--control`` the term is left out, and the copy parts from the
-RTL's flag in frame 16, so the changed gate does keep a flag over a reset.
-The property itself was still open when PDR stopped after 900 seconds in
-frame 64. An invariant for it would have to tie the followed word's contents
-to the initialization counter and to the sweeper's word counter after a
-reset.
-The invariant would also have to follow the followed word through the
-port register and the places. After signal correspondence, ABC's
-localization abstraction (``&gla`` for 300 seconds, then PDR) kept 42 of
-the 1,036 flip-flops left and found a counterexample of that abstract model
-in frame 135, which says nothing about the design. Survivor 92 therefore rests
-on the argument in Gated register groups.
+The property holds because of the argument in Gated register groups, and
+the observer states that argument as lemmas. It keeps two flags that a core
+reset sets back: the word has had a data cycle (``visited``), and the
+initialization has not yet chosen the word's write (``uncleared``). Each
+lemma is a term of the observer's output, so the output is low in a state
+only if the property and every lemma hold there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - group
+     - lemma
+   * - sweeper steps
+     - At most one of the read cycle, the data cycle, the write-back cycle
+       and a loaded word at a time, each with ``word_active`` high, and the
+       read cycle with ``word_changed`` high. In these steps ``held_word``
+       and the word of ``request_id`` equal ``sweep_word``, and a restore
+       names a slot of ``sweep_word``. A write-back, loaded word or restore
+       of the followed word comes after its data cycle.
+   * - initialization
+     - No sweeper step while ``init_active`` is high. While ``uncleared`` is
+       set, ``init_active`` is high and ``init_word`` is at most the
+       followed address.
+   * - port register
+     - A valid port mask covers both bits of a slot or neither.
+   * - stale bits before the data cycle
+     - No live place of the followed word holds stale = 1, and no port write
+       to it carries a stale slot. Once ``uncleared`` is clear, the stored
+       word with the port write applied has no stale slot. In the data cycle
+       the read data, with the early bit writes that the read cycle kept, has
+       none either.
+   * - flags
+     - The two flags of the followed word part only while the RTL's flag
+       is 0, before the data cycle and outside it. The two held flags part
+       only when ``held_word`` is the followed word and ``held_lost_hit`` is
+       0, and never in a data cycle after the visit.
+
+In a data cycle in which the held flags part, the flag lemmas put
+``held_lost_hit`` at 0 and the cycle before the visit, so the stale-bit
+lemmas leave no stale slot in the read word, and the property holds. The
+property and the lemmas are proved together. ABC's ``bmc3`` finds no failure
+in the first two frames from the zero start, and ``ind`` shows that no step
+from a state that meets them all can leave them. Every lemma is thus shown to
+hold in every reachable state, and none is assumed. PDR on the same model
+stays undecided after 900 seconds, as it did on the property alone (frame 64),
+because it does not take the property as a lemma and would have to learn the
+invariant clause by clause. Yosys's ``sat -tempinduct`` on the model before
+AIG mapping also found the step inductive.
+
+With ``--no-init`` the stored-word lemma leaves out ``uncleared``. The step
+then fails, and PDR finds a trace in frame 9. The sweeper visits word 0, its
+write-back stores stale slots, a core reset follows, and the word still holds
+them before the initialization reaches it. On a copy of the observer without
+the port-mask lemma, the step failed as well, with a counterexample to
+induction whose port mask set only the low bit of some slots, and PDR stayed
+undecided after 900 seconds. With ``--copy`` the observer's flag keeps the
+reset term, and it is proved equal to the RTL's flag in every reachable
+state, so the copy follows the RTL. With ``--control`` the term is left out,
+and the copy parts from the RTL's flag in frame 14, so the changed gate does
+keep a flag over a reset.
 
 ::
 
   $ tests/mutants/hit_stale_lost_reset.sh
   gate_to_enable: 13 gates rewritten
-  check   : i/o = 2013/    1  lat = 1101  and =  25688  lev =108
-  Property UNDECIDED.  Time =   900.28 sec
-  hit_stale_lost_reset: design NOT PROVED, see .../abc.log
+  check   : i/o = 2013/    1  lat = 1103  and =  26828  lev =112
+  No output asserted in 2 frames. Resource limit reached (conf limit 0). Time =     0.08 sec
+  Networks are equivalent.  Time =    15.12 sec
+  hit_stale_lost_reset: design PROVED
+
+  $ tests/mutants/hit_stale_lost_reset.sh --no-init
+  gate_to_enable: 13 gates rewritten
+  check   : i/o = 2013/    1  lat = 1103  and =  26827  lev =112
+  No output asserted in 2 frames. Resource limit reached (conf limit 0). Time =     0.12 sec
+  Networks are UNDECIDED.  Time =     0.24 sec
+  check   : i/o = 2013/    1  lat = 1103  and =  26827  lev =112
+  Output 0 of miter "check" was asserted in frame 9.  Time =   152.71 sec
+  hit_stale_lost_reset: no_init NOT PROVED, see .../abc.log
 
   $ tests/mutants/hit_stale_lost_reset.sh --copy
   gate_to_enable: 13 gates rewritten
   check   : i/o = 2013/    1  lat = 1101  and =  25598  lev = 50
-  Property proved.  Time =     0.23 sec
+  Property proved.  Time =     0.25 sec
   hit_stale_lost_reset: copy PROVED
 
   $ tests/mutants/hit_stale_lost_reset.sh --control
   gate_to_enable: 13 gates rewritten
   check   : i/o = 2013/    1  lat = 1101  and =  25599  lev = 50
-  Output 0 of miter "check" was asserted in frame 16.  Time =    89.73 sec
+  Output 0 of miter "check" was asserted in frame 14.  Time =    77.71 sec
   hit_stale_lost_reset: control NOT PROVED, see .../abc.log
 
 Learn queue macro on the falling edge
@@ -974,7 +1035,8 @@ sweeper has read the word since.
 In ``shift`` the test enable opens every gate, so the two designs are the
 same there too. The check's own proof cannot close this, because it cuts the
 hit-and-stale macro out at its pins and so lets the first read return stale
-slots. We also ran a copy of the bench on a copy of the RTL with the change,
+slots. ``hit_stale_lost_reset.sh`` keeps the macro's followed word and
+proves the argument (Lost-hit flags kept over a core reset). We also ran a copy of the bench on a copy of the RTL with the change,
 in which flags of words 32 to 63 were set at power-up (the all-ones start)
 and by dropped hits before a second core reset. The changed design carried
 them through both resets and read them at the first visits after each, and

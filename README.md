@@ -41,7 +41,7 @@ to the east pins over the grey standard cells.
 | power | | 159.5 mW on the workload at 840 ps | route_09, signoff `power` |
 | static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_09, signoff `ir`, `scripts/check_sensor_ir.py` |
 | line and branch coverage | 90% each | 99.4% and 97.5% by the released bench (release 1.1: 99.4% and 97.8%) | signoff `coverage` in `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | gated RTL: 28 of 30 and 15 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (argued equivalent), 94 and 99 (release 1.1's 93 and 100, open: no rule of the Interface tells them apart) and 101 (release 1.1's 102, proved again on the gated RTL by `tests/mutants/hit_stale_init.sh`), doc/testplan.rst. Release 1.1: 29 of 30, 17 of 20 | signoff `mutants`, doc/testplan.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | gated RTL: 28 of 30 and 15 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (its kept flags proved never to reach a read word by `tests/mutants/hit_stale_lost_reset.sh`), 94 and 99 (release 1.1's 93 and 100, open: no rule of the Interface tells them apart) and 101 (release 1.1's 102, proved again on the gated RTL by `tests/mutants/hit_stale_init.sh`), doc/testplan.rst. Release 1.1: 29 of 30, 17 of 20 | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
 | scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_09, runs/stitch_01.rst |
 | pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_09 |
