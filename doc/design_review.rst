@@ -125,8 +125,9 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
      - The four counter flops stay off the chains and count in both modes.
      - scan shift simulation of the final netlist (``scripts/scan_shift.sh``
        in ``make signoff``), which also measures the ``ts_clk`` period: 54
-       rising edges in 873 cycles, every period 16 cycles (route_09). Sign-off
-       times ``ts_clk`` in ``shift`` as ``clk``/16 (route_09).
+       rising edges in 873 cycles, every period 16 cycles (route_09), and 54
+       in 872 cycles on route_12. Sign-off times ``ts_clk`` in ``shift`` as
+       ``clk``/16 (route_09, route_12).
    * - R9
      - An entry that is hit in each cycle can be deleted by the sweeper. Its
        lookups coalesce and read no bank, so a cancel counted from a bank
@@ -196,8 +197,10 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        are the one exception to the rule that an enable comes from flops
        beside the gate, and the flow repairs and reports the gating checks
        at every stage.
-     - Sign-off ``slack`` (gating checks at SS and FF in both modes); the
-       gating reports of the flow's stages. The bench ``fdb_gate_tb``
+     - Sign-off ``slack`` (gating checks at SS and FF in both modes), which
+       passes on route_12 with setup +13.3 ps at SS over all checks; the
+       gating reports of the flow's stages (route_12's final report: gating
+       setup +21.7 ps at SS, gating hold +36.7 ps at FF). The bench ``fdb_gate_tb``
        checks on the RTL that each bank clock pulses exactly in its ``ce``
        cycles.
    * - R15

@@ -10,8 +10,8 @@ slices. This page gives what the chip team needs at the boundary. The ports
 and their behaviour are specified in Interface, and the floorplan in the
 specification.
 
-The figures below come from route_09's database (runs/route_09.rst), on
-which the whole sign-off run ends in ``SIGNOFF PASS``.
+The figures below come from route_12's database (release 1.2,
+runs/power_02.rst), on which the whole sign-off run ends in ``SIGNOFF PASS``.
 
 Hand-off files
 --------------
@@ -186,21 +186,22 @@ reset.
 The hand-off SDC cannot measure the mean arrival without our Tcl, so it
 refers each port delay to the clock pin of the one register whose arrival
 was nearest the mean at the slow corner when the file was written. On
-route_09 that is ``u_result_merge.own_id_l6[3]$_DFF_P_/CLK``. Read back with its SPEF at the
+route_12 that is ``hash_index[18]$_SDFF_PN0_/CLK``. Read back with its SPEF at the
 slow corner, the hand-off SDC gives the same worst setup and hold slack in
-both modes as the source constraints (route_09, one OpenROAD session a file
-on the final database at SS: func setup 17.75 ps, shift setup 447.96 ps,
-hold 13.60 ps in both).
+both modes as sign-off (route_12, one OpenROAD session a file on the final
+database at SS: func setup 13.26 ps, shift setup 451.00 ps, hold 24.12 ps in
+both).
 
 For hold, every clocked port is timed with 0 ps outside (its minimum delay),
 counted from the same arrival. The chip's path to or from a port therefore
 needs at least 0 ps outside, and the block's own margin comes on top of that.
-The block keeps 13.6 ps of hold slack at SS, 14.1 ps at TT and 3.3 ps at
-FF in both modes (route_09), the last on a scan path inside the block. At
-the ports, sign-off's worst hold at FF is +9.9 ps into an input
-(``pt_in_data[396]`` into the pass-through's first stage), +15.0 ps into
-``lkp_valid``, and +45.8 ps at an output (``rsp_tag[6]``); at SS the worst
-port is ``scan_in[9]`` at +13.6 ps. These margins are small and rest partly
+The block keeps 24.1 ps of hold slack at SS, 16.8 ps at TT and 6.1 ps at
+FF in both modes (route_12), the last on a scan path inside the block. At
+the ports, sign-off's worst hold at FF is +10.6 ps into an input
+(``axi_awaddr[7]`` into ``reg_wr_addr[7]``, and +10.9 ps from ``pt_in_data[21]``
+into the pass-through's first stage), +29.6 ps into ``lkp_valid``, and
++35.6 ps at an output (``rsp_tag[6]``); at SS the worst port is
+``lkp_key[35]`` at +24.1 ps. These margins are small and rest partly
 on the macros' typical-only views, so the chip should meet
 its own hold with at least 0 ps outside at every port and not count on it.
 
@@ -298,15 +299,15 @@ bank, two-port and sensor power that the Requirements give.
 
    * - rail
      - limit
-     - route_09
+     - route_12
      - check
    * - ``VDD``
      - 3%
-     - 1.94%
+     - 1.37%
      - sign-off ``ir``
    * - ``VSS``
      - 3%
-     - 2.69%
+     - 1.92%
      - sign-off ``ir``
    * - ``VDD_TS``
      - 2%
@@ -361,7 +362,7 @@ dedicated bump sits over the sensor and feeds both straps at their middle,
 
 The origin, blockage and strap coordinates above were read from route_05's
 routed database with an odb query (runs/views_01.rst). The macro stage
-places the sensor and its blockage from fixed settings, and on route_09
+places the sensor and its blockage from fixed settings, and on route_12
 ``scripts/check_layout.py`` found it 0.05 um from the die's centre, no cell
 in its halo and no wire over it on M1 to M7. No script of ours prints the
 coordinates on every run.

@@ -520,6 +520,9 @@ At the slow corner the insertion delay to any register or macro clock pin,
 gated or not, must stay within 450 ps, and the spread of arrivals within
 100 ps, so that the port budgets, which count from the mean register arrival,
 stay close to every port register.
+On route_12 the insertion is 373.5 ps and the spread 83.7 ps at SS, and
+the clones raise the clock slew at the registers to 52.5 ps at TT, against
+sign-off's 60 ps.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -568,7 +571,8 @@ groups with ``fdb_clock_gate`` (``ICGx1_ASAP7_75t_L``).
      - the group's registered load condition
 
 Synthesis maps 142 gates and 9,829 flops, 6,626 of them on a gated clock
-(runs/synth_cells.txt). The units follow these rules.
+(runs/synth_cells.txt). The clock tree stage turns the 122 register gates
+into 670 clones (Clocks). The units follow these rules.
 
 * A group's enable is high in every cycle in which one of its registers
   loads, and a reset counts as a load. An enable may be wider than that
@@ -634,6 +638,12 @@ about 7 mW on the workload and 10 mW at half load with the duties measured
 on the RTL, less about 1.2 mW that 142 gates of two or three flops' cost
 draw themselves. The aim is at most 120 mW on the workload and 100 mW at
 half load, from 159.55 and 156.03 mW.
+
+Release 1.2 (route_12) draws 114.52 mW on the workload and 92.08 mW at half
+load. The macros fell by 38.03 and 51.59 mW, as predicted, and the clock and
+register classes by 6.65 and 9.85 mW. The netlist holds 690 gates, the 20
+macro gates and 670 clones of the 122 register gates, and they draw 2.18 mW
+on the workload, about 1 mW more than the estimate above (runs/power_02.rst).
 
 Resets
 ~~~~~~

@@ -142,9 +142,10 @@ Detailed route: route_12
 ``make route`` from groute_05 (12 threads, 6,287 s): the stage's repair on
 the routed estimate ended at setup WNS +25.2 ps with one endpoint inside its
 margin; hold repair left only the ``ts_clk`` sensor paths (-49.0 ps at FF),
-which the ECO stage mends. The detailed router reached 0 markers, with 0
-antenna violations. Timing on the routed database's own extraction, the ECO
-stage and everything after it have not run yet.
+which sign-off, one corner at a time, later found met. The detailed router
+reached 0 markers, with 0 antenna violations. The ECO stage and the stages
+after it, sign-off and the power runs on this database are in
+runs/power_02.rst.
 
 Cost
 ----
@@ -152,4 +153,6 @@ Cost
 670 clones stand where 122 gates stood. Each clone's latch and clock pin
 draw power in every cycle, like two or three flops, so the register gates'
 saving is smaller than the plan's first estimate, which counted 142 gates.
-The power figures after routing will show it.
+After routing the 670 clones drew 1.96 mW on the workload, and the clock and
+register classes together still fell by 6.65 mW from release 1.1
+(runs/power_02.rst).

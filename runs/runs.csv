@@ -37,3 +37,4 @@ cts_02b,2026-12-23,cts (all 142 gates),-6.9,,-312.4,,,10315.5
 cts_03i,2026-12-23,cts (gate clones at the leaf level),2.0,0.0,-31.9,,,9940.4
 groute_05,2026-12-23,groute (gate clones),-4.9,-31.6,-46.6,0,,
 route_12,2026-12-23,route (gate clones),,,,0,0,
+route_12s,2026-12-23,signoff (whole run),13.3,0.0,6.1,0,0,9860.8

@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_09 (`make picture-final`).
+The picture is the routed database of run route_12 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -26,52 +26,49 @@ to the east pins over the grey standard cells.
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
 | insert interval | at most 4 cycles | 2.62 | bench `+test=workload`, signoff `goals` |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
-| size | about 48,000 cells (estimate) | 55,930 logic cells at synthesis (`CAM_DEPTH` 8), 16.5% over the estimate, each way mapped on its own; 68,519 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_09, runs/cam_depth.rst |
+| size | about 48,000 cells (estimate) | 52,774 logic cells at synthesis (`CAM_DEPTH` 8), 9.9% over the estimate (release 1.1: 55,930); 66,523 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_12, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
-| utilization after routing | | 57.2% (cells and macros over the core; taps, fill and decaps not counted) | route_09, `scripts/check_layout.py` |
-| setup, 840 ps | slack at least 0 | func: +17.7 ps at SS, +122.7 ps at TT, +173.8 ps at FF; shift +448.0 ps | route_09, signoff `slack` |
-| hold | slack at least 0 | +13.6 ps at SS, +14.1 ps at TT, +3.3 ps at FF, in both modes | route_09, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 363.7 ps and 51.2 ps at SS, insertion 248.3 ps at FF; port skew 24.2 ps (limit 42 ps in func); clock slew 25.2 ps at TT (limit 60 ps) | route_09, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 52.0 ps at SS, one buffer, no register | route_09, `scripts/check_clocks.tcl`, signoff `slack` |
-| slew | 320 ps | 0 pins over; worst 292.5 ps at SS (before the ECO stage, route_06: 7 pins over at SS, 11 at FF) | route_09, signoff `electrical` |
-| SLVT share | at most 25% | 1.9% (1,292 of 68,519 cells) | route_09, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 after the repair rounds and after the ECO | route_09 |
-| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_09 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` 0 violations (119,914 markers of the rules that stock blocks break too); `lvs` passes | route_09 |
-| power | | 159.5 mW on the workload at 840 ps | route_09, signoff `power` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.94%, VSS 2.69%; `VDD_TS` 0.047% | route_09, signoff `ir`, `scripts/check_sensor_ir.py` |
-| line and branch coverage | 90% each | 99.4% and 97.5% by the released bench (release 1.1: 99.4% and 97.8%) | signoff `coverage` in `make ci` |
+| utilization after routing | | 57.1% (cells and macros over the core; taps, fill and decaps not counted) | route_12, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: +13.3 ps at SS, +118.0 ps at TT, +162.6 ps at FF; shift +451.0 ps | route_12, signoff `slack` |
+| hold | slack at least 0 | +24.1 ps at SS, +16.8 ps at TT, +6.1 ps at FF, in both modes | route_12, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 373.5 ps and 83.7 ps at SS, insertion 247.8 ps at FF; port skew 25.7 ps (limit 42 ps in func); clock slew 52.5 ps at TT (limit 60 ps) | route_12, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 49.0 ps at SS, one buffer, no register | route_12, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 299.3 ps at SS | route_12, signoff `electrical` |
+| SLVT share | at most 25% | 2.1% (1,388 of 66,523 cells) | route_12, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 at global route and after the ECO | route_12 |
+| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_12 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` and `lvs` pass (121,690 markers of the rules that stock blocks break too, not judged) | route_12 |
+| power | | 114.5 mW on the workload, 92.1 mW at half load, at 840 ps (release 1.1: 159.5 and 156.0 mW) | route_12, signoff `power`, `make power-load`, runs/power_02.rst |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.37%, VSS 1.92%; `VDD_TS` 0.047% | route_12, signoff `ir`, `scripts/check_sensor_ir.py` |
+| line and branch coverage | 90% each | 99.4% and 97.5% by the released bench (release 1.1: 99.4% and 97.8%) | signoff `coverage` in `make ci` and in route_12's sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | gated RTL: 28 of 30 and 15 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (its kept flags proved never to reach a read word by `tests/mutants/hit_stale_lost_reset.sh`), 94 and 99 (release 1.1's 93 and 100, open: no rule of the Interface tells them apart) and 101 (release 1.1's 102, proved again on the gated RTL by `tests/mutants/hit_stale_init.sh`), doc/testplan.rst. Release 1.1: 29 of 30, 17 of 20 | signoff `mutants`, doc/testplan.rst |
 | protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_09, runs/stitch_01.rst |
-| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_09 |
+| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, gated flops included, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_12, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_12 |
 
-Figures of route_09 come from `make signoff` with `RECORD=1` in a clean
-clone with an empty `build/` and `HOME`, on 8 threads and the detailed
-routes on 12 (runs/route_09.rst). The stages through the route stage ran at
-commit e3dbd87, and the checkout was then brought to later commits, which
-changed only the stages after it; `make signoff` kept the earlier stages by
-their keys. The ECO stage and the stages after it ran at 9c4d8d0, and the
-last sign-off and own checks at 0e59468. The ECO stage repairs on the
-routed database's extraction and routes the whole die again (about an hour
-and 38 GB), and the swap stage then swaps cells along the worst paths
-between threshold flavours, which keeps every wire. The sign-off runs time
-both modes at SS, TT and FF with parasitics that they extract themselves.
-Paths at the fakeram and fakeregfile macros rest on their typical-only
-views and their power on fixed figures, so those timing, power and IR
-figures are estimates. The mutant figures come from the whole sign-off run
-of route_09, as they did from `signoff run --only mutants` at 9742147 and
-b5bb965.
+Figures of route_12 come from `make signoff` with `RECORD=1` in the working
+checkout at commit 87b86c5, with the pin order table as a5e1568 commits
+it, on 8 threads and the detailed routes on 12
+(runs/power_02.rst). The stages through the route stage ran there at
+9ac95d5 to b426391 with the same inputs, and `make signoff` kept every
+stage by its key. The ECO stage repairs on the routed database's extraction
+and routes the whole die again (6,263 s and up to 38 GB), and the swap stage
+then swaps cells along the worst paths between threshold flavours, which
+keeps every wire. The sign-off runs time both modes at SS, TT and FF with
+parasitics that they extract themselves. Paths at the fakeram and
+fakeregfile macros rest on their typical-only views and their power on fixed
+figures, so those timing, power and IR figures are estimates.
 
-The block is signed off on route_09's database. The whole `signoff run` on
-it ends in `SIGNOFF PASS hearne_fdb: 27 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record`, with signoff/pending
-empty, and every own check of `make signoff` passes (10 passed, 0 failed).
-The thinnest margins are hold at FF, +3.3 ps on a scan path in both modes,
-and setup at SS, +17.7 ps from `l6_key` to the duplicate filter.
-A repeat of `make signoff` from synthesis in an empty clone of 0e59468
-(route_10) wrote a final DEF byte-identical to route_09's and passed sign-off
-and the own checks again (runs/route_09.rst, Repeat from an empty checkout).
+The block is signed off on route_12's database (release 1.2). The whole
+`signoff run` on it ends in `SIGNOFF PASS hearne_fdb: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+signoff/pending empty, and every own check of `make signoff` passes (10
+passed, 0 failed). The thinnest margins are hold at FF, +6.1 ps on a
+pass-through scan hop in both modes, setup at SS, +13.3 ps from
+`claim_done` to the insert engine's key, and the clock slew, 52.5 ps
+against 60 ps. A repeat of `make signoff` from an empty checkout has not
+been completed on release 1.2; release 1.1's repeat wrote a byte-identical
+final DEF (runs/route_09.rst).
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
 twice the estimate, and not the planned size, which is the 55,930 logic
@@ -82,14 +79,15 @@ its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is the block's first power recovery: clock gates on the memory
-clocks and on most register groups (doc/plan.rst, Clock gating). Its RTL is
-in this checkout from commit 27b83a0 on, and it is not signed off yet.
-Release 1.1 (commit 8587ce5, route_09's database) remains the signed-off
-release, and the targets table above gives its figures, except the coverage
-and mutant rows, which `make ci` measures on the checkout.
+Release 1.2 is the block's first power recovery, signed off on route_12's
+database: clock gates on the memory clocks and on most register groups
+(doc/plan.rst, Clock gating). Its RTL is in this checkout from commit
+27b83a0 on. The targets table above gives its figures. The hand-off views
+were built from it by `make views`, and `make check-views` read them back
+with 16 of 16 checks passing (`lkp_*` setup 318.6 ps and `rsp_*`
+clock-to-output 290.8 ps against 355 ps in the slow model).
 
 The reasons for changing the RTL after the freeze are named in its commits.
 The netlist had no clock gate, although the plan gave the gates `scan_en` as
@@ -97,34 +95,33 @@ their test enable, and a whole sign-off run of release 1.1 put 108.64 of its
 159.55 mW in the macros, whose views charge every clock edge whatever the
 enables are (runs/power_01.rst).
 
-| | release 1.1 (route_09) | release 1.2 RTL |
+| | release 1.1 (route_09) | release 1.2 (route_12) |
 |---|---|---|
-| clock gates | none | 142: 20 on the 22 macro clock pins, 122 on register groups |
+| clock gates, RTL | none | 142: 20 on the 22 macro clock pins, 122 on register groups |
+| clock gates, netlist | none | 690: the 20 macro gates and 670 clones of the register gates |
 | flops on a gated clock | 0 of 9,843 | 6,626 of 9,829 |
 | cells at synthesis | 60,799 (55,930 logic) | 57,152 (52,774 logic) |
-| power, workload (1.0 lookup a cycle) | 159.55 mW | aim at most 120 mW; predicted 37.8 mW saved by the memory gates |
-| power, half load (0.49 lookup a cycle) | 156.03 mW | aim at most 100 mW; predicted 51.8 mW saved by the memory gates |
+| power, workload (1.0 lookup a cycle) | 159.55 mW | 114.52 mW (aim at most 120 mW) |
+| power, half load (0.49 lookup a cycle) | 156.03 mW | 92.08 mW (aim at most 100 mW) |
+| macro power, workload and half load | 108.64 and 108.54 mW | 70.61 and 56.95 mW (37.8 and 51.8 mW saving predicted) |
+| clock and register power, workload and half load | 31.04 and 30.42 mW | 24.39 and 20.57 mW |
 | mutants, released bench alone | 29 of 30, 17 of 20 | 28 of 30, 15 of 20 (bars 26 and 14) |
 | mutants, with the gate benches | | 30 of 30, 16 of 20 |
 
-Release 1.1's power figures come from sign-off's power check on its
-database, the half load from `make power-load` (runs/power_01.rst). The
-gated RTL passes the released bench (11 of 11 runs), the four-state check,
-the clock gate bench `fdb_gate_tb` and the gate cases bench
-`fdb_gate_cases_tb`.
+The power figures come from sign-off's power check on each database, the
+half load from `make power-load` (runs/power_01.rst, runs/power_02.rst).
+The memory gates saved what the macro clock-pin counts had predicted, within
+0.25 mW at both loads. The register gates saved 6.65 mW on the workload and
+9.85 mW at half load, with the 2.18 mW that the 690 gates draw themselves
+already taken off.
 
-The flow builds the clock tree through the gates (runs/cts_02.rst,
-runs/cts_03.rst). Built through the 142 gates themselves, the arrivals spread
-about 112 ps at SS, over the plan's 100 ps. The tree is now built over all
-registers as if none were gated, and each register gate is then cloned at the
-level of the leaf buffers for every group of its registers under one feed net
-(670 clones of the 122 register gates). At the clock tree stage (cts_03i)
-all registers and macro pins arrive within 285.2 to 349.7 ps at SS (spread
-64.5 ps), with setup +2.0 ps and every `clk` hold path met at FF. Global
-route (groute_05) has no overflow and setup -4.9 ps at SS on its estimate.
-Detailed routing (route_12) ends with 0 router markers and 0 antenna
-violations. The ECO stage and the later stages have not run on the gated
-design, and no sign-off run has been made on it.
+The flow builds the clock tree over all registers as if none were gated,
+and then clones each register gate at the level of the leaf buffers for
+every group of its registers under one feed net (runs/cts_03.rst). Built
+through the 142 gates themselves, the arrivals had spread about 112 ps at
+SS (runs/cts_02.rst). After routing they spread 83.7 ps, within the plan's
+100 ps, and the clones' outputs raised the clock slew at the registers from
+25.2 to 52.5 ps at TT.
 
 ## Release 1.1
 
@@ -148,6 +145,14 @@ beside it; `signoff lock` in the working checkout compares them.
 | closed | function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, SDC and exceptions, setup and hold in both modes at every corner, electrical, clocks (port skew, clock slew), routing, DRC, LVS, power grid and IR drop, power, placement, the goals, the run record, and the own checks (feed points, sensor rail, scan shift, layout, clocks, four-state reset, pin order, views) |
 | open | nothing in sign-off; the open items of the test plan (mutants 93 and 100) are listed in doc/testplan.rst. The duplicate filter's rule, which differed between the documents, now reads alike in the Interface, the plan, the RTL and the reference model, and `review_cases` checks it (ff5a371) |
 | figures from | route_08's stages to the detailed route (`make signoff` on a clean clone of e3dbd87), then the ECO stage with its second route, swap, fill, final, GDS and views at 9c4d8d0, and `make signoff` at 0e59468 (runs/route_08.rst, runs/route_09.rst) |
+
+Route_09's own figures, which the targets table gave until release 1.2:
+setup +17.7 ps at SS, hold +3.3 ps at FF, clock insertion 363.7 ps and
+spread 51.2 ps at SS, clock slew 25.2 ps at TT, IR drop 1.94% on VDD and
+2.69% on VSS, 68,519 placed cells and 159.5 mW on the workload. They come
+from `make signoff` with `RECORD=1` in a clean clone with an empty `build/`
+and `HOME`, and a repeat from synthesis in an empty clone of 0e59468
+(route_10) wrote a byte-identical final DEF (runs/route_09.rst).
 
 Release 1.0 was route_07's database, not signed off: its release run failed
 setup at SS by 3.3 ps on one endpoint (runs/route_07.rst).
