@@ -112,6 +112,10 @@ gate is open and every flop of the 16 chains shifts on every ``clk`` edge.
 Outside ``shift`` the gates follow their functional enables, whatever
 ``test_mode`` is.
 
+The netlist holds 690 gates: the 20 gates of the 22 macro clock pins and
+670 clones of the 122 register gates, each clone driving at most 20
+registers. All of them take ``scan_en`` as their test enable.
+
 The requirements name no capture mode, so the block's constraints hold
 ``scan_en`` and ``test_mode`` constant in both modes, and neither mode times
 a transition of either pin. The chip must time the switching of ``scan_en``
@@ -318,6 +322,38 @@ These limits are the block's share only. The drops of the levels add
 (Requirements, Deliverable), so the chip budgets the drop of its package,
 bumps and supply network down to the block's M9 straps on top of them and
 does not take it from the block's 3% and 2%.
+
+Power
+-----
+
+Sign-off's power check on route_12, at TT and 840 ps with its own
+extraction, gives the block's power at two loads. The workload presents a
+lookup in every cycle, and the half load one in half the cycles, which is
+the chip's mean at line rate with minimum-size packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - load
+     - total
+     - macros
+     - standard cells
+   * - workload, 1.0 lookup a cycle
+     - 114.52 mW
+     - 70.61 mW
+     - 43.91 mW
+   * - half load, 0.49 lookup a cycle
+     - 92.08 mW
+     - 56.95 mW
+     - 35.13 mW
+
+The macro figures include the fixed 35.30 mW that the requirements give for
+the banks, the two-port macros and the sensor. The clock gates stop each
+macro clock in cycles without an access, so most of the difference between
+the loads is in the macros. The pass-through draws about 13.2 mW at both
+loads, because it runs on the free clock with random data in the testbench.
+The chip's budget should take the workload figure.
 
 Sensor keep-out
 ---------------

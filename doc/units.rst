@@ -125,6 +125,14 @@ loads only in cycles whose enable is high, and its registers are written in
 ``always_ff`` blocks on the gated clock (``X_clk`` from gate ``u_X_gate``
 with enable ``X_enable``).
 
+The netlist does not keep one cell per register gate. The clock tree stage
+replaces each of the 122 register gates by clones at the depth of the leaf
+buffers, one for each group of at most 20 of its registers, 670 in all,
+named after the gate's cell with a ``_leaf_N`` suffix
+(``u_axi_slave.u_rdata_gate.u_icg_leaf_0``). Every clone takes the gate's
+enable and ``scan_en``, so a group still loads in exactly the cycles of its
+enable. The 20 macro gates stay single cells.
+
 ``fdb_reset_sync``: ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``.
 Two plain flip-flops sample ``rst_in_n``, so that both edges are synchronized;
 ``rst_out_n`` is ``rst_in_n`` while ``test_mode`` is high. The output is used
