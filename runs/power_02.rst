@@ -59,7 +59,13 @@ Sign-off
 
   SIGNOFF PASS hearne_fdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and every own check of ``make signoff`` passed (10 passed, 0 failed).
+and every own check of ``make signoff`` passed (10 passed, 0 failed). At
+commit e564a31, ``signoff run signoff/hearne_fdb.toml --release -j 6`` on
+the same database, with runs/signoff.csv as committed, printed::
+
+  SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its ``record`` check compared 22 of 22 figures.
 
 ========================  =====================================  =====================================
 figure                    release 1.1 (route_09)                 release 1.2 (route_12)

@@ -88,6 +88,13 @@ database: clock gates on the memory clocks and on most register groups
 were built from it by `make views`, and `make check-views` read them back
 with 16 of 16 checks passing (`lkp_*` setup 318.6 ps and `rsp_*`
 clock-to-output 290.8 ps against 355 ps in the slow model).
+`signoff run signoff/hearne_fdb.toml --release -j 6` on that database, in
+the working checkout at commit e564a31 with runs/signoff.csv as committed,
+printed:
+
+    SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its `record` check compared 22 of 22 figures with runs/signoff.csv.
 
 The reasons for changing the RTL after the freeze are named in its commits.
 The netlist had no clock gate, although the plan gave the gates `scan_en` as
