@@ -1,5 +1,5 @@
 Release 1.2: power after the clock gates, and its sign-off
-=========================================================
+==========================================================
 
 Release 1.2 takes 114.52 mW on the workload and 92.08 mW at half load,
 against 159.55 and 156.03 mW at release 1.1. Both figures are under the aims
@@ -33,8 +33,8 @@ half load      ``make power-load``, its power check                         406 
 =============  ===========================================================  ========
 
 The stages before the ECO ran in the same checkout at earlier commits with
-the same inputs, so their keys matched. A repeat of ``make signoff`` from an
-empty checkout has not been completed on release 1.2.
+the same inputs, so their keys matched. The whole flow was then repeated
+from an empty checkout (route_13, below).
 
 Flow
 ----
@@ -165,10 +165,58 @@ at both loads. It stays on the free clock, because the Interface gives its
 output in every cycle whatever its valid bit is, and most of its power is in
 the buffers of its 513 long wires.
 
+Repeat from an empty checkout
+-----------------------------
+
+Run ``route_13`` ran ``HOME=<empty folder> RECORD=1 make signoff`` in a
+fresh clone of f7a0e4a, with an empty ``build/``, on a 15-core machine
+(``THREADS`` 4, detailed routes at 12 threads). It took 2 h 58 min from
+synthesis to the last own check:
+
+=====================  ========  =====================  ========
+stage                  time      stage                  time
+=====================  ========  =====================  ========
+synthesis              57 s      detailed route         3,350 s
+power grid             81 s      ECO, second route      3,773 s
+placement              502 s     swap                   177 s
+scan stitch            32 s      fill, final, GDS       124 s
+clock tree             346 s     sign-off               938 s
+global route           876 s     own checks             360 s
+useful skew            45 s      floorplan to scan      8 s
+=====================  ========  =====================  ========
+
+The global route read setup -4.9 ps, TNS -31.6 ps and fast hold -46.6 ps,
+as groute_05 did. The ECO stage printed the figures above (routed -8.5 ps,
+after ECO -1.4 ps, 27 slew misses repaired, 305 new cells, 0 markers, 0
+antenna violations), and the swap stage again made 20 swaps for setup and 2
+back for hold, ending at +2.7 ps. Sign-off printed::
+
+  SIGNOFF PASS hearne_fdb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(``lock`` has nothing to compare in a clone outside the working checkout,
+and ``record`` writes rather than compares under ``RECORD=1``). The own
+checks ended in 10 passed, 0 failed, and runs/signoff.csv came out
+unchanged in every one of its 20 figures: setup +13.262 ps, hold +6.142 ps,
+114.523 mW, 9,860.83 um2 of cells and 940,474 um of wire. Port skew in func
+at SS read 25.74 ps and clock slew 52.488 ps at TT, as before.
+``make power-load`` in the same clone gave 92.08 mW at half load, 56.95 mW
+of it in the macros, as above.
+
+``signoff run signoff/hearne_fdb.toml --release -j 6`` on route_13's
+database, in the working checkout at f7a0e4a (its ``build/`` pointed at the
+clone's), printed::
+
+  SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` 3 of 3 and ``record`` 22 of 22 among the passes.
+
+The final DEF of route_12 was not kept on this machine, so the two DEFs
+were not compared byte for byte; the equal figures above are what was
+compared.
+
 Not done
 --------
 
-* A repeat of ``make signoff`` from an empty checkout on release 1.2.
 * Hold at FF on the scan hops was read from sign-off (+6.1 ps on a
   pass-through hop) and not studied further.
 * Pending CAM entry 0's gate still runs in idle, as listed in the plan.

@@ -38,3 +38,4 @@ cts_03i,2026-12-23,cts (gate clones at the leaf level),2.0,0.0,-31.9,,,9940.4
 groute_05,2026-12-23,groute (gate clones),-4.9,-31.6,-46.6,0,,
 route_12,2026-12-23,route (gate clones),,,,0,0,
 route_12s,2026-12-23,signoff (whole run),13.3,0.0,6.1,0,0,9860.8
+route_13,2026-12-23,signoff (empty clone of f7a0e4a),13.3,0.0,6.1,0,0,9860.8

@@ -66,9 +66,11 @@ signoff/pending empty, and every own check of `make signoff` passes (10
 passed, 0 failed). The thinnest margins are hold at FF, +6.1 ps on a
 pass-through scan hop in both modes, setup at SS, +13.3 ps from
 `claim_done` to the insert engine's key, and the clock slew, 52.5 ps
-against 60 ps. A repeat of `make signoff` from an empty checkout has not
-been completed on release 1.2; release 1.1's repeat wrote a byte-identical
-final DEF (runs/route_09.rst).
+against 60 ps. `make signoff` with `RECORD=1` from synthesis in an empty
+clone of f7a0e4a, with an empty `build/` and `HOME` (route_13, 2 h 58 min
+on 15 cores), gave the same result: `SIGNOFF PASS`, 10 of 10 own checks,
+every recorded figure of runs/signoff.csv unchanged, and the same ECO, swap
+and half-load figures (runs/power_02.rst, Repeat from an empty checkout).
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
 twice the estimate, and not the planned size, which is the 55,930 logic
@@ -94,7 +96,10 @@ printed:
 
     SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its `record` check compared 22 of 22 figures with runs/signoff.csv.
+Its `record` check compared 22 of 22 figures with runs/signoff.csv. The
+same release run on route_13's database, rebuilt from an empty clone, at
+commit f7a0e4a in the working checkout, printed the same line, with `lock`
+and `record` (22 of 22) among the 29 passed.
 
 The reasons for changing the RTL after the freeze are named in its commits.
 The netlist had no clock gate, although the plan gave the gates `scan_en` as
