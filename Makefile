@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 LIB_CELL_FILES := $(foreach group,$(LIB_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 
 export DESIGN DESIGN_JSON CAM_DEPTH FLOW_HOME PLATFORM_DIR THREADS FUNC_SDC FLOW_SDC RTL_FILES
-export $(filter LIB_% SYNTH_% FLOORPLAN_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% ROUTE_%,$(.VARIABLES))
+export $(filter LIB_% SYNTH_% FLOORPLAN_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% SPARE_% ROUTE_%,$(.VARIABLES))
 
 COMMON_SETTINGS := DESIGN CAM_DEPTH PLATFORM_DIR LIB_%
 
@@ -69,7 +69,7 @@ scan: pdn
 	  $(OPENROAD) flow/scan.tcl)
 
 place: scan
-	$(call run_stage,place,$(BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/report.tcl $(FUNC_SDC),PLACE_% ROUTE_%,\
+	$(call run_stage,place,$(BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/spares.tcl $(SPARE_KINDS) flow/report.tcl $(FUNC_SDC),PLACE_% ROUTE_% SPARE_%,\
 	  $(OPENROAD) flow/place.tcl)
 
 check-floorplan: place

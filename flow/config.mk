@@ -108,6 +108,21 @@ SCAN_ENABLE_PORT = scan_en
 PLACE_DENSITY = 0.62
 PLACE_SETUP_MARGIN_PS = 10
 
+# Spare cells
+# Clusters on a grid over the registers, and two for the worked patch of the
+# learn switch (doc/plan.rst, Spare cells). The ends are the CTRL register and
+# the lookup front's learn flags.
+SPARE_KINDS = flow/spares.csv
+SPARE_GRID_UM = 50
+SPARE_MIN_REGISTERS = 40
+SPARE_DENSE_REGISTERS = 600
+SPARE_CLUSTER_WIDTH_UM = 6
+SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+SPARE_TIE_LOW_PIN = L
+SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+SPARE_REGISTER_END = learn_en$$* sweep_en$$*
+SPARE_GATE_END = u_lookup_front.in_learn* u_lookup_front.stage_learn*
+
 # Routing layers
 ROUTE_MIN_LAYER = M2
 ROUTE_MAX_LAYER = M7
@@ -215,6 +230,7 @@ ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L 
 FILL_OTHER_VT_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                         DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                         DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
 
 # GDS
 GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \

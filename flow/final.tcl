@@ -39,8 +39,9 @@ puts $summary ""
 source flow/corner_report.tcl
 
 # Cells
-set counts [dict create logic 0 slvt 0 fill 0 taps 0 macros 0]
+set counts [dict create logic 0 slvt 0 spares 0 fill 0 taps 0 macros 0]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -48,6 +49,9 @@ foreach inst [$block getInsts] {
     dict incr counts macros
   } elseif {[lsearch -exact $physical_only $name] >= 0} {
     dict incr counts [expr {[string match TAPCELL* $name] ? "taps" : "fill"}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   } else {
     dict incr counts logic
     if {[string match *_ASAP7_75t_SL $name]} {
@@ -60,6 +64,7 @@ puts $summary ""
 dict for {kind count} $counts {
   puts $summary [format "%-34s %12d" "cells, $kind" $count]
 }
-puts $summary [format "%-34s %12.1f" "cell area, no fill or taps (um2)" $cell_area]
+puts $summary [format "%-34s %12.1f" "cell area, no fill, taps or spares (um2)" $cell_area]
+puts $summary [format "%-34s %12.1f" "spare cell area (um2)" $spare_area]
 close $summary
 puts [exec cat $out_dir/report.txt]

@@ -79,6 +79,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
 global_connect
 
+# Spare cells
+source flow/spares.tcl
+
 # Detailed placement
 detailed_placement
 optimize_mirroring

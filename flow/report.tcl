@@ -18,6 +18,8 @@ set flops 0
 set scan_flops 0
 set taps 0
 set macros 0
+set spares 0
+set spare_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,6 +34,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} {
     incr taps
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
   incr cells
@@ -66,10 +73,12 @@ report_worst_slack -min
 set summary [open $out_dir/report.txt w]
 puts $summary "$::env(DESIGN) after placement, slow corner, placement parasitics"
 puts $summary ""
-puts $summary [format "%-34s %12d" "standard cells (without taps)" $cells]
+puts $summary [format "%-34s %12d" "logic cells (without taps, spares)" $cells]
 puts $summary [format "%-34s %12d" "  buffers" $buffers]
 puts $summary [format "%-34s %12d" "  flops" $flops]
 puts $summary [format "%-34s %12d" "  scan flops" $scan_flops]
+puts $summary [format "%-34s %12d" "spare cells with their ties" $spares]
+puts $summary [format "%-34s %12.1f" "spare cell area (um2)" $spare_area]
 puts $summary [format "%-34s %12d" "taps and endcaps" $taps]
 puts $summary [format "%-34s %12d" "macros" $macros]
 puts $summary [format "%-34s %12.1f" "cell area with taps (um2)" $cell_area]

@@ -19,9 +19,13 @@ SENSOR_KEEP_OUT_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "V0", "V1", 
 # reach this far into the outline around the pin.
 PIN_ACCESS_REACH = 0.2
 LISTED_NETS = 5
+SPARE_PREFIX = "spare_"
 
 
-def kind_of(master):
+def kind_of(inst):
+    master = inst.getMaster()
+    if inst.getName().startswith(SPARE_PREFIX):
+        return "spares"
     if master.isBlock():
         return "macros"
     if master.getType() == "CORE_WELLTAP" or master.getType().startswith("ENDCAP"):
@@ -34,10 +38,10 @@ def kind_of(master):
 
 
 def areas(block):
-    counts = dict.fromkeys(("cells", "macros", "taps", "fill", "decaps"), 0)
+    counts = dict.fromkeys(("cells", "spares", "macros", "taps", "fill", "decaps"), 0)
     totals = dict.fromkeys(counts, 0.0)
     for inst in block.getInsts():
-        kind = kind_of(inst.getMaster())
+        kind = kind_of(inst)
         counts[kind] += 1
         totals[kind] += area_of(block, inst.getMaster())
     core = block.getCoreArea()
@@ -61,13 +65,13 @@ def check_utilization(checker, settings, floorplan, block):
     used = (totals["cells"] + totals["macros"]) / core_area
     print(f"      {'utilization':<34} {100 * used:.1f}% ({totals['cells']:.0f} um2 in {counts['cells']} cells, "
           f"{totals['macros']:.0f} um2 in {counts['macros']} macros, core {core_area:.0f} um2)")
-    for kind in ("taps", "fill", "decaps"):
+    for kind in ("spares", "taps", "fill", "decaps"):
         print(f"      {kind + ', not counted':<34} {100 * totals[kind] / core_area:.1f}% "
               f"({totals[kind]:.0f} um2 in {counts[kind]} cells)")
 
 
 def check_slvt(checker, block):
-    cells = [inst.getMaster().getName() for inst in block.getInsts() if kind_of(inst.getMaster()) == "cells"]
+    cells = [inst.getMaster().getName() for inst in block.getInsts() if kind_of(inst) == "cells"]
     if not cells:
         checker.record("SLVT share", False, "no standard cells")
         return
@@ -158,11 +162,47 @@ def check_sensor_wires(checker, block):
     checker.record(name, routed > 0 and not crossing, figure + ("" if routed else ", none routed"))
 
 
+def spares_of(block):
+    return {inst.getName(): inst for inst in block.getInsts() if kind_of(inst) == "spares"}
+
+
+def check_spares(checker, placed, block):
+    """Every spare of the placement is still there, in its kind, with its inputs on a tie net and, for a gate, its output open."""
+    before = spares_of(placed)
+    after = spares_of(block)
+    if not before:
+        checker.record("spares kept", False, "the placed database has no spare cells")
+        return
+    missing = sorted(set(before) - set(after))
+    changed = sorted(name for name in set(before) & set(after)
+                     if before[name].getMaster().getName() != after[name].getMaster().getName())
+    used = []
+    for name, inst in sorted(after.items()):
+        if "_tie_" in name:
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if iterm.isInputSignal() and pin not in ("CLK", "SE", "SI"):
+                driver = net.getFirstOutput() if net else None
+                if driver is None or not driver.getInst().getName().startswith(SPARE_PREFIX):
+                    used.append(f"{name}/{pin}")
+            if iterm.isOutputSignal() and not inst.getMaster().isSequential() and net is not None \
+                    and any(load.isInputSignal() for load in net.getITerms()):
+                used.append(f"{name}/{pin}")
+    figure = f"{len(after)} of {len(before)} kept"
+    figure += f", missing {' '.join(missing[:LISTED_NETS])}" if missing else ""
+    figure += f", kind changed {' '.join(changed[:LISTED_NETS])}" if changed else ""
+    figure += f", connected to logic {' '.join(used[:LISTED_NETS])}" if used else ""
+    checker.record("spares kept", not missing and not changed and not used, figure)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True, help="routed database")
     parser.add_argument("--floorplan", required=True, help="database after the floorplan stage")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--placed", help="database after the place stage, whose spare cells must all be kept")
     args = parser.parse_args()
 
     if not os.path.exists(args.config):
@@ -173,6 +213,8 @@ def main():
     checker = Checker()
     check_utilization(checker, settings, floorplan, block)
     check_slvt(checker, block)
+    if args.placed:
+        check_spares(checker, read_block(args.placed), block)
     check_sensor(checker, settings, block)
     check_sensor_wires(checker, block)
     if checker.misses:

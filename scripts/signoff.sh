@@ -48,7 +48,7 @@ run signoff signoff_run
 run sensor_ir python3 scripts/check_sensor_ir.py build/signoff/hearne_fdb/ir/VDD_TS.voltage.csv
 run scan_shift bash scripts/scan_shift.sh build/flow/final/hearne_fdb.v
 run layout openroad -python scripts/check_layout.py --odb build/flow/final/hearne_fdb.odb \
-  --floorplan build/flow/floorplan/hearne_fdb.odb --config flow/config.mk
+  --floorplan build/flow/floorplan/hearne_fdb.odb --placed build/flow/place/hearne_fdb.odb --config flow/config.mk
 run pin_order openroad -python scripts/check_pin_order.py --odb build/flow/final/hearne_fdb.odb
 run views make check-views
 for corner in slow fast; do
