@@ -76,7 +76,18 @@ check-floorplan: place
 	openroad -python scripts/check_floorplan.py --odb $(BUILD)/place/$(DESIGN).odb \
 	  --floorplan $(BUILD)/floorplan/$(DESIGN).odb --config flow/config.mk
 
-flow-ci: check-floorplan
+# Reach of the spare cells, on the placed database unless SPARE_ODB names another
+SPARE_ODB ?= $(BUILD)/place/$(DESIGN).odb
+
+.PHONY: check-spares
+check-spares: place
+	@mkdir -p $(BUILD)/spares
+	openroad -python scripts/check_spare_reach.py --odb $(SPARE_ODB) --kinds $(SPARE_KINDS) \
+	  --limit-um $(SPARE_REACH_UM) --limit-p95-um $(SPARE_REACH_P95_UM) \
+	  --register-end '$(SPARE_REGISTER_END)' --gate-end '$(SPARE_GATE_END)' \
+	  --report $(BUILD)/spares/reach_$(notdir $(patsubst %/,%,$(dir $(SPARE_ODB)))).txt
+
+flow-ci: check-floorplan check-spares
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb --out build/signoff/$(DESIGN).early

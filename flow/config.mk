@@ -110,18 +110,24 @@ PLACE_SETUP_MARGIN_PS = 10
 
 # Spare cells
 # Clusters on a grid over the registers, and two for the worked patch of the
-# learn switch (doc/plan.rst, Spare cells). The ends are the CTRL register and
+# learn switch (Hearne-FDB specification, Spare cells). The ends are the CTRL register and
 # the lookup front's learn flags.
 SPARE_KINDS = flow/spares.csv
-SPARE_GRID_UM = 50
+SPARE_GRID_UM = 60
 SPARE_MIN_REGISTERS = 40
 SPARE_DENSE_REGISTERS = 600
 SPARE_CLUSTER_WIDTH_UM = 6
 SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 SPARE_TIE_LOW_PIN = L
+SPARE_TIE_LOADS = 32
 SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 SPARE_REGISTER_END = learn_en$$* sweep_en$$*
 SPARE_GATE_END = u_lookup_front.in_learn* u_lookup_front.stage_learn*
+# The k-th nearest spare of each kind, k being what the worked patch takes,
+# must lie within 50 um of 95% of the registers and of the patch's ends, and
+# within 100 um of every register (Hearne-FDB specification, Spare cells).
+SPARE_REACH_P95_UM = 50
+SPARE_REACH_UM = 100
 
 # Routing layers
 ROUTE_MIN_LAYER = M2
@@ -230,7 +236,6 @@ ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L 
 FILL_OTHER_VT_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                         DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                         DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-
 
 # GDS
 GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \

@@ -11,7 +11,16 @@ set kinds {}
 set channel [open $::env(SPARE_KINDS)]
 foreach line [split [read $channel] \n] {
   if {$line eq "" || [string match #* $line] || [string match master,* $line]} continue
-  lassign [split $line ,] master cluster register_end gate_end decode
+  set fields [split $line ,]
+  if {[llength $fields] != 5} {
+    error "$::env(SPARE_KINDS): '$line' has [llength $fields] fields, not 5"
+  }
+  lassign $fields master cluster register_end gate_end decode
+  foreach count [lrange $fields 1 end] {
+    if {![string is digit -strict $count]} {
+      error "$::env(SPARE_KINDS): '$line' has a count that is not a whole number"
+    }
+  }
   if {[$db findMaster $master] eq "NULL"} {
     error "spare kind $master is not in the libraries"
   }
@@ -98,8 +107,9 @@ lappend sites [list pr [mean_of [matching $::env(SPARE_REGISTER_END)]] register_
 lappend sites [list pg [mean_of [matching $::env(SPARE_GATE_END)]] gate_end]
 
 # Cells
-# Each cluster has its own tie cells. Every input of a spare gate and the D
-# of a spare flop sit on the cluster's low tie, and every output stays open.
+# Each cluster has its own tie cells. The inputs of the spare gates sit on
+# low ties of SPARE_TIE_LOADS pins each, the flops' D on a tie of their own,
+# and every output stays open.
 # The flops are sinks of the clock tree and members of the scan chains, so a
 # flop that a patch takes is already clocked, balanced and shift-tested.
 # The gates and ties are dont_touch, which keeps repair from sizing or
@@ -132,11 +142,13 @@ foreach site $sites {
   lassign $site name centre column
   lassign $centre centre_x centre_y
 
-  set tie_low [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE_LOW)] spare_${name}_tie_low]
+  # A spare high tie is left for patches that need a 1
   set tie_high [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE_HIGH)] spare_${name}_tie_high]
-  set low_net [odb::dbNet_create $block spare_${name}_low]
-  [$tie_low findITerm $::env(SPARE_TIE_LOW_PIN)] connect $low_net
-  set cells [list $tie_low $tie_high]
+  lappend protected $tie_high
+  set cells [list $tie_high]
+  set low_net NULL
+  set low_loads 0
+  set low_ties 0
 
   # The flops' D and SI hang on a tie of their own, on a net that is not
   # dont_touch, because stitching moves SI onto the chain.
@@ -163,7 +175,19 @@ foreach site $sites {
           CLK { $iterm connect $clock_net }
           SE { $iterm connect $enable_net }
           D - SI { $iterm connect $flop_net }
-          default { $iterm connect $low_net }
+          default {
+            if {$low_net eq "NULL" || $low_loads == $::env(SPARE_TIE_LOADS)} {
+              set tie_low [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE_LOW)] spare_${name}_tie_low_$low_ties]
+              set low_net [odb::dbNet_create $block spare_${name}_low_$low_ties]
+              [$tie_low findITerm $::env(SPARE_TIE_LOW_PIN)] connect $low_net
+              lappend protected $tie_low $low_net
+              lappend cells $tie_low
+              set low_loads 0
+              incr low_ties
+            }
+            $iterm connect $low_net
+            incr low_loads
+          }
         }
       }
       if {![$master isSequential]} {
@@ -174,7 +198,6 @@ foreach site $sites {
       incr count
     }
   }
-  lappend protected $tie_low $tie_high $low_net
 
   # Rows of at most SPARE_CLUSTER_WIDTH_UM, centred on the site
   set area 0.0
