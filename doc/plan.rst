@@ -7,7 +7,7 @@ Design
 ``hearne_fdb`` is one 4,096-entry slice of the unified forwarding table of a
 3.2 Tb/s switch. The chip carries 16 slices, and a hash of the key upstream
 picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps). It
-synthesizes to 55,930 logic cells, which include sixteen table banks, three
+synthesizes to 52,774 logic cells, which include sixteen table banks, three
 small two-port memories and the thermal and droop monitor as a black box.
 
 The table has eight hash ways. Each way is two single-port banks of 256 words,
@@ -49,7 +49,7 @@ Targets
    * - insert rate
      - one every 4 cycles, sustained
    * - size
-     - 55,930 logic cells at synthesis against an estimate of about 48,000,
+     - 52,774 logic cells at synthesis against an estimate of about 48,000,
        ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
    * - cell mix
      - SLVT at most 25% of cells, LVT unrestricted
@@ -116,19 +116,22 @@ synchronizers sit behind wrappers.
 Size
 ~~~~
 
-With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,930 logic
-cells and 8,207.6 um\ :sup:`2` of cell area (``make synth``,
-runs/synth_cells.txt). That is 16.5% over the requirement's estimate of about
+With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 52,774 logic
+cells and 7,875.7 um\ :sup:`2` of cell area (``make synth``,
+runs/synth_cells.txt). That is 9.9% over the requirement's estimate of about
 48,000 cells. Logic cells leave out buffers and ties and include the 20
-macros.
+macros and the 142 clock gates. Release 1.1, before the clock gates,
+synthesized to 55,930 logic cells and 8,207.6 um\ :sup:`2`. The spare cells
+of release 1.3 (Spare cells) are added at placement and are not counted
+here.
 
 The estimate was made for the block as a whole and gave no unit a share of
 it, so the count by unit shows where the cells are rather than which unit
 overran. We counted it with ``make synth-units``, which runs the same
 synthesis but keeps each unit instance of ``hearne_fdb`` as its own module
 through mapping (runs/synth_units.txt). Kept apart, the units cannot be
-optimized across their boundaries, so they add up to 58,787 logic cells,
-2,857 (5.1%) more than the flat count. Each macro is counted in its unit
+optimized across their boundaries, so they add up to 55,810 logic cells,
+3,036 (5.8%) more than the flat count. Each macro is counted in its unit
 (two banks in each way, two in the learn queue, one in the hit-and-stale
 unit), and ``fdb_hash`` is counted in the lookup front, the insert engine and
 the CPU access, which hold one instance each.
@@ -145,93 +148,93 @@ the CPU access, which hold one instance each.
      - share
    * - ``fdb_way``
      - 8
-     - 9,232 (1,149 to 1,158 each)
+     - 9,315 (1,163 to 1,168 each)
      - 1,120
-     - 1,350.7
-     - 15.7%
+     - 1,359.9
+     - 16.7%
    * - ``fdb_pending_cam``
      - 1
-     - 8,268
+     - 8,238
      - 963
-     - 1,136.3
-     - 14.1%
-   * - ``fdb_learn_queue``
-     - 1
-     - 7,633
-     - 1,456
-     - 1,135.5
-     - 13.0%
+     - 1,134.9
+     - 14.8%
    * - ``fdb_hit_stale``
      - 1
-     - 7,148
+     - 6,962
      - 689
-     - 931.5
-     - 12.2%
+     - 900.6
+     - 12.5%
    * - ``fdb_lookup_front``
      - 1
-     - 5,678
+     - 5,684
      - 1,300
-     - 875.7
-     - 9.7%
+     - 878.3
+     - 10.2%
+   * - ``fdb_learn_queue``
+     - 1
+     - 5,292
+     - 1,456
+     - 895.6
+     - 9.5%
    * - ``fdb_insert_engine``
      - 1
-     - 4,271
-     - 482
-     - 613.2
-     - 7.3%
+     - 4,148
+     - 483
+     - 598.9
+     - 7.4%
    * - ``fdb_regs``
      - 1
-     - 3,748
+     - 3,837
      - 651
-     - 538.9
-     - 6.4%
+     - 547.3
+     - 6.9%
    * - ``fdb_passthrough``
      - 1
      - 3,078
      - 1,539
      - 516.1
-     - 5.2%
+     - 5.5%
    * - ``fdb_bank_arbiter``
      - 1
-     - 2,704
+     - 2,721
      - 405
-     - 415.4
-     - 4.6%
+     - 416.8
+     - 4.9%
    * - ``fdb_cpu_access``
      - 1
-     - 2,493
+     - 2,199
      - 333
-     - 380.5
-     - 4.2%
+     - 348.1
+     - 3.9%
    * - ``fdb_result_merge``
      - 1
-     - 2,162
+     - 1,976
      - 532
-     - 314.4
-     - 3.7%
+     - 299.5
+     - 3.5%
    * - ``fdb_sweeper``
      - 1
-     - 1,631
-     - 218
-     - 212.4
-     - 2.8%
+     - 1,702
+     - 204
+     - 216.9
+     - 3.0%
    * - ``fdb_axi_slave``
      - 1
-     - 577
+     - 513
      - 154
-     - 82.2
-     - 1.0%
+     - 76.7
+     - 0.9%
    * - ``fdb_sensor_if``
      - 1
-     - 106
+     - 88
      - 30
-     - 17.4
+     - 13.3
      - 0.2%
    * - ``fdb_table_init``
      - 1
-     - 47
+     - 46
      - 10
-     - 6.1
+     - 5.9
      - 0.1%
    * - ``fdb_reset_sync``
      - 2
@@ -253,13 +256,13 @@ the CPU access, which hold one instance each.
      - 0.0%
    * - all units
      -
-     - 58,787
-     - 9,886
-     - 8,529.0
+     - 55,810
+     - 9,873
+     - 8,211.7
      - 100%
 
 The pending CAM is the largest single unit even at its floor depth, and with
-the learn queue, the hit-and-stale unit and the lookup front it holds 28,727
+the hit-and-stale unit, the lookup front and the learn queue it holds 26,176
 logic cells, about half of the block. The pass-through has no logic, but each
 of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
 followed by an inverter, so it counts 3,078 cells.

@@ -606,7 +606,8 @@ copy the RTL's timing. Both designs meet the other two figures of the
 Interface with room. Trains of 50 keys in the original and of 46 with the
 change are absorbed without a drop (trains of 52 and 48 are not), against 40
 required, and the workload's insert burst runs at 2.62 cycles per insert in
-the original and 3.00 with the change, against at most 4. At the ports the
+the original (release 1.1's RTL, 2.37 since release 1.2) and 3.00 with the
+change, against at most 4. At the ports the
 change shows only in the timing of single events: a lookup of a later key of
 a train may answer miss up to three cycles longer (and, with its learn flag,
 count in CNT_DROP_DUP rather than CNT_HITS), STATUS shows other queue and

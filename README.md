@@ -24,7 +24,7 @@ to the east pins over the grey standard cells.
 |---|---|---|---|
 | lookups per cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `bench` and `goals` |
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
-| insert interval | at most 4 cycles | 2.62 | bench `+test=workload`, signoff `goals` |
+| insert interval | at most 4 cycles | 2.37 | RTL bench `+test=workload +seed=1`, the only run that gives the figure, in signoff `bench`, judged by `goals`; runs/signoff.csv `bench_insert_interval_cycles` (release 1.1's RTL gave 2.62 in this run, runs/power_01.rst) |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
 | size | about 48,000 cells (estimate) | 52,774 logic cells at synthesis (`CAM_DEPTH` 8), 9.9% over the estimate (release 1.1: 55,930); 66,523 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_12, runs/cam_depth.rst |
 | outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
@@ -73,8 +73,10 @@ every recorded figure of runs/signoff.csv unchanged, and the same ECO, swap
 and half-load figures (runs/power_02.rst, Repeat from an empty checkout).
 
 The locked `cells = 96000` is the reference of sign-off's size check, set at
-twice the estimate, and not the planned size, which is the 55,930 logic
-cells at synthesis (cells by unit in doc/plan.rst, Size).
+twice the estimate, and not the planned size. The planned size is what the
+release synthesizes to: 52,774 logic cells since release 1.2 (release 1.1:
+55,930), with the cells by unit in doc/plan.rst, Size. Release 1.3's spare
+cells are added at placement and counted apart.
 
 CI judges the four bench goals and the two outline goals on every landing:
 its function run takes signoff's bench and its placement check on the placed
