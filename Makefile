@@ -152,7 +152,17 @@ final: fill
 	$(call run_stage,final,$(BUILD)/fill/$(DESIGN).odb flow/final.tcl flow/corner_report.tcl $(FUNC_SDC) $(CORNER_FILES),REPAIR_%,\
 	  $(OPENROAD) flow/final.tcl)
 
-gds: final
+# Hold on ts_clk at the fast corner alone, one session for each mode
+export $(filter TS_HOLD_%,$(.VARIABLES))
+
+.PHONY: ts-hold
+ts-hold: final
+	$(call run_stage,ts_hold,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/ts_hold.tcl $(FUNC_SDC) constraints/shift.sdc \
+	  $(CTS_FAST_CELL_FILES) $(CTS_FAST_MACRO_FILES) $(REPAIR_SLVT_FAST_FILES),TS_HOLD_%,\
+	  ( rm -f $(BUILD)/ts_hold/report.txt $(BUILD)/ts_hold/paths_*.txt && TS_HOLD_SDC=$(FUNC_SDC) $(OPENROAD) flow/ts_hold.tcl && \
+	  TS_HOLD_SDC=constraints/shift.sdc $(OPENROAD) flow/ts_hold.tcl ))
+
+gds: final ts-hold
 	$(call run_stage,gds,$(BUILD)/final/$(DESIGN).def flow/gds.sh $(GDS_CELL_FILES) $(LIB_CELL_LEFS) $(LIB_MACRO_LEFS),GDS_%,\
 	  bash flow/gds.sh)
 
@@ -165,6 +175,19 @@ views: gds pin-order
 	  VIEW_CORNER=slow VIEW_SDC=constraints/shift.sdc $(OPENROAD) flow/views.tcl && \
 	  cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/gds/$(DESIGN).gds $(BUILD)/views/ ))
 	cp $(VIEW_SENSOR_FILES) $(VIEW_PIN_ORDER) $(BUILD)/views/
+
+# Spare cell map for metal-only changes, from the final database
+.PHONY: spare-map patch-slack
+spare-map: final
+	openroad -python scripts/gen_spare_map.py --odb $(BUILD)/final/$(DESIGN).odb --out $(VIEW_SPARE_MAP)
+
+# Slack where the worked patch's gate can go, at SS for setup and at FF for hold
+patch-slack: final $(CORNER_FILES)
+	PATCH_CORNER=slow $(OPENROAD) scripts/patch_slack.tcl > $(BUILD)/patch_slack_slow.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/patch_slack_slow.log; exit 1; }
+	PATCH_CORNER=fast $(OPENROAD) scripts/patch_slack.tcl > $(BUILD)/patch_slack_fast.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/patch_slack_fast.log; exit 1; }
+	cat $(BUILD)/patch/stages_slow.txt $(BUILD)/patch/stages_fast.txt
 
 # Pin order for the neighbours and the crossbar, from the pin placement database
 .PHONY: pin-order check-views

@@ -237,6 +237,11 @@ FILL_OTHER_VT_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
                         DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                         DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
+# Sensor clock hold
+# The flow's two-corner sessions read ts_clk hold about 200 ps short, so a
+# session of the fast corner alone times it before GDS.
+TS_HOLD_MARGIN_PS = 0
+
 # GDS
 GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
@@ -245,5 +250,6 @@ GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|thermal_monitor
 
 # Hand-off views
 VIEW_PIN_ORDER = scripts/hearne_fdb.pin_order.csv
+VIEW_SPARE_MAP = scripts/hearne_fdb.spares.csv
 VIEW_SENSOR_FILES = $(SENSOR_LEF) views/thermal_monitor_ss.lib views/thermal_monitor_tt.lib \
                     views/thermal_monitor_ff.lib rtl/thermal_monitor.v
