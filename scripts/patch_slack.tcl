@@ -5,7 +5,11 @@ set design $::env(DESIGN)
 set corner $::env(PATCH_CORNER)
 set out_dir build/flow/patch
 file mkdir $out_dir
-read_db build/flow/final/$design.odb
+set odb build/flow/final/$design.odb
+if {[info exists ::env(PATCH_ODB)]} {
+  set odb $::env(PATCH_ODB)
+}
+read_db $odb
 
 if {$corner eq "slow"} {
   set libs [concat $::env(LIB_CELL_FILES) $::env(LIB_MACRO_FILES) $::env(REPAIR_SLVT_SLOW_FILES)]
@@ -17,7 +21,21 @@ if {$corner eq "slow"} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_spef build/flow/final/$design.spef
+
+# Parasitics
+# "estimate" takes the global route's, for a database not yet routed in detail.
+set spef build/flow/final/$design.spef
+if {[info exists ::env(PATCH_SPEF)]} {
+  set spef $::env(PATCH_SPEF)
+}
+if {$spef eq "estimate"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+  estimate_parasitics -global_routing
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -50,7 +68,7 @@ set stages {
 }
 
 set report [open $out_dir/stages_$corner.txt w]
-puts $report "# Written by scripts/patch_slack.tcl: $design final database, $corner corner alone, extracted parasitics, func constraints"
+puts $report "# Written by scripts/patch_slack.tcl: $odb, $corner corner alone, parasitics $spef, func constraints"
 if {$corner eq "slow"} {
   puts $report [format "%-5s %-40s %12s %14s %14s" stage "flag register fed" "flag D (ps)" "key bit 63 (ps)" "key bit 62 (ps)"]
 } else {

@@ -17,6 +17,7 @@ OTHER_CELL = re.compile(r"^(TIEHI|TIELO|FILLER|TAPCELL|DECAP)")
 MACRO_CELL = re.compile(r"^(fakeram|fakeregfile|thermal_monitor)")
 TRUNK = "(clock trunk)"
 PHYSICAL = "(physical)"
+SPARES = "(spare cells)"
 FIXED_MW = {"fakeram_256x128": 2.0, "fakeregfile_32x46": 1.0, "fakeregfile_128x64": 1.0, "thermal_monitor": 0.3}
 
 
@@ -182,6 +183,9 @@ def main():
     for name in power:
         if name not in netlist:
             unit[name], rule[name] = PHYSICAL, "physical only"
+            continue
+        if name.startswith("spare_"):
+            unit[name], rule[name] = SPARES, "spare cell"
             continue
         if name in clock_cells:
             continue
