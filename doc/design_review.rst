@@ -9,7 +9,9 @@ to R13. The clock gating of release 1.2 was reviewed the same way, from the
 requirements and the specification with its Clock gating section, and
 found R14 to R19. The
 fixes are now part of the specification, mainly its rules under Learning,
-aging and ordering.
+aging and ordering. Rows R20 to R24 are the ways in which the spare cells of
+release 1.3 could fail the metal-only revision they are for, each with the
+check or run that covers it (specification, Engineering changes).
 
 Severity is high for a wrong answer, a lost or duplicated entry, or corrupted
 state in normal operation, medium for the same under a particular sequence,
@@ -262,3 +264,60 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        aims still follow.
      - runs/power_01.rst; sign-off ``power`` and ``make power-load`` on the
        final database.
+   * - R20
+     - A patch finds the spares it needs too far away. Its new nets then cost
+       more than the path's slack, or it needs a buffer that it cannot have.
+       With the first cluster contents, tried on release 1.2's placement, a
+       patch of the worked size had to reach a second or third cluster, up
+       to 94 um away.
+     - medium
+     - Each grid cluster holds one worked patch of every kind it uses, on a
+       60 um grid over the registers. The *k*-th nearest spare of each kind
+       must lie within 50 um of 95% of the registers and of the patch's ends,
+       and within 100 um of every register.
+     - ``scripts/check_spare_reach.py`` (``make check-spares``) in CI on the
+       placed database and in ``make signoff`` on the final one. It fails on
+       release 1.2's placement, which has no spares.
+   * - R21
+     - A spare flop that a patch takes is unclocked, unbalanced or never
+       shift-tested. A flop off the tree needs a new clock branch, which is a
+       base-layer change, and one off the chains hides a stuck pin.
+     - medium
+     - Spare flops are sinks of the ``clk`` tree and members of the chains,
+       with ``D`` tied low.
+     - ``scripts/scan_shift.sh`` through every chain of the final netlist;
+       ``scripts/check_clocks.tcl`` and signoff ``clocks`` (spread and slew
+       with the spare flops as sinks).
+   * - R22
+     - Repair or the tree builder sizes, buffers or removes a spare, or a
+       spare is left without supply. The first place run with spares stopped
+       on ``spare_g02_01w_HB1xp67_0/VDD`` unconnected, because
+       ``global_connect`` passes over ``dont_touch`` cells.
+     - medium
+     - Gates, ties and the gates' tie nets are ``dont_touch``, set after
+       ``global_connect``. Flops stay free, since a ``dont_touch`` sink stops
+       the tree builder.
+     - The place stage's supply pin check; ``scripts/check_layout.py``
+       (spares kept: every placed spare present, of its kind, inputs on a
+       spare tie, gate outputs open) in ``make signoff``.
+   * - R23
+     - Routing a metal-only change moves other wires. On this die an ECO's
+       track assignment took the whole die (eco_01), routing among kept wires
+       reached 1.28 million markers (route_06), and a whole-die reroute moved
+       setup by about 15 ps (route_07), which threshold swaps recovered, and a
+       metal-only change may not use them.
+     - high
+     - Every unchanged net is made special with its wires in a scratch
+       session read from the DEF, only the changed nets are routed, and their
+       wiring is spliced into the patched DEF.
+     - runs/metal_01.rst: the comparison of every other net with the
+       start, markers, antennas, timing, and sign-off's ``frozen`` check.
+   * - R24
+     - The worked patch's gate loads the block's worst paths (``l6_key``
+       into the duplicate filter, +17.7 ps at release 1.1), or it needs
+       cells that its ends do not have.
+     - medium
+     - The stage is chosen from the final database's slack, and each end
+       of the patch has a cluster with twice its cells.
+     - ``scripts/patch_slack.tcl`` (``make patch-slack``) on the final
+       database; the end figures of ``scripts/check_spare_reach.py``.

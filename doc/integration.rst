@@ -415,6 +415,34 @@ the sensor's ``ALARM`` output. It is an asynchronous level, so the chip's
 thermal controller must synchronize it and the chip must not time it as a
 clocked path. A synchronized copy inside the block can be read in TS_ALARM.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the block carries spare cells for metal-only revisions:
+25 clusters of gates, delay cells and scan flops with their own tie cells,
+871 spare cells and 126 ties in all (specification, Engineering changes).
+Every spare gate has its inputs on a low tie and its output open. The spare
+flops are sinks of the ``clk`` tree and members of the scan chains, with
+``D`` tied low, so the chip's scan patterns shift through them.
+
+The spare cell map, scripts/hearne_fdb.spares.csv, lists every spare and tie
+with its cluster, master, centre, orientation and tie net. It is written by
+``make spare-map`` (scripts/gen_spare_map.py) from a database and names the
+stage it came from. The committed map comes from release 1.3's routed
+database before the ECO stage, and is to be written again from the final
+database once release 1.3 is signed off.
+
+A metal-only revision changes only wires and vias. No cell is added, moved,
+resized or swapped to another threshold flavour, fill, taps and decaps stay,
+every unchanged net keeps its wires exactly, and antennas are fixed by
+routing. The changed nets are routed in a scratch session in which every
+other net is held as special wiring (``scripts/metal_eco.sh``), and the
+revision's sign-off runs with a ``[frozen]`` table that keeps
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``. For the chip this means that the abstract, the pins and the
+clock latency of the block stay as released, and only the metal layers of
+the GDS, the timing views and the netlist change.
+
 Estimates
 ---------
 

@@ -991,6 +991,483 @@ point of the grid. The limit of 3% is 21 mV on each core rail. The sensor draws 
 path from its bump to its pins may have up to 14 / 0.43 = 33 ohm, which a
 direct stack from M9 to M8 meets easily.
 
+Engineering changes
+-------------------
+
+A functional change found after tape-out should cost metal masks only. From
+release 1.3 the base layers carry spare cells for that: gates and flops that
+are placed, powered and tied but drive nothing, so that a revision can wire
+them into the logic with new metal and vias alone. The first such revision,
+1.3.1, will add a learn switch for each table type, and the spares are sized
+and placed for it (the worked patch below).
+
+Spare cells
+~~~~~~~~~~~
+
+The kinds follow the netlist's most used cells, the delay cells of the flow's
+hold repair, the chains' scan flop and what the worked patch takes
+(``flow/spares.csv``). Every cluster holds one worked patch of every kind it
+uses, and one of each other kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - kind
+     - grid cluster
+     - patch, register end
+     - patch, gate end
+     - decode fallback
+     - ``pr`` and ``pg``
+   * - ``INVx1``
+     - 3
+     - 1
+     - 2
+     - 4
+     - 10 and 4
+   * - ``BUFx2``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``NAND2x1``
+     - 4
+     - 4
+     - 0
+     - 18
+     - 44 and 0
+   * - ``NOR2x1``
+     - 1
+     - 0
+     - 0
+     - 10
+     - 20 and 0
+   * - ``AND2x2``
+     - 2
+     - 1
+     - 1
+     - 0
+     - 2 and 2
+   * - ``OR2x2``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``AO21x1``
+     - 4
+     - 4
+     - 0
+     - 0
+     - 8 and 0
+   * - ``AO22x1``
+     - 6
+     - 4
+     - 2
+     - 0
+     - 8 and 4
+   * - ``AOI21x1``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``OAI21x1``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``AOI22x1``
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0 and 2
+   * - ``OAI22x1``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``XOR2x2``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``HB1xp67``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``HB4xp67``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0 and 0
+   * - ``SDFHx1``
+     - 4
+     - 4
+     - 0
+     - 0
+     - 8 and 0
+
+Every grid cluster also has a ``TIEHIx1`` whose output is left open, for a
+patch that needs a 1, and a ``TIELOx1`` for each 32 gate inputs and one for
+the flops. All gate inputs sit on their cluster's low ties and every gate
+output is open. A spare flop has its ``D`` on the flops' low tie, its ``CLK``
+on ``clk``, its ``SE`` on the scan enable tree and its ``SI`` and ``QN`` on
+a scan chain.
+
+**Count and places.** The place stage puts the clusters in after global
+placement and timing repair, before legalization (``flow/spares.tcl``). It
+finds its places from the registers: the core is cut into squares of 60 um,
+a square with at least 40 registers gets one cluster at their mean, and one
+with 600 or more gets two, at the means of its west and east halves, so the
+clusters are densest where the registers are. Two more clusters hold twice
+the worked patch at its register end (``pr``, at the mean of ``learn_en`` and
+``sweep_en``) and at its gate end (``pg``, at the mean of the lookup front's
+learn flags). The register-end cluster also holds the decode fallback twice.
+A cluster's cells are laid in rows of 6 um around its site and the legalizer
+gives them their sites, moving them up to 22.2 um at most (the most that legalization moved any cell of that run). In release 1.3
+this gives 25 clusters, 871 spare cells and 126 tie cells,
+1.7% of the 60,083 logic cells after placement, with 117.5 um\ :sup:`2` of
+cell area against 9,358.9 um\ :sup:`2` of logic and taps (route_14, place stage). That is more than the usual 1%, because a cluster
+holds a whole worked patch, which keeps any patch of that size within one
+cluster's reach.
+
+**Reach.** A patch net is driven by a spare of drive 1. At SS such a cell
+adds about 5.1 ps for each fF (``AO22x1``, from 5.76 to 11.52 fF), and the
+signal wire has 0.173 fF and 32.3 ohm per um. A net of *d* um therefore costs
+about 0.88 *d* ps for its load and 0.0028 *d*\ :sup:`2` ps for its own RC:
+52 ps at 50 um and 116 ps at 100 um. A patch that puts one spare into a path
+adds the spare's own 30 ps or so and two such nets. We hold the *k*-th
+nearest spare of each kind, where *k* is what the worked patch takes of that
+kind (1 for a kind it does not use), within 50 um of 95% of the registers and
+of both ends of the worked patch. A one-spare patch there costs at most about
+135 ps at SS. Every register must have it within 100 um, where one net costs
+about 116 ps and a longer one wants a spare buffer in it. Distances are
+Manhattan, from cell centre to cell centre. ``scripts/check_spare_reach.py``
+(``make check-spares``) measures them and fails above either limit. On
+release 1.2's placement, which has no spares, it fails with ``no spare cell
+found`` and 29 other failures (``check_spare_reach.py`` on release 1.2's placement, rebuilt from 79890e1).
+
+On route_14's placement the reach is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18
+
+   * - kind
+     - *k*
+     - worst (um)
+     - 95th percentile (um)
+   * - ``INVx1``
+     - 3
+     - 58.6
+     - 36.1
+   * - ``BUFx2``
+     - 1
+     - 57.6
+     - 37.1
+   * - ``NAND2x1``
+     - 4
+     - 58.4
+     - 38.0
+   * - ``NOR2x1``
+     - 1
+     - 56.5
+     - 37.7
+   * - ``AND2x2``
+     - 2
+     - 57.3
+     - 35.8
+   * - ``OR2x2``
+     - 1
+     - 58.2
+     - 37.4
+   * - ``AO21x1``
+     - 4
+     - 55.2
+     - 37.4
+   * - ``AO22x1``
+     - 6
+     - 57.2
+     - 38.8
+   * - ``AOI21x1``
+     - 1
+     - 58.8
+     - 37.6
+   * - ``OAI21x1``
+     - 1
+     - 56.2
+     - 37.8
+   * - ``AOI22x1``
+     - 1
+     - 57.4
+     - 35.2
+   * - ``OAI22x1``
+     - 1
+     - 54.3
+     - 36.7
+   * - ``XOR2x2``
+     - 1
+     - 53.4
+     - 36.6
+   * - ``HB1xp67``
+     - 1
+     - 52.6
+     - 36.5
+   * - ``HB4xp67``
+     - 1
+     - 53.3
+     - 36.8
+   * - ``SDFHx1``
+     - 4
+     - 58.8
+     - 43.1
+
+The worst registers are key registers of way 4 and pass-through flops at the
+edge of the standard-cell area. At the patch's ends every kind lies within
+8.4 um (register end 3.4 um, with the decode fallback 4.0 um).
+
+**Spare flops.** The spare flops hang on the free-running ``clk`` as sinks
+of the tree and sit on the scan chains with ``D`` tied, so a flop that a
+patch takes is already clocked, balanced and shift-tested. The scan shift
+check runs through every chain of the final netlist, spare flops included.
+Release 1.3 has 100 of them on the tree, 1.0% more
+sinks than release 1.2.
+After the tree, on placement parasitics, the clock arrivals at SS spread
+from 285.3 to 339.7 ps, against 285.2 to 349.7 ps for release 1.2 rebuilt
+to the same stage, and the tree has 533 clock buffers against 498.
+
+**Protection.** The spare gates, all tie cells and the gates' tie nets are
+``dont_touch``, which keeps repair from sizing, buffering or removing them.
+The place stage sets the flag after ``global_connect``, since that passes over
+``dont_touch`` cells and would leave their supply pins open. The spare flops
+stay free, because the tree builder stops at a ``dont_touch`` sink
+(ODB-0370). Repair sizes a cell only on a path that misses, and a spare flop
+drives only its scan hop, which has hundreds of ps of slack. The layout check
+of ``make signoff`` holds every spare of the placed database to the final
+one: each is still there, of its kind, with its inputs on a spare tie and,
+for a gate, its output open.
+
+**Area and power.** The spares and their ties take 117.5 um\ :sup:`2`,
+1.2% of the 9,476.4 um\ :sup:`2` of standard cells after placement
+(route_14). Their inputs are constant, so they draw leakage, and the spare
+flops also the internal power of their clock pins and their share of the
+tree. Sign-off's power check gives each instance's power, and
+``scripts/power_split.py`` sums the spares as a unit of their own. That
+figure is not measured yet, because release 1.3 has not reached sign-off.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only revision starts from the released database and changes only
+wires and vias. The rules are:
+
+- No cell is added, moved, resized or swapped to another threshold flavour.
+  A patch uses spare cells where they stand.
+- Fill, taps and decaps stay as they are.
+- The wires of every net that the patch does not change are held exactly.
+- Antennas are fixed by routing alone (a layer change near the gate), never
+  with a diode cell.
+
+The procedure is:
+
+#. The RTL change is a patch in ``eco/`` that make applies to a copy of
+   ``rtl/``. The released ``rtl/`` and flow scripts stay as they are, so that
+   make still rebuilds the base database.
+#. The patched RTL is synthesized, and the fan-in cones of the registers it
+   changes are mapped by hand onto spares of the released netlist (register
+   names match, gate and net names do not). The equivalence check of
+   sign-off then compares the final netlist with the new synthesis.
+#. A patch script reads the released final database, moves the used spares'
+   inputs off their tie nets, connects them as the patch says and writes the
+   patched DEF.
+#. The changed nets are routed in a scratch session read from that DEF, in
+   which every other net is made special with its wires as special wires, so
+   that the router cannot move them. Their new wiring is spliced into the
+   patched DEF, and a comparison of every other net's wiring with the start
+   must find no difference.
+#. Fill is kept, the GDS is written, and the revision's own sign-off
+   configuration (the same locked limits, its own targets) runs with a
+   ``[frozen]`` table that keeps ``base_layers``, ``clock_tree``, ``ports``,
+   ``pins``, ``pin_order`` and ``outline`` against release 1.3.
+
+The routing step was tried on release 1.3's routed database
+(runs/metal_01.rst). A spare buffer and a swap of like pins routed in under
+4 minutes, every one of the 69,409 held nets kept its wiring, and sign-off's
+``frozen`` check passed. The router's checker found two new corner spacing
+markers where new wires turn beside held ones, which a revision must clear
+before sign-off.
+
+**Worked patch: a learn switch for each table type.** The new field
+``CTRL.learn_off[11:8]`` has one bit for each value of ``key[63:62]``. A
+lookup whose type's bit is set is handled as if ``lkp_learn`` were low. It
+resets to 0 and reads back.
+
+The four bits are spare ``SDFHx1`` flops at the register end. Each stores
+the complement of its bit, so that ``QN`` is the bit itself. The write enable of byte 1 is the CTRL write select ANDed with
+``reg_wr_strb[1]``, and each bit's ``D`` is
+``NAND2(rst_n, AO22(we, wdata[8+i], !we, QN))``. Reading back ORs each bit
+into ``u_axi_slave.read_data_q[8+i]``, the read capture register, with an
+``AO21`` of the CTRL read select. At the gate's end two ``INV`` give the
+complements of the type bits, two ``AO22`` and an ``AOI22`` pick the type's
+bit (inverted), and an ``AND2`` clears the learn flag on its way into the
+next stage. The type bits' registers give ``QN`` and, mostly, an inverter
+after it, so the two ``INV`` are an upper bound. The patch then takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - register end
+     - gate end
+     - total
+   * - ``SDFHx1``
+     - 4
+     - 0
+     - 4
+   * - ``AO22x1``
+     - 4
+     - 2
+     - 6
+   * - ``NAND2x1``
+     - 4
+     - 0
+     - 4
+   * - ``AO21x1``
+     - 4
+     - 0
+     - 4
+   * - ``INVx1``
+     - 1
+     - 2
+     - 3
+   * - ``AND2x2``
+     - 1
+     - 1
+     - 2
+   * - ``AOI22x1``
+     - 0
+     - 1
+     - 1
+   * - all
+     - 18
+     - 6
+     - 24
+
+This count reuses two nets of the released netlist, the CTRL write select
+(which loads ``learn_en``) and the CTRL read select. If the revision does not
+find them as nets, it decodes both from the address registers: 16 literals
+for the write and 14 for the read, as trees of ``NAND2`` and ``NOR2``, take
+18 ``NAND2``, 10 ``NOR2`` and 4 ``INV`` more. The register-end cluster holds
+that fallback twice as well.
+
+**Where the gate goes.** The flag can be gated at the input of any stage from
+L1B to L6, with the two type bits of the stage before it. A branch on the
+type bits loads their register's fanout, and the gate lengthens the path into
+the flag register. We read both on release 1.3's routed database
+(route_14 after detailed routing, extracted, SS alone, ``make patch-slack``
+with ``PATCH_SPEF=extract``). Route_12's database was not kept, and its
+figures at these registers were never recorded, so release 1.3 stands in
+for it: the two have the same RTL and constraints, and release 1.3 adds only
+the spares. The worst paths through the type bits of L5 (``l5_key[63:62]``)
+have 516.2 and 438.0 ps of slack, more than any earlier stage, and the flag's
+own path into L6 has 691.1 ps. The gate therefore goes at the input of L6:
+``u_result_merge.l6_learn`` takes ``AND2(l5_learn, !off)`` with the type
+bits of ``l5_key``. The ``l6_key`` paths into the duplicate filter are not
+touched.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 15 15
+
+   * - gate at
+     - flag register fed
+     - flag D (ps)
+     - type bit 63 (ps)
+     - type bit 62 (ps)
+   * - L1B
+     - ``u_lookup_front.stage_learn[1]``
+     - 641.7
+     - 298.4
+     - 265.1
+   * - L2
+     - ``u_lookup_front.stage_learn[2]``
+     - 701.6
+     - 373.5
+     - 367.1
+   * - L3
+     - ``u_lookup_front.stage_learn[3]``
+     - 700.3
+     - 397.4
+     - 363.9
+   * - L4
+     - ``u_lookup_front.stage_learn[4]``
+     - 698.6
+     - 347.7
+     - 372.8
+   * - L5
+     - ``l5_learn``
+     - 711.6
+     - 422.7
+     - 292.7
+   * - L6
+     - ``u_result_merge.l6_learn``
+     - 691.1
+     - 516.2
+     - 438.0
+
+The cells are placed as follows, with the distances that
+``check_spare_reach.py`` gives on route_14's routed database for the
+registers at each place. The flops, their write logic and both decodes come
+from the ``pr`` cluster beside ``learn_en`` (within 4.0 um, the fallback
+included). The four ``AO21`` come from the grid cluster beside the read
+capture register ``u_axi_slave.read_data_q[11:8]``, about 70 um north of
+``pr`` (within 9.2 um). The type select and the ``AND2`` come from the grid
+clusters around ``l5_key[63:62]`` and ``l6_learn`` (within 32.6 um). The bits
+of ``learn_off`` then run about 90 um from ``pr`` to the type select, a net
+that costs about 100 ps at SS against 438 ps of slack on the select's path.
+
+**Timing rule for the Interface.** A write to CTRL loads ``learn_off`` at the end of the cycle in
+which the register write is issued (cycle *W*), as it loads ``learn_en``.
+The gate reads it in the cycle in which a lookup's flag moves from L5 to L6,
+which is cycle 6 for a lookup presented in cycle 0. The write therefore
+applies to every lookup presented from cycle *W* - 5 on. ``axi_bvalid`` rises
+in cycle *W* + 2 at the earliest, so the Interface of 1.3.1 can state: a write
+of ``learn_off`` applies to every lookup presented from the cycle in which
+``axi_bvalid`` rises for that write, and it may apply to lookups presented up
+to seven cycles before.
+
+**New flops and short paths.** The four new flops are spare ``SDFHx1`` of the ``pr`` cluster,
+already on ``clk`` and on a chain. The new short paths and their likely hold
+at FF, one corner alone on route_14's routed database (``make patch-slack``
+with ``PATCH_CORNER=fast``), are these. Each is an estimate from the path it
+joins, since the patch is not built:
+
+- ``l5_learn`` through the new ``AND2`` into ``l6_learn``. The path has
+  16.5 ps now, and the ``AND2`` adds its delay to it.
+- ``l5_key[63:62]`` through an ``INV``, an ``AO22``, the ``AOI22`` and the
+  ``AND2`` into ``l6_learn``: three cells more than the path above.
+- Write data and the write select through the ``AO22`` and ``NAND2`` into a
+  new flop. ``learn_en``'s own write path, of the same depth, has 45.0 ps.
+- A new flop's ``QN`` through its ``AO22`` and ``NAND2`` back to its ``D``,
+  on one clock pin, so that no skew counts against it.
+- A new flop through an ``AO21`` into ``read_data_q[11:8]``, which has
+  45.7 to 61.2 ps now, and the ``AO21`` adds to it.
+
+None of them needs a delay cell. The spare ``HB1xp67`` and ``HB4xp67`` of
+each cluster stay in reserve, and the revision's sign-off times the patch at
+every corner.
+
 Model checking results
 ----------------------
 

@@ -39,3 +39,7 @@ groute_05,2026-12-23,groute (gate clones),-4.9,-31.6,-46.6,0,,
 route_12,2026-12-23,route (gate clones),,,,0,0,
 route_12s,2026-12-23,signoff (whole run),13.3,0.0,6.1,0,0,9860.8
 route_13,2026-12-23,signoff (empty clone of f7a0e4a),13.3,0.0,6.1,0,0,9860.8
+route_14p,2026-12-23,place (spares),-10.4,-25.7,9.0,,,9476.4
+route_14c,2026-12-23,cts (spares),-15.8,-15.8,-21.0,,,10079.4
+route_14g,2026-12-23,groute (spares),-14.7,-81.5,-46.4,0,,
+route_14,2026-12-24,route (spares),,,,0,0,

@@ -1,4 +1,4 @@
-"""Writes the spare cell map of the final hearne_fdb database (run under openroad -python)."""
+"""Writes the spare cell map of a hearne_fdb database, normally the final one (run under openroad -python)."""
 
 import argparse
 import os
@@ -36,7 +36,9 @@ def main():
     rows.sort()
     clusters = sorted({row[0] for row in rows})
     with open(args.out, "w") as channel:
-        channel.write(f"# Spare cells of {block.getName()}, written by scripts/gen_spare_map.py from the final database.\n")
+        stage = os.path.basename(os.path.dirname(os.path.abspath(args.odb)))
+        channel.write(f"# Spare cells of {block.getName()}, written by scripts/gen_spare_map.py from the {stage} "
+                      f"stage's database.\n")
         channel.write(f"# {len(rows)} cells in {len(clusters)} clusters; x and y are cell centres in um from the die origin;\n")
         channel.write("# tie is the net on the cell's inputs (flops: D), which a patch cuts.\n")
         channel.write("cluster,instance,master,x_um,y_um,orient,tie\n")

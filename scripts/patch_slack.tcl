@@ -23,7 +23,8 @@ foreach lib $libs {
 }
 
 # Parasitics
-# "estimate" takes the global route's, for a database not yet routed in detail.
+# "estimate" takes the global route's, for a database not yet routed in detail,
+# and "extract" extracts a routed database that has no SPEF yet.
 set spef build/flow/final/$design.spef
 if {[info exists ::env(PATCH_SPEF)]} {
   set spef $::env(PATCH_SPEF)
@@ -33,6 +34,9 @@ if {$spef eq "estimate"} {
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
     -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
   estimate_parasitics -global_routing
+} elseif {$spef eq "extract"} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   read_spef $spef
 }

@@ -83,6 +83,52 @@ its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
 
+## Release 1.3 (in progress)
+
+Release 1.3 puts spare cells into the base layers, so that a functional
+change after tape-out costs metal masks only, and keeps the function of
+release 1.2 (commit 79890e1, the release before): the RTL, the constraints
+and the testbench are unchanged. The spare cells, the metal-only procedure
+and the worked patch of revision 1.3.1 (a learn switch for each table type)
+are in doc/plan.rst, Engineering changes, and the spare cell map is
+scripts/hearne_fdb.spares.csv (`make spare-map`).
+
+Release 1.3 is not signed off yet. Its run, route_14 (`make signoff` with
+`RECORD=1` from an empty clone of dc56f96), had passed the detailed route and
+was in the ECO stage at commit time (runs/route_14.rst). The targets table
+above still gives release 1.2's figures.
+
+| | release 1.2 (route_12) | release 1.3 so far (route_14) |
+|---|---|---|
+| spare cells | none | 871 spares and 126 ties in 25 clusters, 117.5 um2 (1.2% of the standard-cell area after placement) |
+| spare flops on the tree and chains | | 100; 9,917 flops on chains against 9,817 |
+| spare reach (k-th nearest of each kind) | | worst 58.8 um, 95th percentile 43.1 um, against 100 and 50 um (placed database) |
+| setup after placement, SS | -10.3 ps | -10.4 ps |
+| setup at global route, SS | -4.9 ps | -14.7 ps |
+| setup on the routed extraction, before and after the ECO's repair | -8.5 and -1.4 ps (route_13) | -9.7 and +2.4 ps |
+| detailed route | 0 markers, 3,350 s (route_13) | 0 markers, 9,200 s |
+
+The reach script (scripts/check_spare_reach.py, `make check-spares`) runs in
+CI on the placed database and in `make signoff` on the final one. On release
+1.2's placement, which has no spares, it fails with `no spare cell found` and
+29 other failures. The layout check of `make signoff` now also holds every
+spare of the placed database to the final one.
+
+The flow also times `ts_clk` hold at the fast corner alone before GDS
+(`make ts-hold`, flow/ts_hold.tcl). Its two-corner sessions read that hold
+about 200 ps short. On release 1.2's global route the one-corner check
+gives a worst of +44.0 ps in both modes, and the `ts_trim` to `sensor_trim`
+path that the two-corner session read at -46.6 ps has +173.5 ps. The stage came in
+after route_14 started, so route_14's own `make signoff` does not run it.
+
+The routing of a metal-only change was tried on route_14's routed database
+(runs/metal_01.rst): a spare buffer put into a net and a swap of like pins
+routed among the held wires of 69,406 other nets in 3 min 45 s and 3.8 GB,
+every held net kept its wiring, and sign-off's `frozen` check of a scratch
+configuration passed 6 of 6 items (0 cells added, removed, resized or
+moved; 5 nets rerouted). The router's checker found two new corner spacing
+markers beside held wires, so the method is not yet clean.
+
 ## Release 1.2
 
 Release 1.2 is the block's first power recovery, signed off on route_12's
@@ -196,6 +242,11 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
 | `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction with its second route, threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
 | `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
+| `make check-spares` | the spares' reach on the placed database, or on `SPARE_ODB` |
+| `make ts-hold` | `ts_clk` hold at the fast corner alone on the final database, both modes (part of `make gds`) |
+| `make patch-slack` | slack where the worked patch's gate can go, at SS and at FF alone (`PATCH_ODB`, `PATCH_SPEF` for another database) |
+| `make spare-map` | the spare cell map (scripts/hearne_fdb.spares.csv) from the final database |
+| `scripts/metal_eco.sh START.def PATCHED.def NETS OUT` | routes the changed nets of a metal-only change among held wires, splices them, compares every other net and times both |
 | `make pin-order` | the pin order table from the pin placement (scripts/hearne_fdb.pin_order.csv, generated) |
 | `make picture-final` | the routed layout picture (runs/final_layout.png) |
 | `make views` | the hand-off views: timing models at both corners, abstract LEF, netlist, SPEF, both modes' constraints written out by OpenSTA, GDS, the sensor's views and the pin order table |
@@ -217,5 +268,6 @@ and runs again only when the content of its inputs changes.
 - `doc/design_review.rst`: the review table and what covers each row.
 - `doc/testplan.rst`: the testbench runs.
 - `doc/model_results.rst`: what the Murphi models check and found.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, the spare cell map
+  among them.
 - `runs/`: the run table and a record of each run that decided something.
