@@ -996,7 +996,7 @@ Engineering changes
 
 A functional change found after tape-out should cost metal masks only. From
 release 1.3 the base layers carry spare cells for that: gates and flops that
-are placed, powered and tied but drive nothing, so that a revision can wire
+are placed, powered and tied but drive no logic, so that a revision can wire
 them into the logic with new metal and vias alone. The first such revision,
 1.3.1, will add a learn switch for each table type, and the spares are sized
 and placed for it (the worked patch below).
@@ -1006,8 +1006,8 @@ Spare cells
 
 The kinds follow the netlist's most used cells, the delay cells of the flow's
 hold repair, the chains' scan flop and what the worked patch takes
-(``flow/spares.csv``). Every cluster holds one worked patch of every kind it
-uses, and one of each other kind.
+(``flow/spares.csv``). Every grid cluster holds what one worked patch takes
+of each kind, and one of each other kind.
 
 .. list-table::
    :header-rows: 1
@@ -1132,13 +1132,13 @@ clusters are densest where the registers are. Two more clusters hold twice
 the worked patch at its register end (``pr``, at the mean of ``learn_en`` and
 ``sweep_en``) and at its gate end (``pg``, at the mean of the lookup front's
 learn flags). The register-end cluster also holds the decode fallback twice.
-A cluster's cells are laid in rows of 6 um around its site and the legalizer
-gives them their sites, moving them up to 22.2 um at most (the most that legalization moved any cell of that run). In release 1.3
-this gives 25 clusters, 871 spare cells and 126 tie cells,
-1.7% of the 60,083 logic cells after placement, with 117.5 um\ :sup:`2` of
-cell area against 9,358.9 um\ :sup:`2` of logic and taps (route_14, place stage). That is more than the usual 1%, because a cluster
-holds a whole worked patch, which keeps any patch of that size within one
-cluster's reach.
+A cluster's cells are laid in rows of 6 um around its site, and the
+legalizer gives them their sites. In route_14 it moved no cell more than
+22.2 um. Release 1.3 then has 25 clusters, 871 spare cells and 126 tie
+cells, 1.7% of the 60,083 logic cells after placement, with
+117.5 um\ :sup:`2` of cell area (route_14, place stage). That is more than
+the usual 1%, because each cluster holds a whole worked patch, which keeps
+any patch of that size within one cluster's reach.
 
 **Reach.** A patch net is driven by a spare of drive 1. At SS such a cell
 adds about 5.1 ps for each fF (``AO22x1``, from 5.76 to 11.52 fF), and the
@@ -1154,7 +1154,8 @@ about 116 ps and a longer one wants a spare buffer in it. Distances are
 Manhattan, from cell centre to cell centre. ``scripts/check_spare_reach.py``
 (``make check-spares``) measures them and fails above either limit. On
 release 1.2's placement, which has no spares, it fails with ``no spare cell
-found`` and 29 other failures (``check_spare_reach.py`` on release 1.2's placement, rebuilt from 79890e1).
+found`` and 29 other failures (release 1.2's placement, rebuilt from
+79890e1).
 
 On route_14's placement the reach is:
 
@@ -1312,8 +1313,9 @@ lookup whose type's bit is set is handled as if ``lkp_learn`` were low. It
 resets to 0 and reads back.
 
 The four bits are spare ``SDFHx1`` flops at the register end. Each stores
-the complement of its bit, so that ``QN`` is the bit itself. The write enable of byte 1 is the CTRL write select ANDed with
-``reg_wr_strb[1]``, and each bit's ``D`` is
+the complement of its bit, so that ``QN`` is the bit itself. The write
+enable of byte 1 is the CTRL write select ANDed with ``reg_wr_strb[1]``, and
+each bit's ``D`` is
 ``NAND2(rst_n, AO22(we, wdata[8+i], !we, QN))``. Reading back ORs each bit
 into ``u_axi_slave.read_data_q[8+i]``, the read capture register, with an
 ``AO21`` of the CTRL read select. At the gate's end two ``INV`` give the
@@ -1437,21 +1439,21 @@ clusters around ``l5_key[63:62]`` and ``l6_learn`` (within 32.6 um). The bits
 of ``learn_off`` then run about 90 um from ``pr`` to the type select, a net
 that costs about 100 ps at SS against 438 ps of slack on the select's path.
 
-**Timing rule for the Interface.** A write to CTRL loads ``learn_off`` at the end of the cycle in
-which the register write is issued (cycle *W*), as it loads ``learn_en``.
-The gate reads it in the cycle in which a lookup's flag moves from L5 to L6,
-which is cycle 6 for a lookup presented in cycle 0. The write therefore
-applies to every lookup presented from cycle *W* - 5 on. ``axi_bvalid`` rises
-in cycle *W* + 2 at the earliest, so the Interface of 1.3.1 can state: a write
-of ``learn_off`` applies to every lookup presented from the cycle in which
-``axi_bvalid`` rises for that write, and it may apply to lookups presented up
-to seven cycles before.
+**Timing rule for the Interface.** A write to CTRL loads ``learn_off`` at the
+end of the cycle in which the register write is issued (cycle *W*), as it
+loads ``learn_en``. The gate reads it in the cycle in which a lookup's flag
+moves from L5 to L6, which is cycle 6 for a lookup presented in cycle 0. The
+write therefore applies to every lookup presented from cycle *W* - 5 on.
+``axi_bvalid`` rises in cycle *W* + 2 at the earliest, so the Interface of
+1.3.1 can state: a write of ``learn_off`` applies to every lookup presented
+from the cycle in which ``axi_bvalid`` rises for that write, and it may apply
+to lookups presented up to seven cycles before.
 
-**New flops and short paths.** The four new flops are spare ``SDFHx1`` of the ``pr`` cluster,
-already on ``clk`` and on a chain. The new short paths and their likely hold
-at FF, one corner alone on route_14's routed database (``make patch-slack``
-with ``PATCH_CORNER=fast``), are these. Each is an estimate from the path it
-joins, since the patch is not built:
+**New flops and short paths.** The four new flops are spare ``SDFHx1`` of the
+``pr`` cluster, already on ``clk`` and on a chain. The new short paths and
+their likely hold at FF, one corner alone on route_14's routed database
+(``make patch-slack`` with ``PATCH_CORNER=fast``), are these. Each is an
+estimate from the path it joins, since the patch is not built:
 
 - ``l5_learn`` through the new ``AND2`` into ``l6_learn``. The path has
   16.5 ps now, and the ``AND2`` adds its delay to it.
