@@ -34,7 +34,9 @@ skew           115 s
 route          9,200 s   0 router markers, 0 antenna violations; violations by
                          iteration 31,668, 6,291, 5,184, 199, then 0
 eco            running   routed extraction -9.7 ps (route_13: -8.5 ps), after
-                         repair +2.4 ps (route_13: -1.4 ps), 335 new cells
+                         repair +2.4 ps (route_13: -1.4 ps), 335 new cells; the
+                         second route had 31,804 violations after its first
+                         iteration and was in its second at this record
 =============  ========  ============================================================
 
 The detailed route took 9,200 s against 3,350 s for route_13. Its
