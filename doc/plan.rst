@@ -267,10 +267,6 @@ logic cells, about half of the block. The pass-through has no logic, but each
 of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
 followed by an inverter, so it counts 3,078 cells.
 
-The locked limit ``cells = 96000`` is not the planned size. It is the
-reference of sign-off's size check, which accepts synthesized cells up to 1.5
-times it, and it was set at twice the estimate.
-
 Lookup pipeline
 ---------------
 

@@ -72,11 +72,13 @@ on 15 cores), gave the same result: `SIGNOFF PASS`, 10 of 10 own checks,
 every recorded figure of runs/signoff.csv unchanged, and the same ECO, swap
 and half-load figures (runs/power_02.rst, Repeat from an empty checkout).
 
-The locked `cells = 96000` is the reference of sign-off's size check, set at
-twice the estimate, and not the planned size. The planned size is what the
-release synthesizes to: 52,774 logic cells since release 1.2 (release 1.1:
-55,930), with the cells by unit in doc/plan.rst, Size. Release 1.3's spare
-cells are added at placement and counted apart.
+The locked `cells = 48000` is the requirement's estimate. Sign-off's size
+check accepts up to 1.5 times it, 72,000 synthesized cells with buffers and
+ties aside. Release 1.2's netlist has 52,754 such cells (`signoff run --only
+size` on the synthesis of commit f9d8a02 with these limits). The planned size
+is 52,774 logic cells as flow/synth.tcl counts them, with the cells by unit in
+doc/plan.rst, Size. Release 1.3's spare cells are added at placement and
+counted apart.
 
 CI judges the four bench goals and the two outline goals on every landing:
 its function run takes signoff's bench and its placement check on the placed
