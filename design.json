@@ -5,6 +5,7 @@
     "rtl/fdb_hash_pkg.sv",
     "rtl/fdb_ecc_pkg.sv",
     "rtl/fdb_reset_sync.sv",
+    "rtl/fdb_edge_sync.sv",
     "rtl/fdb_clock_gate.sv",
     "rtl/fdb_bank_ram.sv",
     "rtl/fdb_queue_ram.sv",
@@ -42,7 +43,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload +seed=1", "+test=ordering", "+test=learn_burst", "+test=ecc",
                  "+test=cpu_collide", "+test=line_rate", "+test=line_rate +keys=5", "+test=core_reset",
-                 "+test=axi_reset", "+test=sensor", "+test=review_cases"]
+                 "+test=axi_reset", "+test=sensor", "+test=review_cases",
+                 "+test=fault_cases"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fdb_model.py",

@@ -11,7 +11,9 @@ found R14 to R19. The
 fixes are now part of the specification, mainly its rules under Learning,
 aging and ordering. Rows R20 to R24 are the ways in which the spare cells of
 release 1.3 could fail the metal-only revision they are for, each with the
-check or run that covers it (specification, Engineering changes).
+check or run that covers it (specification, Engineering changes). Rows R25 to
+R29 are faults of release 1.2's RTL, each shown by a case at the ports, and
+their fixes in release 1.3.
 
 Severity is high for a wrong answer, a lost or duplicated entry, or corrupted
 state in normal operation, medium for the same under a particular sequence,
@@ -321,3 +323,35 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        of the patch has a cluster with twice its cells.
      - ``scripts/patch_slack.tcl`` (``make patch-slack``) on the final
        database; the end figures of ``scripts/check_spare_reach.py``.
+   * - R25
+     - Seven or more keys repeat at line rate on one bank. A retained lookup
+       was replaced in any refused cycle with no user in flight, which comes
+       just before its key returns, so no retained result was ever used. A
+       CPU read of that bank ended with SLVERR after CPU_TIMEOUT, and a
+       sweeper candidate there was skipped.
+     - high
+     - Rule 7: the retained lookup is kept while its key comes back, and is
+       replaced only when it is stale or at the start of a new wait that it
+       has not served.
+     - ``fault_cases`` part 1: 5 to 16 keys, a CPU read and the sweeper.
+   * - R26
+     - A reset pin falls in a cycle with ``aclken`` low. The AXI slave took
+       the synchronized reset only at the AXI edge after the one at which it
+       could act, so its ready outputs were still high in the third cycle,
+       with the core already in reset, and a write was taken there.
+     - medium
+     - A second synchronizer of each pin whose second flop loads at AXI
+       edges gates the port's ready and valid outputs (Resets).
+     - ``fault_cases`` part 2, both pins in both ``aclken`` phases; the AXI
+       protocol check of every run from the third cycle.
+   * - R27
+     - A reset pin falls within a flop's resolution window of a ``clk``
+       edge, and the two synchronizers of that pin see it a cycle apart.
+       When the port's copy is the later one and the cycle in which the
+       core enters the reset has ``aclken`` low, the port can take one
+       transfer in that cycle.
+     - medium
+     - None. One first flop for both copies would feed two flops, which a
+       synchronizer must not do, and the AXI edge before the entry comes
+       before the second flop of the core's synchronizer has settled.
+     - Not simulated (needs a metastable first flop).

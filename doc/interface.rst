@@ -405,6 +405,9 @@ counted in the cases below.
        filled since (a way with an uncorrectable error counts as full)
      - CNT_BUCKET_FULL
 
+A learn that is both a duplicate and meets a full queue is counted in
+CNT_DROP_DUP.
+
 The duplicate filter compares queued keys by a 24-bit signature,
 ``key[23:0] ^ key[47:24] ^ {8'b0, key[63:48]}``, and pending inserts by their
 full key. A new key whose signature equals that of a different queued key is
@@ -412,7 +415,9 @@ dropped as a duplicate too. With random keys and a full queue that happens to
 one learn in 2\ :sup:`19` (32 signatures out of 2\ :sup:`24`).
 
 A learn that is not dropped is queued (CNT_LEARN_QUEUED) and then written to
-the least-loaded of its empty ways, the lowest way on a tie (CNT_INSERTS). When
+the least-loaded of its empty ways whose bank is free in the cycle it claims,
+the lowest way on a tie (CNT_INSERTS). A way's load counts its inserts less
+its aged deletes. CPU writes do not change it, and it stops at zero. When
 the queue was empty and a pending-insert entry was free, all lookups of the
 key presented after the learn latency of `Latency seen at the ports`_ hit. A
 lookup of the key presented earlier may answer miss or hit, and its learn flag
@@ -496,8 +501,7 @@ with OKAY. Bits that the table does not list read as zero and ignore writes.
    * - WO
      - write only, and a read returns zero
    * - RC
-     - a 32-bit event counter that saturates at all ones and is cleared by
-       any write, whatever its data and strobes
+     - read, and cleared by any write, whatever its data and strobes
 
 All registers take their reset values on the core reset. The AXI reset leaves
 the registers alone.
@@ -531,7 +535,8 @@ the registers alone.
      - SWEEP_INTERVAL
      - RW
      - 256
-     - [15:0] cycles between two sweeper word reads, values below 4 act as 4
+     - [15:0] cycles between two sweeper word reads, values below 4 act as 4.
+       A new value applies to the interval under way.
    * - 0x0010
      - CPU_TIMEOUT
      - RW
@@ -616,10 +621,10 @@ the registers alone.
      - [8:0] way 6 index, [24:16] way 7 index
    * - 0x0060
      - ECC_ERR_INFO
-     - RO
+     - RC
      - 0
-     - first error since cleared: [11:0] entry id, [12] uncorrectable,
-       [13] valid, [23:16] syndrome. A write clears it.
+     - first error counted since cleared: [11:0] entry id, [12] uncorrectable,
+       [13] valid, [23:16] syndrome
    * - 0x0080
      - CNT_LOOKUPS
      - RC
@@ -710,6 +715,7 @@ the registers alone.
 
 Notes on the fields:
 
+* The counters CNT_* are 32 bits wide and saturate at all ones.
 * STATUS[5:1] shows the queue level from 0 to 31. With 32 inserts queued it
   shows 31 and queue_full is set. init_done rises when the table
   initialization after a core reset has ended. cpu_busy equals
@@ -770,7 +776,7 @@ initialization and the deletes write is a clean, invalid entry.
 Table commands
 ~~~~~~~~~~~~~~
 
-A write to TBL_CMD with ``wstrb[0]`` set starts a table command from the
+A write to TBL_CMD with ``wstrb[0]`` set starts a table command (1 to 3) from the
 current TBL_INDEX, TBL_KEY_*, TBL_RESULT and TBL_CHECK_FLIP. The B response of
 that write is held until the command ends. It is OKAY when the command
 completed and SLVERR when it waited CPU_TIMEOUT cycles for its bank or a core
@@ -787,7 +793,8 @@ TBL_STATUS[0] shows the command as busy.
      - effect
    * - 0
      - none
-     - nothing, answered OKAY at once
+     - nothing, answered OKAY at once. TBL_STATUS and TBL_CHECK_FLIP keep
+       their values.
    * - 1
      - read
      - Reads the slot at TBL_INDEX. TBL_RD_KEY_*, TBL_RD_RESULT hold the
@@ -876,7 +883,8 @@ it requests its banks.
        which takes another way or waits for the next cycle.
    * - insert and CPU write
      - one slot
-     - The CPU's entry is what the slot holds afterwards. A CPU write granted
+     - A valid CPU entry is what the slot holds afterwards. After an invalid
+       one, the insert may still write the slot. A CPU write granted
        before the insert's write makes the insert read the slot again, and
        the insert takes another way if the CPU wrote a valid entry. An insert
        write granted first is overwritten by the CPU write.
@@ -975,8 +983,11 @@ Core reset alone
   ``lkp_ready`` high is answered.
 * The AXI slave keeps its state. An access that it accepted before the reset
   is answered after the reset ends, without waiting for the initialization.
-  A table command answers SLVERR. A register read answers OKAY with either
-  the value before the reset or the reset value.
+  A table command still running when the reset enters answers SLVERR, and
+  one that had ended answers as it ended. A register read answers OKAY with
+  either the value before the reset or the reset value. A register write
+  answers OKAY and acts either before the reset, which then clears it, or
+  after the reset has ended.
 * Register accesses are served during the initialization. A table command
   accepted then waits until the initialization has ended, and its wait for
   CPU_TIMEOUT starts only then. An entry written this way survives the
@@ -1010,9 +1021,9 @@ Two bounds keep that wait finite:
 * A table command that has waited CPU_TIMEOUT cycles (1024 after reset) for
   its bank ends with SLVERR and is counted in CNT_CPU_TIMEOUT.
 
-A lookup whose key equals that of one of the four lookups ahead of it reads no
-bank. One to four keys repeating at line rate therefore leave the banks to
-background work once their first lookups have passed.
+A lookup whose key equals that of a lookup presented one to four cycles
+before it reads no bank. One to four keys repeating at line rate therefore
+leave the banks to background work once their first lookups have passed.
 
 Five or more keys repeating at line rate on one bank are handled by the one
 retained lookup. When a sweeper read or delete, an insert write or a CPU
@@ -1020,18 +1031,23 @@ read or write has waited 16 cycles and is refused again because the lookup
 reading the banks in that cycle holds its bank, the block keeps that
 lookup's table result. Later lookups of its key read no bank until a table
 write reaches one of its buckets, so the bank is free at least once in every
-period of that key. With five keys A to E repeating, the waiting access is
-granted about 21 cycles after its request. That is within the sweeper's 64
-cycles, and within CPU_TIMEOUT when it is set to 32 or more.
+period of that key. With N keys repeating, the waiting access is granted
+about 16 + N cycles after its request (21 for five keys). That is within the
+sweeper's 64 cycles for up to 47 keys, and within CPU_TIMEOUT when it is set
+above 16 + N.
 
-There is only one retained lookup, and it is replaced only when no lookup in
-flight uses it. The two bounds above are therefore still what the user sees
-in these cases:
+There is only one retained lookup. It is kept while its key comes back, and
+it is replaced by the lookup that holds the bank only when no lookup of its
+key has come for more than twice the interval between its last two, or when
+a new wait starts and no lookup of its key has come since the previous wait
+started. The two bounds above are therefore still what the user sees in
+these cases:
 
 * repeating keys hold more than one bank, for example two groups of five
   keys on two banks;
-* the retained key stops repeating, or a table write to its buckets drops it
-  while the other keys go on;
+* for one wait, a retained key that never comes back or stops after an
+  interval longer than 128 cycles, or a table write to its buckets that drops
+  it while the other keys go on;
 * a delete whose slot is among the buckets of a key that repeats at line
   rate, since a delete is held while any lookup of that key is in flight.
 

@@ -109,8 +109,8 @@ synchronizers sit behind wrappers.
    * - ``fdb_table_init``
      - writes the 16 banks and the hit and stale memory to zero after a core
        reset
-   * - ``fdb_reset_sync``, ``fdb_clock_gate``, ``fdb_bank_ram``,
-       ``fdb_queue_ram``, ``fdb_hit_stale_ram``
+   * - ``fdb_reset_sync``, ``fdb_edge_sync``, ``fdb_clock_gate``,
+       ``fdb_bank_ram``, ``fdb_queue_ram``, ``fdb_hit_stale_ram``
      - wrappers
 
 Size
@@ -433,9 +433,9 @@ Design review are the reason for most of them.
    cancels queued inserts whose signature equals K's, and cancels CAM entries
    of K that have not yet written.
 7. **Coalescing.** In L1 the key is compared with the keys of the lookups in
-   L2 to L5. On a match with the nearest one ahead, the lookup reads no bank
+   L1B to L4. On a match with the nearest one ahead, the lookup reads no bank
    and takes that lookup's table result, unless a table write to one of its
-   buckets was granted from the earlier lookup's L1 cycle up to the cycle
+   buckets was granted from the earlier lookup's L1B cycle up to the cycle
    before the later lookup's L1. It then reads the banks as usual. A lookup that reads no
    bank frees all 16 banks for background work, so one heavy flow leaves its
    banks to the background.
@@ -449,12 +449,20 @@ Design review are the reason for most of them.
    window above reads no bank and takes the retained result. The retained lookup is
    dropped when a table write to one of its buckets is granted after its L1B
    cycle, and the write check above covers the later lookup's own L1 cycle.
-   Another lookup is retained only when no lookup in L1 to L6 uses the
-   retained result. With keys A to E repeating, every fifth lookup is then an
-   A that reads no bank, so a CPU read of their bank is granted about 21
-   cycles after its request. A delete's write is held for a lookup in L1B as
-   well, since a lookup that takes the retained result has no lookup ahead
-   of it to hold the delete.
+   The retained lookup is kept while its key comes back, and is replaced
+   by the refused lookup only when it is stale or when a wait starts without
+   it. It is stale when no lookup has taken its result for more than twice
+   the interval between its last two uses. A wait starts in a cycle in which
+   the L1B lookup refuses such a request after a cycle in which it refused
+   none, and the retained lookup may be replaced then if no lookup has taken
+   its result since the previous wait started. Intervals longer than 128
+   cycles never make it stale, so the second rule covers them, and a key that
+   has not come back at all. A lookup is never retained while one in L1B to
+   L6 uses the retained result or is on its way to load it. With keys A to E repeating, every fifth lookup is an A that
+   reads no bank, so a CPU read of their bank is granted about 21 cycles
+   after its request, and with N keys about 16 + N cycles after it. A
+   delete's write is held for a lookup in L1B as well, since a lookup that
+   takes the retained result has no lookup ahead of it to hold the delete.
 8. **Bounds.** A sweeper candidate whose read or write is not granted within
    64 cycles is skipped until the next pass and counted. A table command that
    has waited CPU_TIMEOUT cycles for its bank ends with SLVERR. Interface,
@@ -462,7 +470,9 @@ Design review are the reason for most of them.
    lookup the bounds still apply when repeating keys hold more than one bank
    (two groups of five keys on two banks, say), and to a delete whose slot is
    among the buckets of a key that repeats at line rate, since rule 5 holds
-   that delete.
+   that delete. They also apply to one wait when the retained key never comes
+   back, or stops with an interval longer than 128 cycles, because rule 7
+   replaces it only at the start of the next wait.
 
 Under the answer rule a static match wins first, then the lowest way, and the
 CAM counts only when no way matches. A way with an uncorrectable error counts
@@ -653,6 +663,20 @@ asynchronously and active low. Each pin is sampled by two plain flops on
 used as a synchronous reset. No other flop has an asynchronous reset. The
 decision to synchronize both edges came from the second review (R12 in Design
 review). ``test_mode`` bypasses the synchronizers in ``shift``.
+
+The AXI slave's registers take the resets only at ``aclken`` edges. When the
+cycle before the reset enters has ``aclken`` low, the last AXI edge before
+the entry comes one cycle before the synchronizer output falls. Each pin
+therefore also enters a second synchronizer (``fdb_edge_sync``) whose second
+flop loads only at ``aclken`` edges, and the slave holds its ready and valid
+outputs low while either copy is low. The copy falls at the AXI edge before
+the reset enters or with it, so the port is idle from the third cycle after
+the pin falls in both phases, and its outputs still change only at AXI edges.
+The two synchronizers of one pin can resolve a fall that comes within a
+flop's resolution window of a ``clk`` edge one cycle apart. When the port's
+copy is the later one and the cycle in which the core enters the reset has
+``aclken`` low, the port can still take one transfer at the edge that ends
+that cycle (R27 in Design review).
 
 A core reset clears the pipeline, queue pointers, CAM, insert engine, sweeper,
 counters, registers and the table command state. ``fdb_table_init`` then

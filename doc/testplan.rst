@@ -7,7 +7,7 @@ inside the design. Sign-off builds it with Verilator and runs it once for each
 entry of the bench list in design.json, from the project root. A run picks its
 test with ``+test=NAME`` and takes the clock period from ``+period_ns``. It
 ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a hung run with
-``BENCH FAIL``. The eleven runs take a few thousand cycles each and under a
+``BENCH FAIL``. The twelve runs take a few thousand cycles each and under a
 second of simulation together on the RTL. The Verilator build takes about 30
 seconds.
 
@@ -64,7 +64,7 @@ Checks in every run
        model allows. ``rsp_hit``, ``rsp_result`` and ``rsp_tag`` are zero
        without ``rsp_valid``, and ``rsp_result`` is zero on a miss.
    * - ``lkp_ready``
-     - Low from four cycles after ``rst_n`` falls until 256 cycles after it
+     - Low from three cycles after ``rst_n`` falls until 256 cycles after it
        rises, high from 272 cycles after the rise. A lookup presented while
        it is low gets no answer.
    * - pass-through
@@ -78,9 +78,9 @@ Checks in every run
        setup and 1 for hold.
    * - AXI protocol
      - No write or read response without a request outstanding. Every ready
-       and valid output is low from four cycles after either reset pin falls
-       to two cycles after it rises (three cycles for the synchronizer, one
-       for the next ``aclken`` edge).
+       and valid output is low from three cycles after either reset pin
+       falls, when the logic behind it has entered the reset, to two cycles
+       after it rises.
    * - AXI latency
      - A register access is answered within 8 cycles of its last handshake.
    * - read-back at the end
@@ -230,9 +230,66 @@ Runs
        Duplicate filter (below): two pairs of keys of equal signature, the
        first key of each held among the pending inserts or in the queue.
      - R2(b), Aging, Interface, Registers, Latency, duplicate filter
+   * - ``fault_cases``, part 1, retained lookup
+     - Learning and the sweeper off, CPU_TIMEOUT at 1024. Groups of 5, 6, 7,
+       8, 10 and 16 keys, each with its bucket in one bank of its own way,
+       repeat at line rate one group after another. About 20 cycles into each group the CPU
+       reads another slot of that bank. The read must end with OKAY within
+       33 + P cycles of its TBL_CMD handshake for a group of P keys (below)
+       and return the entry written there, and CNT_CPU_TIMEOUT must stay 0.
+       Before that, with the sweeper at SWEEP_INTERVAL 4, seven and then
+       sixteen keys repeat on the banks of two idle entries around the second
+       visit to their words. CNT_SWEEP_SKIP must stay 0, CNT_AGED must count
+       both entries, and lookups of them must then miss.
+     - R13, Bounds on background work
+   * - ``fault_cases``, part 2, reset phase
+     - ``rst_n`` alone and ``aresetn`` alone, each falling once in a cycle
+       with ``aclken`` low and once with it high, and each of these once with
+       the port idle and once with the responses of a register write and a
+       register read waiting on the pins (``axi_bready`` and ``axi_rready``
+       low). With the cycle in which the pin falls counted as cycle 0,
+       ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+       ``axi_rvalid`` must be low from cycle 3 until the reset ends. A write
+       to TBL_KEY_LO offered from cycle 3 must be taken only after the reset,
+       answer OKAY and read back. The waiting responses must come back after
+       a core reset and never after an AXI reset, and the earlier write must
+       still show in TBL_INDEX after an AXI reset.
+     - Resets
+   * - ``fault_cases``, part 3, shared bucket
+     - Learning on and the sweeper off. Two new keys share their bucket in
+       way 3, which is empty, and the CPU fills all their other buckets. The
+       first is learned in cycle 0 and the second 1 to 11 cycles later, one
+       spacing after another, and the two are then looked up in turn up to
+       cycle 80. Once a lookup of a key has hit, every later lookup of it must
+       hit. Afterwards CPU reads must find exactly one of the keys, in the
+       shared slot, and the other key must never have hit. CNT_LEARN_QUEUED
+       must read 2, and CNT_INSERTS and CNT_BUCKET_FULL must count one insert
+       and one failure. Then 20 crowds of keys (below) are learned. In each,
+       40 keys fill about 60% of the crowd's 64 slots, and 12 more are learned
+       at line rate and looked up in turn for 64 cycles. The same rule holds
+       for every key, as many burst keys must hit at the end as CNT_INSERTS
+       counts, and CNT_INSERTS and CNT_BUCKET_FULL must add up to the 12
+       learns. At least one burst key in the run must fail as bucket full.
+     - Learning, lookup and learned key still pending
+   * - ``fault_cases``, part 4, claim and verify
+     - Learning on and the sweeper off. Each attempt gives a new insert the
+       CAM entry that last served an insert to slot X (below) and learns two
+       keys. The first can only go to X. In the empty case the second can
+       only go to a slot Y in another way, which the CPU fills just after the
+       second key's lookup. In the full case Y lies in the way of X, and the
+       CPU fills X just after the first key's lookup. The second learn
+       follows the first by 2 to 4 cycles and the TBL_CMD write by -1 to 6
+       cycles, 48 attempts in all. Afterwards the CPU's entry must still be
+       in its slot, the key whose only slot stayed free must be in it, and
+       CNT_INSERTS and CNT_BUCKET_FULL must add up to the two learns with at
+       least one insert. Lookups of the three keys must agree.
+     - Where requests meet (insert and CPU write, insert and delete, two
+       inserts)
 
 The two streams of ``line_rate`` are one run and the five-key stream is
-another, so that R4 and R13 show apart.
+another, so that R4 and R13 show apart. The four parts of ``fault_cases`` are
+one run, with both resets between them, because sign-off's bench takes at
+most twelve runs.
 
 The duplicate filter case in ``review_cases`` checks both sides of the rule
 in the Interface, which compares queued inserts by their 24-bit signature and
@@ -255,6 +312,33 @@ zero.
 * Once the blocking lookups stop, CNT_INSERTS must reach ``CAM_DEPTH`` + 1.
   Both keys of the first pair and the third key must hit with their own
   results, and the dropped key must miss.
+
+The bound of part 1 of ``fault_cases`` follows from the Interface. A table command
+whose bank is free answers within 16 cycles of its TBL_CMD handshake. A read
+held by P repeating keys waits 16 cycles and is refused once more, so the
+lookup that holds the bank in that cycle is retained. The next lookup of its
+key comes P cycles later and reads no bank, and the read is granted then.
+That adds 16 + P cycles, and the B response may wait one more cycle for an
+``aclken`` edge, so the bound is 16 + 16 + P + 1 = 33 + P cycles (38 for five
+keys, 49 for sixteen). The same help keeps a sweeper candidate in that bank
+well inside the 64 cycles after which it would be skipped.
+
+A crowd in part 3 of ``fault_cases`` is built from the H3 hash, which is
+linear in the key. By Gaussian elimination over the 48 rows of index bits 5 to
+0, the bench finds the keys whose bits 5 to 0 are zero in all eight ways, a
+span of 16 dimensions. A crowd is a random base XORed with members of that
+span, so all its keys share bits 5 to 0 with the base in every way and fall
+into the same 64 slots, eight in each way. No two crowds share a slot. With
+40 of the 64 slots filled, a burst key often has only one or two empty
+buckets left, and the keys of a burst compete for them.
+
+Part 4 of ``fault_cases`` relies on the CAM taking its lowest free entry. Two keys
+learned one cycle apart into an empty CAM sit in entries 0 and 1, and the
+second is inserted into X, its only empty bucket. The CPU then empties X, and
+the two learns of the attempt take entries 0 and 1 again, so the second
+insert runs in the entry whose last slot was X while the first one
+verify-reads X. On the RTL the two verify reads are granted three cycles
+apart when the learns are, and the attempts cover a cycle either side.
 
 Figures
 -------

@@ -78,6 +78,9 @@ instance (flat name)              contents
 ``u_sensor_if.divider_q*``        the four divider flops (kept off the chains)
 ``u_rst_sync_core``               ``fdb_reset_sync`` for ``rst_n``
 ``u_rst_sync_axi``                ``fdb_reset_sync`` for ``aresetn``
+``u_rst_edge_core``               ``fdb_edge_sync``, AXI edge copy of ``rst_n``
+``u_rst_edge_axi``                ``fdb_edge_sync``, AXI edge copy of
+                                  ``aresetn``
 ``*.u_ram.u_macro``               the kit macro inside each RAM wrapper
 ``u_way_W.u_bank_B.u_ram``        bank ``2W+B`` (``fdb_bank_ram``)
 ``u_learn_queue.u_ram``           ``fdb_queue_ram`` (two ``fakeregfile_32x46``,
@@ -137,6 +140,13 @@ enable. The 20 macro gates stay single cells.
 Two plain flip-flops sample ``rst_in_n``, so that both edges are synchronized;
 ``rst_out_n`` is ``rst_in_n`` while ``test_mode`` is high. The output is used
 as a synchronous reset.
+
+``fdb_edge_sync``: ``clk``, ``rst_in_n``, ``test_mode``, ``load``,
+``rst_out_n``. The same two flip-flops, except that the second loads only
+while ``load`` is high. With ``load`` on ``aclken`` it gives the AXI port a
+copy of a reset pin that changes only at AXI edges. Synthesis keeps the first
+stages of both synchronizers of one pin apart (a ``keep`` attribute in
+flow/synth.tcl), since a merged first stage would feed two flops.
 
 The behavioural models of the kit macros (``fakeram_256x128``,
 ``fakeregfile_32x46``, ``fakeregfile_128x64``) are the project's own, in
@@ -226,7 +236,14 @@ Resets
    initialization has ended, and a lookup presented while it is low is
    ignored. The AXI reset ``aresetn`` resets only ``fdb_axi_slave``. While
    either synchronized reset is active, ``awready``, ``wready`` and
-   ``arready`` are low and ``bvalid`` and ``rvalid`` are low. Register
+   ``arready`` are low and ``bvalid`` and ``rvalid`` are low. The slave's
+   registers take both resets at AXI edges, which can come a cycle after the
+   reset enters when ``aclken`` is low in the cycle before. Each pin
+   therefore also has an AXI edge copy (``u_rst_edge_core``,
+   ``u_rst_edge_axi``, ``fdb_edge_sync``) that falls at the AXI edge before
+   the reset enters or with it, and the slave ANDs its ready and valid
+   outputs with both copies. The port is idle from the third cycle after
+   either pin falls, in both ``aclken`` phases. Register
    accesses work during the initialization; table commands wait until it has
    ended. A table command accepted before a core reset ends with SLVERR. A
    table command is tagged, so that a completion that belongs to a command
@@ -239,14 +256,14 @@ Lookup timing
    stall.
 
 Coalescing (rule 7)
-   In L1 the key is compared with the keys of the lookups in L2 to L5. On a
+   In L1 the key is compared with the keys of the lookups in L1B to L4. On a
    match with the nearest one ahead, the lookup reads no bank and takes that
    lookup's table result, unless a table write (``tw_valid``) to one of the
-   key's buckets was granted between the two lookups' L1 cycles; it then
-   reads the banks as usual. A lookup that reads no bank frees all 16 banks
-   for background work in that cycle. One retained lookup extends the
-   window for keys that repeat further apart (see Coalescing and result
-   reuse).
+   key's buckets was granted from the earlier lookup's L1B cycle to the later
+   lookup's L1 cycle. It then reads the banks as usual. A lookup that reads
+   no bank frees all 16 banks for background work in that cycle. One
+   retained lookup extends the window for keys that repeat further apart
+   (see Coalescing and result reuse).
 
 Answer
    Among matching ways the static entry wins, then the lowest way; the CAM's
@@ -534,19 +551,42 @@ A later lookup whose key equals the retained key, and that matches no
 lookup in L1B to L4, reads no bank and takes the retained result in L6. The
 retained lookup is dropped when a table write to one of its buckets is
 granted, counted from its own L1B cycle, and the write check of the
-paragraph above covers the rest of the window. A new lookup is retained only
-when no lookup in L1B to L6 uses the old result and none is on its way to
-load it, so the result registers never change under a user. A lookup in L1
-that matches the old retained key in the cycle a new one is retained reads
-its banks instead, which keeps the key compare off the retain enable.
+paragraph above covers the rest of the window.
+
+A retained lookup is kept while its key comes back. The front counts the
+cycles since the lookup was retained or last used (8 bits, saturating) and
+keeps the count of the last use as the interval. An L1B lookup that raises
+``l1b_blocks_overdue`` replaces it in two cases:
+
+* it is stale, which means that the count has passed twice the interval
+  (registered, so it acts one cycle late);
+* a wait starts, which means that ``l1b_blocks_overdue`` is high after a
+  cycle in which it was low, and no lookup has used the retained result
+  since the previous wait started.
+
+The first case lets a group of keys that stopped give way at once to the
+next group. The second covers a key that has not come back since it was
+retained and intervals longer than 128 cycles, which never make it stale.
+Note that replacing the retained lookup in any cycle in which nothing uses
+it does not work: with seven or more keys, each retained key would be
+replaced just before it comes back, and the bank would never be free. A new
+lookup is also never retained while a lookup in L1B to L6 uses the old
+result or one is on its way to load it, so the result registers never change
+under a user. A lookup in L1 that matches the old retained key in the cycle a
+new one is retained reads its banks instead, which keeps the key compare off
+the retain enable. Every term of the retain decision except
+``l1b_blocks_overdue`` comes from flops, so the flag still meets a single gate
+in the front. The count, interval and use flag are cleared for a new retained
+lookup in its L2 cycle rather than by ``retain`` itself.
 
 With five keys A to E at line rate, a CPU read of their bank is refused for
 16 cycles, and the lookup then in L1B (say of A) is retained. The next lookup
 of A, five cycles later, takes the retained result and reads no bank, which
-leaves the bank free for the read. In the five-key run the read was granted 21 cycles after its request.
-There is one retained lookup, so two such groups of keys on two banks still
-leave one of the banks to the bounds of Interface, Bounds on background
-work.
+leaves the bank free for the read. In the five-key run the read was granted
+21 cycles after its request, and with N keys it is granted about 16 + N
+cycles after it. There is one retained lookup, so two such groups of keys on
+two banks still leave one of the banks to the bounds of Interface, Bounds on
+background work.
 
 ======================  =====  ====================================================
 signal                  width  meaning

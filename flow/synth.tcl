@@ -26,6 +26,13 @@ foreach macro $::env(SYNTH_MACROS) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Reset synchronizers
+# Each reset pin enters two synchronizers whose first stages hold the same
+# value. A merge of the two would leave one first stage feeding two flops.
+yosys proc
+setattr -set keep 1 fdb_reset_sync*/w:stage1_q %ci1 fdb_reset_sync*/c:* %i
+setattr -set keep 1 fdb_edge_sync*/w:stage1_q %ci1 fdb_edge_sync*/c:* %i
+
 # Ways mapped on their own
 # Flat mapping mixed the read data of banks from opposite corners in one gate
 # (route_03: an AO222 beside way 5 took bit 86 of way 3's bank), so each way's

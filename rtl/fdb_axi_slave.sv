@@ -8,6 +8,8 @@ module fdb_axi_slave (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        axi_rst_n,
+  input  logic        rst_edge_n,
+  input  logic        axi_rst_edge_n,
   input  logic        aclken,
 
   // AXI4-Lite
@@ -87,13 +89,22 @@ module fdb_axi_slave (
   logic read_clk;
   logic rdata_enable;
   logic rdata_clk;
+  logic port_open;
+
+  // Port gate
+  // The synchronized resets reach the port registers one AXI period late
+  // when they fall in a cycle with aclken low, after the core has entered
+  // the reset. The AXI edge copies of the resets fall at the AXI edge before
+  // the reset enters, or with it. While either is low the ready and valid
+  // outputs are held low, and the registers behind them keep their state.
+  assign port_open = rst_edge_n & axi_rst_edge_n;
 
   // Handshakes, on aclken edges only
-  assign aw_take = aclken & awready_q & axi_awvalid;
-  assign w_take = aclken & wready_q & axi_wvalid;
-  assign b_take = aclken & bvalid_q & axi_bready;
-  assign ar_take = aclken & arready_q & axi_arvalid;
-  assign r_take = aclken & rvalid_q & axi_rready;
+  assign aw_take = aclken & axi_awready & axi_awvalid;
+  assign w_take = aclken & axi_wready & axi_wvalid;
+  assign b_take = aclken & axi_bvalid & axi_bready;
+  assign ar_take = aclken & axi_arready & axi_arvalid;
+  assign r_take = aclken & axi_rvalid & axi_rready;
 
   // Register write
   // The write goes out even in a cycle in which a reset is already active, so
@@ -265,12 +276,12 @@ module fdb_axi_slave (
     end
   end
 
-  assign axi_awready = awready_q;
-  assign axi_wready = wready_q;
-  assign axi_bvalid = bvalid_q;
+  assign axi_awready = awready_q & port_open;
+  assign axi_wready = wready_q & port_open;
+  assign axi_bvalid = bvalid_q & port_open;
   assign axi_bresp = bresp_error_q ? RESP_SLVERR : RESP_OKAY;
-  assign axi_arready = arready_q;
-  assign axi_rvalid = rvalid_q;
+  assign axi_arready = arready_q & port_open;
+  assign axi_rvalid = rvalid_q & port_open;
   assign axi_rdata = rdata_q;
   assign axi_rresp = RESP_OKAY;
 

@@ -77,6 +77,7 @@ module fdb_lookup_front
   localparam int L1B = 1;
   localparam int NEAREST = 4;
   localparam int LAST = 6;
+  localparam int AGE_W = 8;
 
   logic                         in_learn;
   logic [RESULT_W-1:0]          in_src_result;
@@ -138,6 +139,12 @@ module fdb_lookup_front
   logic [LAST:L1B]              retained_user;
   logic [LAST:L1B+1]            retained_pending;
   logic                         retained_busy;
+  logic                         retained_used;
+  logic [AGE_W-1:0]             retained_age;
+  logic [AGE_W-1:0]             retained_interval;
+  logic                         retained_stale;
+  logic                         overdue_before;
+  logic                         retain_allowed;
   logic                         retain;
 
   // Input registers
@@ -238,11 +245,20 @@ module fdb_lookup_front
   assign l1b_read = read_uncoalesced || revoke;
   assign l1b_index = stage_index[L1B];
 
-  // Retained lookup. We take a new one only when no lookup in L1B to L6 uses
-  // the old result or waits to load a new one, so the result registers in
-  // the merge never change under a user. A lookup in L1 that matches the old
-  // key in that cycle reads its banks instead, which keeps the key compare
-  // off the retain enable.
+  // Retained lookup. A retained key must be kept until it comes back. With
+  // seven or more keys, replacing it in any refused cycle drops each one
+  // just before its return, and the bank is never freed. So the retained
+  // lookup is replaced only when it is stale (no use for more than twice the
+  // interval between its last two uses), or in the first cycle of a wait
+  // (l1b_blocks_overdue rising) when nothing has used it since the previous
+  // wait began. The second rule covers a key that never came back and
+  // intervals too long for the counter.
+  //
+  // A new lookup is never retained while one in L1B to L6 uses the old
+  // result or waits to load it, so the result registers in the merge never
+  // change under a user. A lookup in L1 that matches the old key in that
+  // cycle reads its banks instead, which keeps the key compare off the
+  // retain enable.
   for (genvar stage = L1B; stage <= LAST; stage++) begin : user_stage
     assign retained_user[stage] = stage_valid[stage] && stage_coalesced[stage] && stage_from_retained[stage];
   end
@@ -252,7 +268,52 @@ module fdb_lookup_front
   end
 
   assign retained_busy = retained_user != '0 || retained_pending != '0;
-  assign retain = l1b_blocks_overdue && l1b_read && !retained_busy;
+
+  // Everything but the arbiter's flag comes from flops, so the retain
+  // decision keeps a single gate after l1b_blocks_overdue.
+  assign retain_allowed = l1b_read
+                        && !retained_busy
+                        && (!retained_valid || retained_stale || (!overdue_before && !retained_used));
+  assign retain = l1b_blocks_overdue && retain_allowed;
+
+  // Uses of the retained lookup. A new one is counted from its L2 cycle,
+  // which keeps retain itself off these flops. The interval saturates, and a
+  // saturated one never makes the lookup stale.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retained_age <= '0;
+      retained_interval <= '0;
+      retained_stale <= 1'b0;
+    end else begin
+      if (retained_pending[L1B+1]) begin
+        retained_age <= '0;
+        retained_interval <= '0;
+      end else if (retained_user[L1B]) begin
+        retained_age <= '0;
+        retained_interval <= retained_age;
+      end else if (retained_age != '1) begin
+        retained_age <= retained_age + 1'b1;
+      end
+
+      retained_stale <= retained_interval != '0 && {1'b0, retained_age} > {retained_interval, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overdue_before <= 1'b0;
+      retained_used <= 1'b0;
+    end else begin
+      overdue_before <= l1b_blocks_overdue;
+      if (retained_pending[L1B+1]) begin
+        retained_used <= 1'b0;
+      end else if (retained_user[L1B]) begin
+        retained_used <= 1'b1;
+      end else if (l1b_blocks_overdue && !overdue_before) begin
+        retained_used <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -63,6 +63,8 @@ module hearne_fdb
   // Resets
   logic                         core_rst_n;
   logic                         axi_rst_n;
+  logic                         core_rst_edge_n;
+  logic                         axi_rst_edge_n;
 
   // Table initialization
   logic                         init_active;
@@ -276,6 +278,28 @@ module hearne_fdb
     .rst_in_n  (aresetn),
     .test_mode (test_mode),
     .rst_out_n (axi_rst_n)
+  );
+
+  // AXI edge copies of both resets
+  // The AXI port must be idle at the AXI edge before a reset enters. When
+  // the cycle before the entry has aclken low, that edge comes one cycle
+  // before the synchronizer output falls, so the port takes its own copy of
+  // each pin, whose second stage loads only at AXI edges. The port outputs
+  // that it gates then still change only at AXI edges.
+  fdb_edge_sync u_rst_edge_core (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .load      (aclken),
+    .rst_out_n (core_rst_edge_n)
+  );
+
+  fdb_edge_sync u_rst_edge_axi (
+    .clk       (clk),
+    .rst_in_n  (aresetn),
+    .test_mode (test_mode),
+    .load      (aclken),
+    .rst_out_n (axi_rst_edge_n)
   );
 
   // Table initialization
@@ -825,6 +849,8 @@ module hearne_fdb
     .rst_n          (core_rst_n),
     .test_en        (scan_en),
     .axi_rst_n      (axi_rst_n),
+    .rst_edge_n     (core_rst_edge_n),
+    .axi_rst_edge_n (axi_rst_edge_n),
     .aclken         (aclken),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),

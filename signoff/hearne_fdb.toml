@@ -48,7 +48,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives both
 scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "both reset pins are asynchronous to clk, and each enters a two-flop synchronizer whose output is used as a synchronous reset"
+gated_by = ["aclken"]
+reason = "both reset pins are asynchronous to clk, and each enters a two-flop synchronizer whose output is used as a synchronous reset; a second two-flop chain of each pin gives the AXI port its copy, and its second stage loads only at aclken edges"
 
 [[crossing]]
 scheme = "synchroniser"
