@@ -1,11 +1,11 @@
 // Insert engine: from the learn queue head through the CAM into the table
 //
-// The queue head enters the CAM as soon as an entry is free. Inserts pass a
-// key stage and a hash stage into the claim slot, which asks each cycle for a
-// verify read of the least-loaded way of its mask whose bank is free and whose
-// slot no other CAM entry has reserved. After a verify read has found the
-// slot empty, the entry waits for its table write, which a write register
-// offers in turn with the other waiting entries while the next insert claims.
+// The queue head enters the CAM as soon as an entry is free, and takes its
+// slot at once when the queue knows one of its free ways to be still empty.
+// Other inserts pass a key and a hash stage into the claim slot, which asks
+// each cycle for a verify read of the least-loaded way of its mask whose bank
+// is free and whose slot no other entry has reserved. A write register offers
+// the entries that hold a slot in turn for their table write.
 module fdb_insert_engine
   import fdb_pkg::*;
 #(
@@ -21,11 +21,15 @@ module fdb_insert_engine
   input  logic                         head_valid,
   input  logic [KEY_W-1:0]             head_key,
   input  logic [WAYS-1:0]              head_mask,
+  input  logic [WAYS-1:0]              head_exact,
+  input  logic [WAYS-1:0][INDEX_W-1:0] head_index,
   output logic                         head_pop,
 
   // Pending CAM
   output logic                         cam_alloc,
   output logic                         alloc_slot,
+  output logic                         alloc_exact,
+  output logic [ID_W-1:0]              alloc_id,
   input  logic                         free_valid,
   input  logic [CAM_AW-1:0]            free_entry,
   input  logic                         reclaim_valid,
@@ -85,6 +89,10 @@ module fdb_insert_engine
   logic [WAYS-1:0]              slot_mask;
   logic [WAYS-1:0]              conflict_q;
   logic [WAYS-1:0]              claim_conflict;
+  logic [WAYS-1:0]              exact_available;
+  logic [WAYS-1:0]              exact_winner;
+  logic                         exact_try;
+  logic                         exact_try_q;
 
   logic                         slot_take;
   logic                         hash_take;
@@ -162,6 +170,25 @@ module fdb_insert_engine
   assign head_pop = admit || drop_empty;
   assign cam_alloc = admit;
 
+  // Slot on allocation
+  // The head's exact ways are empty now, so the least-loaded one that no
+  // entry holds becomes its slot without a verify read. For this the CAM
+  // compares its reservations with the head's buckets instead of the claim
+  // slot's. The claim slot makes no claim in this cycle, so that the two never
+  // take the same slot, nor in the next, whose registered conflicts are not
+  // its own.
+  assign exact_try = free_valid && head_exact != '0;
+  assign exact_available = head_exact & ~slot_conflict & ~claim_conflict;
+  assign exact_winner = least_loaded(exact_available, lower_preferred);
+  assign alloc_exact = head_valid && exact_try && exact_available != '0;
+
+  always_comb begin
+    alloc_id = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      alloc_id = alloc_id | ({ID_W{exact_winner[way]}} & {3'(way), head_index[way]});
+    end
+  end
+
   // Key stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +196,7 @@ module fdb_insert_engine
     end else if (flush) begin
       key_valid <= 1'b0;
     end else begin
-      key_valid <= select_reclaim || (admit && alloc_slot) || (key_valid && !hash_take);
+      key_valid <= select_reclaim || (admit && alloc_slot && !alloc_exact) || (key_valid && !hash_take);
     end
   end
 
@@ -178,7 +205,7 @@ module fdb_insert_engine
       key_entry <= reclaim_entry;
       key_value <= select_key;
       key_mask <= select_mask;
-    end else if (admit && alloc_slot) begin
+    end else if (admit && alloc_slot && !alloc_exact) begin
       key_entry <= free_entry;
       key_value <= head_key;
       key_mask <= head_mask;
@@ -219,7 +246,7 @@ module fdb_insert_engine
   // Claim slot. The CAM compares the index that the slot holds next cycle
   // with the reserved slots, and we add the claim that becomes a reservation
   // in this cycle, so that conflict_q is exact apart from releases.
-  assign slot_index = slot_take ? hash_stage_index : held_index;
+  assign slot_index = exact_try ? head_index : slot_take ? hash_stage_index : held_index;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -242,6 +269,14 @@ module fdb_insert_engine
     conflict_q <= slot_conflict | claim_conflict;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exact_try_q <= 1'b0;
+    end else begin
+      exact_try_q <= exact_try;
+    end
+  end
+
   assign slot_enable = slot_take;
 
   fdb_clock_gate u_slot_gate (
@@ -260,7 +295,7 @@ module fdb_insert_engine
   // Verify read claim. A claim of an entry that a CPU store cancels is
   // harmless: the CAM ignores its claim_done once the entry has left SLOT,
   // and the entry cannot reach VERIFY again before the read data returns.
-  assign claim_allowed = slot_held && !claim_granted_q && !flush;
+  assign claim_allowed = slot_held && !claim_granted_q && !flush && !exact_try && !exact_try_q;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -276,21 +311,24 @@ module fdb_insert_engine
     pair = low * (2 * WAYS - low - 1) / 2 + high - low - 1;
   endfunction
 
-  // The least-loaded order is precomputed, so that only this select follows
-  // bank_free.
-  always_comb begin
+  // Least-loaded of the candidate ways by the precomputed order
+  function automatic logic [WAYS-1:0] least_loaded(input logic [WAYS-1:0] candidates,
+                                                   input logic [PAIRS-1:0] preferred);
     for (int way = 0; way < WAYS; way++) begin
-      winner[way] = available[way];
+      least_loaded[way] = candidates[way];
       for (int other = 0; other < WAYS; other++) begin
-        if (other > way && available[other] && !lower_preferred[pair(way, other)]) begin
-          winner[way] = 1'b0;
+        if (other > way && candidates[other] && !preferred[pair(way, other)]) begin
+          least_loaded[way] = 1'b0;
         end
-        if (other < way && available[other] && lower_preferred[pair(other, way)]) begin
-          winner[way] = 1'b0;
+        if (other < way && candidates[other] && preferred[pair(other, way)]) begin
+          least_loaded[way] = 1'b0;
         end
       end
     end
-  end
+  endfunction
+
+  // The order is precomputed, so that only this select follows bank_free.
+  assign winner = least_loaded(available, lower_preferred);
 
   always_comb begin
     ins_rd_req = claim_allowed && |available;

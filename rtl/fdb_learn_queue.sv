@@ -6,7 +6,10 @@
 // staging register into the register-file pair, while signatures, free-way
 // masks and live bits sit beside it in flip-flops. The oldest entry is read
 // ahead into a head register and checked there before the insert engine may
-// take it, and its signature is released when the engine takes it.
+// take it, and its signature is released when the engine takes it. A request
+// queued into an empty queue also keeps its buckets and watches every table
+// write until it leaves, so that the engine knows which of its free ways are
+// still empty and can give it a slot at once.
 module fdb_learn_queue
   import fdb_pkg::*;
 (
@@ -19,11 +22,13 @@ module fdb_learn_queue
   input  logic [KEY_W-1:0]    l6_key,
   input  logic [RESULT_W-1:0] l6_src_result,
   input  logic [WAYS-1:0]     l6_free_mask,
+  input  logic [WAYS-1:0][INDEX_W-1:0] l6_index,
   input  logic                cam_l6_match,
 
   // Table writes, one cycle after the grant
   input  logic                tw_q_valid,
   input  logic [1:0]          tw_q_requester,
+  input  logic [ID_W-1:0]     tw_q_id,
   input  logic [ENTRY_W-1:0]  tw_q_entry,
 
   // Head for the insert engine and the CAM
@@ -31,6 +36,8 @@ module fdb_learn_queue
   output logic [KEY_W-1:0]    head_key,
   output logic [RESULT_W-1:0] head_result,
   output logic [WAYS-1:0]     head_mask,
+  output logic [WAYS-1:0]     head_exact,
+  output logic [WAYS-1:0][INDEX_W-1:0] head_index,
   input  logic                head_pop,
 
   // Events and levels
@@ -44,6 +51,12 @@ module fdb_learn_queue
   localparam int DATA_W = KEY_W + RESULT_W;
   localparam int PARITY_W = QUEUE_W - DATA_W;
   localparam int PARITY_SPAN = DATA_W / PARITY_W;
+  localparam int WAY_LSB = ID_W - 3;
+
+  // Table writes seen by a request when it is decided: those of the decide
+  // cycle and of the six cycles before it, which reach back to the grant
+  // cycle of its lookup's L1 stage
+  localparam int HISTORY = 7;
 
   // Packed, so that synthesis keeps the slots as flops under their own gates
   // instead of a memory with one write clock
@@ -63,6 +76,7 @@ module fdb_learn_queue
   logic [KEY_W-1:0]       decide_key;
   logic [RESULT_W-1:0]    decide_result;
   logic [WAYS-1:0]        decide_mask;
+  logic [WAYS-1:0][INDEX_W-1:0] decide_index;
   logic [SIG_W-1:0]       decide_signature;
   logic                   decide_duplicate;
   logic                   decide_after_push;
@@ -76,6 +90,17 @@ module fdb_learn_queue
   logic                   head_good;
   logic [SIG_W-1:0]       head_signature;
   logic                   head_cancel_q;
+  logic [WAYS-1:0]        head_free;
+
+  logic                   fill_now;
+  logic [HISTORY-1:1]     history_fill;
+  logic [HISTORY-1:1][ID_W-1:0] history_id;
+  logic [WAYS-1:0]        decide_filled;
+  logic                   fresh_push;
+  logic                   fresh_valid;
+  logic [WAYS-1:0]        fresh_filled;
+  logic                   fresh_enable;
+  logic                   fresh_clk;
 
   logic                   ram_ren;
   logic [QUEUE_AW-1:0]    ram_raddr;
@@ -111,6 +136,15 @@ module fdb_learn_queue
     key_signature = key[23:0] ^ key[47:24] ^ {8'b0, key[63:48]};
   endfunction
 
+  // The way of a table write, when it lands in the bucket of that way
+  function automatic logic [WAYS-1:0] written_way(input logic [ID_W-1:0] id,
+                                                   input logic [WAYS-1:0][INDEX_W-1:0] index);
+    written_way = '0;
+    if (index[id[ID_W-1:WAY_LSB]] == id[INDEX_W-1:0]) begin
+      written_way[id[ID_W-1:WAY_LSB]] = 1'b1;
+    end
+  endfunction
+
   function automatic logic [PARITY_W-1:0] data_parity(input logic [DATA_W-1:0] data);
     for (int group = 0; group < PARITY_W; group++) begin
       data_parity[group] = ^data[group * PARITY_SPAN +: PARITY_SPAN];
@@ -142,6 +176,7 @@ module fdb_learn_queue
     decide_key <= l6_key;
     decide_result <= l6_src_result;
     decide_mask <= l6_free_mask;
+    decide_index <= l6_index;
     decide_signature <= learn_signature;
     decide_duplicate <= cam_l6_match || |learn_match;
     decide_after_push <= push && decide_signature == learn_signature;
@@ -185,6 +220,69 @@ module fdb_learn_queue
       cancel_match_q <= '0;
     end else begin
       cancel_match_q <= cancel_match;
+    end
+  end
+
+  // Table writes since the lookup
+  // Inserts and CPU writes of valid entries fill a slot. A delete or a CPU
+  // write of an invalid entry leaves it empty. The insert writes over such a
+  // word even when check bits flipped by the CPU make it uncorrectable.
+  assign fill_now = tw_q_valid && (tw_q_requester == 2'(REQ_INSERT)
+                                   || (tw_q_requester == 2'(REQ_CPU) && tw_q_entry[E_VALID]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_fill <= '0;
+    end else begin
+      history_fill <= {history_fill[HISTORY-2:1], fill_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_id <= {history_id[HISTORY-2:1], tw_q_id};
+  end
+
+  always_comb begin
+    decide_filled = fill_now ? written_way(tw_q_id, decide_index) : '0;
+    for (int age = 1; age < HISTORY; age++) begin
+      if (history_fill[age]) begin
+        decide_filled = decide_filled | written_way(history_id[age], decide_index);
+      end
+    end
+  end
+
+  // Request queued into an empty queue. It is the next head, and until it
+  // leaves we add every write to its buckets.
+  assign fresh_push = push && count == 6'(head_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_valid <= 1'b0;
+    end else if (fresh_push) begin
+      fresh_valid <= 1'b1;
+    end else if (head_leave) begin
+      fresh_valid <= 1'b0;
+    end
+  end
+
+  assign fresh_enable = fresh_push;
+
+  fdb_clock_gate u_fresh_gate (
+    .clk     (clk),
+    .en      (fresh_enable),
+    .test_en (test_en),
+    .gclk    (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    head_index <= decide_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh_push) begin
+      fresh_filled <= decide_filled;
+    end else begin
+      fresh_filled <= fresh_filled | (fill_now ? written_way(tw_q_id, head_index) : '0);
     end
   end
 
@@ -258,7 +356,7 @@ module fdb_learn_queue
   always_ff @(posedge head_clk) begin
     head_key <= ram_rdata[KEY_W-1:0];
     head_result <= ram_rdata[DATA_W-1:KEY_W];
-    head_mask <= free_mask[head];
+    head_free <= free_mask[head];
     head_good <= read_good;
     head_signature <= key_signature(ram_rdata[KEY_W-1:0]);
   end
@@ -275,6 +373,11 @@ module fdb_learn_queue
       head_cancel_q <= cancel_valid && head_signature == cancel_signature;
     end
   end
+
+  // Ways of such a head that have filled since its lookup are dropped from
+  // its mask, and the others are known to be empty now.
+  assign head_mask = fresh_valid ? head_free & ~fresh_filled : head_free;
+  assign head_exact = fresh_valid && head_loaded ? head_free & ~fresh_filled : '0;
 
   assign head_cancel = head_loaded && head_cancel_q;
   assign head_valid = head_loaded && head_good && !head_cancel && !cpu_write;

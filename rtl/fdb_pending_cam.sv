@@ -1,11 +1,10 @@
 // Pending-insert CAM: inserts between the learn queue and the table
 //
-// Each entry holds one insert (key, result, free-way mask, reserved slot) and
-// its state. Every lookup probe sees it from the cycle after it is allocated
-// until its table write has reached the bank. The insert engine drives the
-// state changes, while the CAM applies the verify read data, cancels entries
-// whose key a CPU write has stored and sends an entry back to claiming when
-// another unit writes its reserved slot, each one cycle after a registered
+// Each entry holds one insert (key, result, free-way mask, slot) and its
+// state, which the insert engine drives. Lookups see an insert only while it
+// holds a slot known to be empty (WRITE), and the duplicate filter sees it
+// from allocation to release. The CAM itself applies the verify read data
+// and the table writes of other units, each one cycle after a registered
 // compare.
 module fdb_pending_cam
   import fdb_pkg::*;
@@ -47,6 +46,8 @@ module fdb_pending_cam
   input  logic [KEY_W-1:0]             alloc_key,
   input  logic [RESULT_W-1:0]          alloc_result,
   input  logic [WAYS-1:0]              alloc_mask,
+  input  logic                         alloc_exact,
+  input  logic [ID_W-1:0]              alloc_id,
   output logic                         free_valid,
   output logic [CAM_AW-1:0]            free_entry,
   output logic                         reclaim_valid,
@@ -79,6 +80,12 @@ module fdb_pending_cam
 
   localparam int WAY_LSB = ID_W - 3;
 
+  // An entry is offered for its table write from the fourth cycle in which
+  // lookups see it. The write is granted a cycle later at the earliest and
+  // the entry freed two cycles after that, so that a lookup that probed just
+  // before still finds the entry for its learn check in L6.
+  localparam int SETTLE = 3;
+
   logic [2:0]          state [CAM_DEPTH];
   logic [2:0]          state_next [CAM_DEPTH];
 
@@ -95,14 +102,22 @@ module fdb_pending_cam
 
   logic [CAM_DEPTH-1:0] busy;
   logic [CAM_DEPTH-1:0] reserved;
+  logic [CAM_DEPTH-1:0] verifying;
+  logic [CAM_DEPTH-1:0] holding;
+  logic [CAM_DEPTH-1:0] id_written;
+  logic [CAM_DEPTH-1:0] key_stored;
+  logic [CAM_DEPTH-1:0] visible;
   logic [CAM_DEPTH-1:0] cancel_q;
   logic [CAM_DEPTH-1:0] reverify_q;
+  logic [CAM_DEPTH-1:0] overwrite_q;
   logic [CAM_DEPTH-1:0] verify_match_q;
   logic [CAM_DEPTH-1:0] verify_hit;
   logic [CAM_DEPTH-1:0] verify_full;
   logic [CAM_DEPTH-1:0] alloc_here;
   logic [CAM_DEPTH-1:0] write_here;
+  logic [CAM_DEPTH-1:0][1:0] entry_age;
 
+  logic                 cpu_write;
   logic                 cpu_store;
   logic                 cpu_store_q;
   logic                 other_write;
@@ -138,42 +153,62 @@ module fdb_pending_cam
   always_comb begin
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
       busy[entry] = state[entry] != FREE;
-      reserved[entry] = state[entry] == VERIFY || state[entry] == WRITE;
+      verifying[entry] = state[entry] == VERIFY;
+      holding[entry] = state[entry] == WRITE;
+      reserved[entry] = verifying[entry] || holding[entry];
     end
   end
 
   // CPU stores and foreign writes
   // Both compares are registered and act one cycle later. The insert engine
   // holds its claims and writes over both cycles, and the learn queue holds
-  // its head in the first, so no entry can slip past them.
-  assign cpu_store = tw_q_valid && tw_q_requester == 2'(REQ_CPU) && tw_q_entry[E_VALID];
+  // its head in the first, so no entry is allocated under them. Each compare
+  // is made only in a state whose field is already loaded. A verifying
+  // insert reads its slot again after any other write to it. A CPU write to
+  // the slot that an insert holds overwrites the pending key, as it would
+  // overwrite the entry, and the insert is dropped uncounted. A delete
+  // cannot reach a held slot, since the slot was empty and has not been
+  // written since.
+  assign cpu_write = tw_q_valid && tw_q_requester == 2'(REQ_CPU);
+  assign cpu_store = cpu_write && tw_q_entry[E_VALID];
   assign other_write = tw_q_valid && tw_q_requester != 2'(REQ_INSERT);
+
+  always_comb begin
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      id_written[entry] = reserved[entry] && entry_id[entry] == tw_q_id;
+      key_stored[entry] = cpu_store && busy[entry] && entry_key[entry] == tw_q_entry[E_KEY_LSB +: KEY_W];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cancel_q <= '0;
       reverify_q <= '0;
+      overwrite_q <= '0;
       cpu_store_q <= 1'b0;
       other_write_q <= 1'b0;
     end else begin
       for (int entry = 0; entry < CAM_DEPTH; entry++) begin
-        cancel_q[entry] <= cpu_store && busy[entry]
-                        && entry_key[entry] == tw_q_entry[E_KEY_LSB +: KEY_W];
-        reverify_q[entry] <= other_write && reserved[entry] && entry_id[entry] == tw_q_id;
+        cancel_q[entry] <= key_stored[entry];
+        reverify_q[entry] <= id_written[entry] && other_write && verifying[entry];
+        overwrite_q[entry] <= id_written[entry] && cpu_write && holding[entry];
       end
       cpu_store_q <= cpu_store;
       other_write_q <= other_write;
     end
   end
 
-  // Verify read data, compared with the reserved slots on the way in
+  // Verify read data, compared with the reserved slots on the way in. Only
+  // an entry already verifying takes part: in its claim cycle entry_id still
+  // holds its previous slot (unknown after a core reset), which may be the
+  // slot of another insert's data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verify_match_q <= '0;
     end else begin
       for (int entry = 0; entry < CAM_DEPTH; entry++) begin
         verify_match_q[entry] <= bg_rsp_valid && bg_rsp_requester == 2'(REQ_INSERT)
-                              && entry_id[entry] == bg_rsp_id;
+                              && verifying[entry] && entry_id[entry] == bg_rsp_id;
       end
     end
   end
@@ -213,12 +248,14 @@ module fdb_pending_cam
   always_comb begin
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
       state_next[entry] = state[entry];
-      if (cancel_q[entry]) begin
+      if (cancel_q[entry] || overwrite_q[entry]) begin
         state_next[entry] = FREE;
       end else if (reverify_q[entry] && reserved[entry]) begin
         state_next[entry] = CLAIM;
       end else if (cpu_store_q && state[entry] == SLOT) begin
         state_next[entry] = CLAIM;
+      end else if (alloc_here[entry] && alloc_exact) begin
+        state_next[entry] = WRITE;
       end else if (alloc_here[entry]) begin
         state_next[entry] = alloc_slot ? SLOT : CLAIM;
       end else if (reclaim_load && reclaim_entry == CAM_AW'(entry) && state[entry] == CLAIM) begin
@@ -260,12 +297,24 @@ module fdb_pending_cam
     end
   end
 
+  // Cycles in WRITE, up to SETTLE
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      if (!holding[entry]) begin
+        entry_age[entry] <= '0;
+      end else if (entry_age[entry] != 2'(SETTLE)) begin
+        entry_age[entry] <= entry_age[entry] + 1'b1;
+      end
+    end
+  end
+
   // Entry contents
   // The gates open on the state flops alone, ahead of the compares. An
   // allocation takes the lowest free entry (the engine raises alloc only with
   // free_valid), so key and result can load only in a free entry whose
   // neighbour below is busy, or in entry 0. The mask also narrows in VERIFY,
-  // and the slot id loads only in SLOT.
+  // and the slot id loads in SLOT and, for an insert that takes its slot at
+  // once, with the contents.
   for (genvar entry = 0; entry < CAM_DEPTH; entry++) begin : g_entry
     if (entry == 0) begin : g_lowest
       assign contents_enable[entry] = !busy[entry];
@@ -273,7 +322,7 @@ module fdb_pending_cam
       assign contents_enable[entry] = !busy[entry] && busy[entry-1];
     end
     assign mask_enable[entry] = contents_enable[entry] || state[entry] == VERIFY;
-    assign id_enable[entry] = state[entry] == SLOT;
+    assign id_enable[entry] = state[entry] == SLOT || contents_enable[entry];
 
     fdb_clock_gate u_contents_gate (
       .clk     (clk),
@@ -312,14 +361,17 @@ module fdb_pending_cam
     end
 
     always_ff @(posedge id_clk[entry]) begin
-      if (claim_done && slot_entry == CAM_AW'(entry)) begin
+      if (claim_done && slot_entry == CAM_AW'(entry) && state[entry] == SLOT) begin
         entry_id[entry] <= claim_id;
+      end else if (alloc_here[entry] && alloc_exact) begin
+        entry_id[entry] <= alloc_id;
       end
     end
   end
 
-  // Reservations at the index that the claim slot will hold next cycle; the
-  // engine registers them.
+  // Reservations at the index that the claim slot will hold next cycle (or
+  // at the queue head's buckets, when the engine asks for those); the engine
+  // registers them.
   always_comb begin
     slot_conflict = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
@@ -390,7 +442,8 @@ module fdb_pending_cam
     pick_above = '0;
     pick_any = '0;
     for (int entry = CAM_DEPTH - 1; entry >= 0; entry--) begin
-      write_ready[entry] = state[entry] == WRITE && !cancel_q[entry] && !reverify_q[entry]
+      write_ready[entry] = state[entry] == WRITE && entry_age[entry] == 2'(SETTLE)
+                        && !cancel_q[entry] && !reverify_q[entry] && !overwrite_q[entry]
                         && !write_here[entry]
                         && !(write_held && write_entry == CAM_AW'(entry));
       if (write_ready[entry]) begin
@@ -433,10 +486,21 @@ module fdb_pending_cam
   assign select_mask = entry_mask[select_entry];
 
   // Lookup probe
+  // A held insert is hidden from the cycle in which a CPU write of its key or
+  // to its slot shows on tw_q, so that a lookup presented in the grant cycle
+  // or later sees the CPU's write alone.
+  always_comb begin
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      visible[entry] = holding[entry] && !cancel_q[entry] && !reverify_q[entry] && !overwrite_q[entry]
+                    && !key_stored[entry]
+                    && !(cpu_write && id_written[entry]);
+    end
+  end
+
   always_comb begin
     probe_result = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
-      probe_match[entry] = busy[entry] && entry_key[entry] == l1_key;
+      probe_match[entry] = visible[entry] && entry_key[entry] == l1_key;
       probe_result = probe_result | ({RESULT_W{probe_match[entry]}} & entry_result[entry]);
     end
   end

@@ -51,6 +51,7 @@ module fdb_result_merge
   output logic                          l6_learn_req,
   output logic [RESULT_W-1:0]           l6_src_result,
   output logic [WAYS-1:0]               l6_free_mask,
+  output logic [WAYS-1:0][INDEX_W-1:0]  l6_index,
   output logic                          hit_update,
   output logic [ID_W-1:0]               hit_update_id,
   output logic [3:0]                    l6_ecc_corrected_count,
@@ -208,6 +209,7 @@ module fdb_result_merge
     own_id_l6 <= own_id;
     own_result_l6 <= winner_result;
     own_free_l6 <= way_free;
+    l6_index <= l5_index;
     l6_coalesced <= l5_coalesced;
     l6_source <= l5_source;
     l6_retain <= l5_retain;

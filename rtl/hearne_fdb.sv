@@ -112,6 +112,7 @@ module hearne_fdb
   logic                         l6_learn_req;
   logic [RESULT_W-1:0]          l6_src_result;
   logic [WAYS-1:0]              l6_free_mask;
+  logic [WAYS-1:0][INDEX_W-1:0] l6_index;
   logic                         hit_update;
   logic [ID_W-1:0]              hit_update_id;
   logic [3:0]                   l6_ecc_corrected_count;
@@ -167,6 +168,8 @@ module hearne_fdb
   logic [KEY_W-1:0]             head_key;
   logic [RESULT_W-1:0]          head_result;
   logic [WAYS-1:0]              head_mask;
+  logic [WAYS-1:0]              head_exact;
+  logic [WAYS-1:0][INDEX_W-1:0] head_index;
   logic                         head_pop;
   logic                         learn_queued;
   logic                         drop_full;
@@ -175,6 +178,8 @@ module hearne_fdb
   logic                         queue_full;
   logic                         cam_alloc;
   logic                         alloc_slot;
+  logic                         alloc_exact;
+  logic [ID_W-1:0]              alloc_id;
   logic                         free_valid;
   logic [CAM_AW-1:0]            free_entry;
   logic                         reclaim_valid;
@@ -653,6 +658,7 @@ module hearne_fdb
     .l6_learn_req               (l6_learn_req),
     .l6_src_result              (l6_src_result),
     .l6_free_mask               (l6_free_mask),
+    .l6_index                   (l6_index),
     .hit_update                 (hit_update),
     .hit_update_id              (hit_update_id),
     .l6_ecc_corrected_count     (l6_ecc_corrected_count),
@@ -694,6 +700,8 @@ module hearne_fdb
     .alloc_key            (head_key),
     .alloc_result         (head_result),
     .alloc_mask           (head_mask),
+    .alloc_exact          (alloc_exact),
+    .alloc_id             (alloc_id),
     .free_valid           (free_valid),
     .free_entry           (free_entry),
     .reclaim_valid        (reclaim_valid),
@@ -723,14 +731,18 @@ module hearne_fdb
     .l6_key         (l6_key),
     .l6_src_result  (l6_src_result),
     .l6_free_mask   (l6_free_mask),
+    .l6_index       (l6_index),
     .cam_l6_match   (cam_l6_match),
     .tw_q_valid     (tw_q_valid),
     .tw_q_requester (tw_q_requester),
+    .tw_q_id        (tw_q_id),
     .tw_q_entry     (tw_q_entry),
     .head_valid     (head_valid),
     .head_key       (head_key),
     .head_result    (head_result),
     .head_mask      (head_mask),
+    .head_exact     (head_exact),
+    .head_index     (head_index),
     .head_pop       (head_pop),
     .learn_queued   (learn_queued),
     .drop_full      (drop_full),
@@ -748,9 +760,13 @@ module hearne_fdb
     .head_valid       (head_valid),
     .head_key         (head_key),
     .head_mask        (head_mask),
+    .head_exact       (head_exact),
+    .head_index       (head_index),
     .head_pop         (head_pop),
     .cam_alloc        (cam_alloc),
     .alloc_slot       (alloc_slot),
+    .alloc_exact      (alloc_exact),
+    .alloc_id         (alloc_id),
     .free_valid       (free_valid),
     .free_entry       (free_entry),
     .reclaim_valid    (reclaim_valid),
