@@ -38,6 +38,7 @@ module fdb_insert_engine
   output logic [CAM_AW-1:0]            slot_entry,
   output logic [WAYS-1:0][INDEX_W-1:0] slot_index,
   input  logic [WAYS-1:0]              slot_conflict,
+  input  logic [WAYS-1:0]              head_conflict,
   output logic                         claim_done,
   output logic [ID_W-1:0]              claim_id,
   input  logic                         write_valid,
@@ -89,10 +90,11 @@ module fdb_insert_engine
   logic [WAYS-1:0]              slot_mask;
   logic [WAYS-1:0]              conflict_q;
   logic [WAYS-1:0]              claim_conflict;
+  logic [WAYS-1:0]              alloc_conflict;
+  logic [WAYS-1:0]              head_claim_conflict;
+  logic [WAYS-1:0]              head_conflict_q;
   logic [WAYS-1:0]              exact_available;
   logic [WAYS-1:0]              exact_winner;
-  logic                         exact_try;
-  logic                         exact_try_q;
 
   logic                         slot_take;
   logic                         hash_take;
@@ -172,15 +174,26 @@ module fdb_insert_engine
 
   // Slot on allocation
   // The head's exact ways are empty now, so the least-loaded one that no
-  // entry holds becomes its slot without a verify read. For this the CAM
-  // compares its reservations with the head's buckets instead of the claim
-  // slot's. The claim slot makes no claim in this cycle, so that the two never
-  // take the same slot, nor in the next, whose registered conflicts are not
-  // its own.
-  assign exact_try = free_valid && head_exact != '0;
-  assign exact_available = head_exact & ~slot_conflict & ~claim_conflict;
+  // entry holds becomes its slot without a verify read. The CAM compares its
+  // reservations with the head's buckets a cycle ahead, and we add the claim
+  // of that cycle, so that the decision starts from flops. A reservation
+  // released in between only keeps its way out for a cycle. The claim slot
+  // makes no claim in a cycle with such an allocation, so that the two never
+  // take the same slot.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      head_claim_conflict[way] = claim_done && claim_id[ID_W-1:WAY_LSB] == 3'(way)
+                              && claim_id[INDEX_W-1:0] == head_index[way];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_conflict_q <= head_conflict | head_claim_conflict;
+  end
+
+  assign exact_available = head_exact & ~head_conflict_q;
   assign exact_winner = least_loaded(exact_available, lower_preferred);
-  assign alloc_exact = head_valid && exact_try && exact_available != '0;
+  assign alloc_exact = admit && exact_available != '0;
 
   always_comb begin
     alloc_id = '0;
@@ -244,14 +257,17 @@ module fdb_insert_engine
   end
 
   // Claim slot. The CAM compares the index that the slot holds next cycle
-  // with the reserved slots, and we add the claim that becomes a reservation
-  // in this cycle, so that conflict_q is exact apart from releases.
-  assign slot_index = exact_try ? head_index : slot_take ? hash_stage_index : held_index;
+  // with the reserved slots, and we add the claim and the allocation that
+  // become reservations in this cycle, so that conflict_q is exact apart from
+  // releases.
+  assign slot_index = slot_take ? hash_stage_index : held_index;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       claim_conflict[way] = claim_done && claim_id[ID_W-1:WAY_LSB] == 3'(way)
                          && claim_id[INDEX_W-1:0] == slot_index[way];
+      alloc_conflict[way] = alloc_exact && alloc_id[ID_W-1:WAY_LSB] == 3'(way)
+                         && alloc_id[INDEX_W-1:0] == slot_index[way];
     end
   end
 
@@ -266,15 +282,7 @@ module fdb_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    conflict_q <= slot_conflict | claim_conflict;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      exact_try_q <= 1'b0;
-    end else begin
-      exact_try_q <= exact_try;
-    end
+    conflict_q <= slot_conflict | claim_conflict | alloc_conflict;
   end
 
   assign slot_enable = slot_take;
@@ -295,7 +303,7 @@ module fdb_insert_engine
   // Verify read claim. A claim of an entry that a CPU store cancels is
   // harmless: the CAM ignores its claim_done once the entry has left SLOT,
   // and the entry cannot reach VERIFY again before the read data returns.
-  assign claim_allowed = slot_held && !claim_granted_q && !flush && !exact_try && !exact_try_q;
+  assign claim_allowed = slot_held && !claim_granted_q && !flush && !alloc_exact;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin

@@ -98,6 +98,7 @@ module fdb_learn_queue
   logic [WAYS-1:0]        decide_filled;
   logic                   fresh_push;
   logic                   fresh_valid;
+  logic                   fresh_settled;
   logic [WAYS-1:0]        fresh_filled;
   logic                   fresh_enable;
   logic                   fresh_clk;
@@ -265,6 +266,16 @@ module fdb_learn_queue
     end
   end
 
+  // The engine's compare with the reservations at head_index is registered,
+  // so the exact ways count only from the second cycle of a new head_index.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_settled <= 1'b0;
+    end else begin
+      fresh_settled <= fresh_valid && !fresh_push;
+    end
+  end
+
   assign fresh_enable = fresh_push;
 
   fdb_clock_gate u_fresh_gate (
@@ -377,7 +388,7 @@ module fdb_learn_queue
   // Ways of such a head that have filled since its lookup are dropped from
   // its mask, and the others are known to be empty now.
   assign head_mask = fresh_valid ? head_free & ~fresh_filled : head_free;
-  assign head_exact = fresh_valid && head_loaded ? head_free & ~fresh_filled : '0;
+  assign head_exact = fresh_valid && fresh_settled && head_loaded ? head_free & ~fresh_filled : '0;
 
   assign head_cancel = head_loaded && head_cancel_q;
   assign head_valid = head_loaded && head_good && !head_cancel && !cpu_write;

@@ -56,6 +56,8 @@ module fdb_pending_cam
   input  logic [CAM_AW-1:0]            slot_entry,
   input  logic [WAYS-1:0][INDEX_W-1:0] slot_index,
   output logic [WAYS-1:0]              slot_conflict,
+  input  logic [WAYS-1:0][INDEX_W-1:0] head_index,
+  output logic [WAYS-1:0]              head_conflict,
   input  logic                         claim_done,
   input  logic [ID_W-1:0]              claim_id,
 
@@ -99,6 +101,7 @@ module fdb_pending_cam
   logic [CAM_DEPTH-1:0][ID_W-1:0]     entry_id;
   /* verilator lint_on MULTIDRIVEN */
   logic [ID_W-1:0]                    reserved_id;
+  logic [ID_W-1:0]                    head_held_id;
 
   logic [CAM_DEPTH-1:0] busy;
   logic [CAM_DEPTH-1:0] reserved;
@@ -369,15 +372,24 @@ module fdb_pending_cam
     end
   end
 
-  // Reservations at the index that the claim slot will hold next cycle (or
-  // at the queue head's buckets, when the engine asks for those); the engine
-  // registers them.
+  // Reservations at the index that the claim slot will hold next cycle and
+  // at the queue head's buckets; the engine registers both.
   always_comb begin
     slot_conflict = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
       reserved_id = entry_id[entry];
       if (reserved[entry] && reserved_id[INDEX_W-1:0] == slot_index[reserved_id[ID_W-1:WAY_LSB]]) begin
         slot_conflict[reserved_id[ID_W-1:WAY_LSB]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    head_conflict = '0;
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      head_held_id = entry_id[entry];
+      if (reserved[entry] && head_held_id[INDEX_W-1:0] == head_index[head_held_id[ID_W-1:WAY_LSB]]) begin
+        head_conflict[head_held_id[ID_W-1:WAY_LSB]] = 1'b1;
       end
     end
   end

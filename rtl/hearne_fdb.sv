@@ -188,6 +188,7 @@ module hearne_fdb
   logic [CAM_AW-1:0]            slot_entry;
   logic [WAYS-1:0][INDEX_W-1:0] slot_index;
   logic [WAYS-1:0]              slot_conflict;
+  logic [WAYS-1:0]              head_conflict;
   logic                         claim_done;
   logic [ID_W-1:0]              claim_id;
   logic                         write_valid;
@@ -710,6 +711,8 @@ module hearne_fdb
     .slot_entry           (slot_entry),
     .slot_index           (slot_index),
     .slot_conflict        (slot_conflict),
+    .head_index           (head_index),
+    .head_conflict        (head_conflict),
     .claim_done           (claim_done),
     .claim_id             (claim_id),
     .write_valid          (write_valid),
@@ -775,6 +778,7 @@ module hearne_fdb
     .slot_entry       (slot_entry),
     .slot_index       (slot_index),
     .slot_conflict    (slot_conflict),
+    .head_conflict    (head_conflict),
     .claim_done       (claim_done),
     .claim_id         (claim_id),
     .write_valid      (write_valid),
