@@ -12,8 +12,8 @@ fixes are now part of the specification, mainly its rules under Learning,
 aging and ordering. Rows R20 to R24 are the ways in which the spare cells of
 release 1.3 could fail the metal-only revision they are for, each with the
 check or run that covers it (specification, Engineering changes). Rows R25 to
-R29 are faults of release 1.2's RTL, each shown by a case at the ports, and
-their fixes in release 1.3.
+R31 are faults of release 1.2's RTL, each shown by a case at the ports, with
+the faults that their fixes could bring, and their fixes in release 1.3.
 
 Severity is high for a wrong answer, a lost or duplicated entry, or corrupted
 state in normal operation, medium for the same under a particular sequence,
@@ -355,3 +355,40 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        synchronizer must not do, and the AXI edge before the entry comes
        before the second flop of the core's synchronizer has settled.
      - Not simulated (needs a metastable first flop).
+   * - R28
+     - Two new keys share their only empty bucket, or a slot fills after the
+       lookup read it. A pending insert answered lookups from its
+       allocation, before it held a slot that no other writer could take,
+       so a key that had hit from the pending inserts later failed as bucket
+       full and missed.
+     - high
+     - Rules 1 to 3: a pending insert is seen only once it holds a slot
+       known to be empty. A learn queued into an empty queue takes such a
+       slot as it leaves the queue, from its lookup's read and the table
+       writes since, which keeps the learn latency.
+     - ``fault_cases`` part 3 (spacings 1 to 11, 20 crowds of keys); the
+       message model's learning part, and its replay with
+       ``ANSWER_FROM_ALLOCATION``.
+   * - R29
+     - A CAM entry in its claim cycle compared its slot id, still that of
+       its previous insert (unknown after power-up), with another insert's
+       verify data, and acted on it: an unverified write over a CPU entry,
+       a wrong bucket full, or an unknown state spreading to the outputs.
+     - high
+     - Every registered compare with an entry field is made only in a state
+       in which the field is loaded.
+     - ``fault_cases`` part 4 (48 attempts); ``scripts/xcheck.sh``.
+   * - R30
+     - An insert that takes its slot as it leaves the queue can be written
+       and freed before a lookup that missed it reaches its learn decision
+       in L6, so the key is learned twice.
+     - medium
+     - The insert's write is offered from its fourth cycle in the slot.
+     - ``ordering`` (R1 timing); the cycle model's learning part.
+   * - R31
+     - A CPU write reaches the slot that a pending insert holds, after
+       lookups have hit the key from the pending insert.
+     - medium
+     - The CPU write overwrites the pending key as it would overwrite the
+       entry (Interface, Where requests meet), and the insert is dropped.
+     - The message model's learning part.

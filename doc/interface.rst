@@ -415,14 +415,22 @@ dropped as a duplicate too. With random keys and a full queue that happens to
 one learn in 2\ :sup:`19` (32 signatures out of 2\ :sup:`24`).
 
 A learn that is not dropped is queued (CNT_LEARN_QUEUED) and then written to
-the least-loaded of its empty ways whose bank is free in the cycle it claims,
-the lowest way on a tie (CNT_INSERTS). A way's load counts its inserts less
-its aged deletes. CPU writes do not change it, and it stops at zero. When
-the queue was empty and a pending-insert entry was free, all lookups of the
-key presented after the learn latency of `Latency seen at the ports`_ hit. A
-lookup of the key presented earlier may answer miss or hit, and its learn flag
-is dropped as a duplicate. Once a lookup of the key has hit, all later lookups hit until
-the entry is deleted or overwritten.
+the least-loaded of the empty ways that it can take in the cycle it claims,
+the lowest way on a tie (CNT_INSERTS). A learn queued into an empty queue
+takes its slot as it leaves the queue, among the ways that its lookup found
+empty, that no insert or valid CPU write has reached since and that no other
+insert holds. Any other insert claims a way whose bank is free in that cycle
+and reads the slot to verify that it is empty. A way's load counts its
+inserts less its aged deletes. CPU writes do not change it, and it stops at
+zero. A queued learn whose pending insert is overwritten by a CPU write (see
+`Where requests meet`_) is counted in no counter.
+
+When the queue was empty and a pending-insert entry was free, all lookups of
+the key presented after the learn latency of `Latency seen at the ports`_
+hit. A lookup of the key that probes the pending inserts before the insert
+has moved there misses, and its learn flag is dropped as a duplicate. Once a
+lookup of the key has hit, all later lookups hit until the entry is deleted
+or overwritten, or a core reset clears the table.
 
 The queue and the pending inserts absorb a burst of at least 32 +
 ``CAM_DEPTH`` distinct new keys (40 at the built depth of 8) at one lookup per
@@ -870,10 +878,13 @@ it requests its banks.
        itself when a write to one of its buckets was granted in between.
    * - lookup and learned key still pending
      - one key
-     - A lookup that probes the pending inserts after the insert has moved
-       there from the queue sees the key, from the pending insert or from the table, and no
-       lookup after it misses. See `Learning`_ for the bound seen at the
-       ports.
+     - An insert moves into the pending inserts when it takes the slot that
+       it will write: as it leaves the queue, when its lookup found that slot
+       empty and no insert or valid CPU write has reached it since, or else
+       when its own verify read finds the slot empty. A lookup that probes
+       the pending inserts after that sees the key, from the pending insert
+       or from the table, and no lookup after it misses. See `Learning`_ for
+       the bound seen at the ports.
    * - two learns
      - one key
      - The later one is dropped (CNT_DROP_DUP), so the key is inserted once.
@@ -884,13 +895,20 @@ it requests its banks.
    * - insert and CPU write
      - one slot
      - A valid CPU entry is what the slot holds afterwards. After an invalid
-       one, the insert may still write the slot. A CPU write granted
-       before the insert's write makes the insert read the slot again, and
-       the insert takes another way if the CPU wrote a valid entry. An insert
-       write granted first is overwritten by the CPU write.
+       one, the insert may still write the slot. A CPU write to one of its
+       buckets before the insert has taken the slot makes the insert read the
+       slot again or leave that way out, and the insert takes another way if
+       the CPU wrote a valid entry. A CPU write granted after the insert took
+       the slot and before the insert's write overwrites the pending key, as
+       it would overwrite the entry: lookups presented in or after the grant
+       cycle miss the key, unless the CPU wrote that key, and the insert is
+       dropped. An insert write granted first is overwritten by the CPU
+       write.
    * - insert and delete
      - one slot
-     - An insert writes a slot only after reading it empty, and its write
+     - An insert writes a slot only after a read found it empty, its own
+       verify read or its lookup's read, with no insert or valid CPU write
+       to the slot since, and its write
        cancels a delete whose sweeper read came earlier. A read made before the new
        entry was written cannot delete it.
    * - delete and lookup hit

@@ -32,29 +32,38 @@ answer can be told apart. Each unit is a state machine.
 * A lookup probes the CAM, reads its buckets and answers in three steps. At
   its answer it reports a hit to the hit-and-stale unit or makes its learn
   decision against the queue and the CAM.
-* An insert moves from the queue into a free CAM entry, claims a way of its
-  free mask that no other insert holds, sends a verify read, and writes the
-  slot with hit set and stale clear. It stays in the CAM until every lookup
-  that probed before it entered has answered.
+* An insert moves from the queue into a free CAM entry. It may take at once
+  a way of its free mask that no table write has filled since its lookup
+  read it. Otherwise it claims a way of its mask and sends a verify read,
+  and it holds the slot when the read finds it empty. Either way no other
+  insert may hold the slot. Lookups see the insert only from then until its
+  write, which sets hit and clears stale. The write, and the entry's exit
+  from the CAM after it, wait until every lookup that probed the CAM without
+  seeing the insert has answered.
 * The sweeper reads the hit and stale word into its register, turns hit into
   stale, makes the entries that were stale and not hit its candidates, writes
   the word back, and then reads and deletes its candidates. A hit update
   reads the word and writes it, or is merged into the register while the
   sweeper holds the word. A hit update still in flight at the read counts as
   landed.
-* The CPU writes a valid or an invalid entry into any slot in one step.
+* The CPU writes a valid or an invalid entry into any slot in one step. A
+  write to a slot that an insert is verifying makes the insert claim again.
+  A write to a slot that an insert holds overwrites the pending key, and
+  the insert is dropped.
 
-Verify reads and candidate reads are messages that come back later. A
-response that arrives for a unit not waiting for it, or a second read of one
-slot while the first is in flight, is an error.
+Every queued learn keeps the ways filled since its lookup's read and may
+take its slot at once, which covers the hardware's narrower case of a learn
+queued into an empty queue. Verify reads and candidate reads are messages
+that come back later. A response that arrives for a unit not waiting for it,
+or a second read of one slot while the first is in flight, is an error.
 
 Cycle model
 -----------
 
 One rule fires per clock. It takes the lookup input, whether the sweeper
-starts a word this cycle, which way an insert claims when two are free, and
-whether a learn of another key reaches L6. CPU commands are issued between
-clocks. Within the cycle the units act in this order.
+starts a word this cycle, which way an insert claims or takes when two are
+free, and whether a learn of another key reaches L6. CPU commands are issued
+between clocks. Within the cycle the units act in this order.
 
 #. L1 probes the CAM as registered at the start of the cycle.
 #. L1B is compared with the lookups in L2 to L5 (L1B to L4 when it was in
@@ -68,18 +77,22 @@ clocks. Within the cycle the units act in this order.
 #. One background read is granted (insert claim first, then the sweeper) and
    one background write (sweeper delete, insert, CPU, with a CPU command that
    has waited long enough first), each on a bank that the L1B lookup does not
-   read.
+   read. An insert writes only when every lookup that probed before it held
+   its slot has passed L4.
 #. L6 answers, sends the hit update or makes the learn decision.
 #. Read responses are acted on from the fourth cycle after their grant. CAM
-   entries are freed, fail or are loaded from the queue.
+   entries are freed, fail or are loaded from the queue. A learn that was
+   queued into an empty queue takes a way as it is loaded, if a way of its
+   mask has not been filled since its lookup's bank read.
 
 There is one tracked key, which all lookups carry, and one foreign key, which
 stands for every other key of the same buckets. The foreign key enters the
 table through CPU writes and through learns of untracked lookups. Each way
 has one tracked slot in one bank, and each slot has its own hit and stale
-word. The CAM, the queue and the ways are as in the message model. In the
-aging part an insert is a single write of an empty slot that takes the CPU's
-path to the banks.
+word. The CAM, the queue and the ways are as in the message model, except
+that only a learn queued into an empty queue can take its slot at once. In
+the aging part an insert is a single write of an empty slot that takes the
+CPU's path to the banks.
 
 Properties
 ----------
@@ -94,18 +107,21 @@ a key is valid in at most one way         Invariant on the table. The CPU writes
                                           while no other way holds it, so every copy counted
                                           here was made by the hardware.
 an insert never enters for a present key  Checked when an insert moves into the CAM.
-slot ownership                            At most one insert reserves a slot, and an insert
-                                          never writes over a valid entry. A table write to
-                                          a reserved slot sends the insert back to verify.
+slot ownership                            At most one insert reserves a slot. An insert
+                                          never writes over a valid entry, and a slot that
+                                          it takes as it enters the CAM must be empty.
+a seen insert never fails                 Checked when an insert's mask runs empty. Its key
+                                          must be absent from the reference map, since
+                                          lookups see an insert only once it holds a slot.
 table and CAM show the reference          A reference map is changed only by the events that
-contents                                  define the table (insert enters the CAM, insert
-                                          fails, delete, CPU write). Table first, then the
-                                          live CAM entries, must show it in every state.
+contents                                  define the table (insert holds its slot, delete,
+                                          CPU write). Table first, then the CAM entries that
+                                          lookups see, must show it in every state.
 lookup answer (data, ordering rule 1)     The answer must equal the reference map at one
                                           point of the lookup's life, between its probe and
                                           its bank read (the starts of its L1 and L1B
                                           cycles in the cycle model). A lookup issued after
-                                          an insert entered the CAM must therefore answer
+                                          an insert holds its slot must therefore answer
                                           hit.
 aging (ordering rule 2)                   An entry is deleted only after two sweeper reads
                                           of its word since its last reported hit or table
@@ -131,39 +147,43 @@ CPU time-out. A cover that is not reached fails the run.
 Results
 -------
 
-These are the figures of one ``make model`` run on a shared machine with four
-threads.
+The states and seconds are those that each verifier printed at the end of
+its log (``build/model/murphi/<run>.log``) in one ``make model`` run on a
+shared machine with four threads.
 
 ======================  ==========  ========  ========
 run                     states      seconds   result
 ======================  ==========  ========  ========
-messages, learning      10,906,493  117       no error
-messages, aging         976,212     10        no error
-pipeline, learning      21,549,608  166       no error
-pipeline, aging         5,295,304   44        no error
+messages, learning      9,811,659   111       no error
+messages, aging         976,212     11        no error
+pipeline, learning      19,033,692  144       no error
+pipeline, aging         5,295,304   36        no error
 ======================  ==========  ========  ========
 
 The replays run on one thread, so that each finds the same shortest trace.
+Their states come from the logs of one ``make -C model/murphi
+counterexamples`` run.
 
-=============================  ========================================  ==========
-replay                         stops at                                  states
-=============================  ========================================  ==========
-messages-cpu-learn             insert enters for a present key           278
-messages-cam-match             table and CAM show the reference          5,375
-messages-free-on-cancel        verify read response for no insert        2,293
-messages-cpu-bits              aging                                     73,216
-pipeline-cpu-learn             insert enters for a present key           91
-pipeline-exclusive             lookup answer                             31,258
-pipeline-five-keys             insert wait bound                         25,731
-pipeline-cpu-bits              aging                                     4,628,786
-pipeline-hit-cancel            aging                                     4,246,050
-pipeline-line-rate             aging                                     53,612
-pipeline-report-only           aging                                     4,511,354
-pipeline-same-cycle            aging                                     4,274,370
-pipeline-hold-next             aging                                     6,042,258
-pipeline-cam-match             no error (must pass)                      22,563,964
-pipeline-five-keys-give-up     no error (must pass)                      816,384
-=============================  ========================================  ==========
+=================================  ========================================  ==========
+replay                             stops at                                  states
+=================================  ========================================  ==========
+messages-cpu-learn                 insert enters for a present key           310
+messages-cam-match                 table and CAM show the reference          1,156
+messages-free-on-cancel            verify read response for no insert        3,032
+messages-answer-from-allocation    a seen insert fails                       46,822
+messages-cpu-bits                  aging                                     73,216
+pipeline-cpu-learn                 insert enters for a present key           87
+pipeline-exclusive                 lookup answer                             18,524
+pipeline-five-keys                 insert wait bound                         19,488
+pipeline-cpu-bits                  aging                                     4,628,786
+pipeline-hit-cancel                aging                                     4,246,050
+pipeline-line-rate                 aging                                     53,612
+pipeline-report-only               aging                                     4,511,354
+pipeline-same-cycle                aging                                     4,274,370
+pipeline-hold-next                 aging                                     6,042,258
+pipeline-cam-match                 no error (must pass)                      11,666,504
+pipeline-five-keys-give-up         no error (must pass)                      509,796
+=================================  ========================================  ==========
 
 Counterexamples
 ---------------
@@ -179,12 +199,13 @@ CPU write of a key with a learn pending (case c)
    cycle trace a lookup of F that missed both ways queues a learn in cycle 1.
    In cycle 2 the CPU write of F into way 0 is granted, and in the same cycle
    the insert of F moves into the CAM with F already in the table. Its mask
-   shows both ways free. A verify read of way 0 finds it full, but way 1 is
-   empty, so the insert can still write F there. The message model shows the
-   same with the learn queued before the CPU write. Rule 6 now cancels
-   learns of the key in L1 to L6, in the queue and in the CAM. The models
-   need the cancel to act in the grant cycle, on the L6 decision of that
-   cycle and on an insert that moves from the queue in that cycle.
+   shows both ways free. Way 0 is left out because it has filled since the
+   lookup read it, but way 1 is still empty, so the insert can take it at
+   once and write a second F there. The message model shows the same with
+   the learn queued before the CPU write. Rule 6 now cancels learns of the
+   key in L1 to L6, in the queue and in the CAM. The models need the cancel
+   to act in the grant cycle, on the L6 decision of that cycle and on an
+   insert that moves from the queue in that cycle.
 
    Testbench case: present a learning lookup of a new key K, and write K by
    AXI so that the write is granted in each of the cycles from K's L1 to two
@@ -293,14 +314,14 @@ Coalescing across a write in the earlier lookup's L1B cycle
 
 A CAM entry that matches after its write
    Found in the message model with a CAM entry that matches until it is freed
-   (``CAM_MATCH_UNTIL_FREE``), as rule 3 reads. A learn of K enters the CAM,
-   verifies way 0 and writes K there, and stays in the CAM. The CPU then
-   writes another key into way 0. K is gone from the table, but the CAM entry
-   still matches, so a lookup of K would answer hit. The cycle model finds no
-   error with the same rule (``pipeline-cam-match``), so with the stated
-   latencies the stale match is not reached. We still let the entry stop
-   matching once its write is granted, so that this does not rest on latency
-   margins.
+   (``CAM_MATCH_UNTIL_FREE``), as rule 3 reads. A learn of K takes way 0,
+   which its lookup found empty, as it enters the CAM, writes K there and
+   stays in the CAM. The CPU then writes another key into way 0. K is gone
+   from the table, but the CAM entry still matches, so a lookup of K would
+   answer hit. The cycle model finds no error with the same rule
+   (``pipeline-cam-match``), so with the stated latencies the stale match is
+   not reached. We still let the entry stop matching once its write is
+   granted, so that this does not rest on latency margins.
 
    Testbench case: learn a new key K, then write another key into K's slot
    by AXI as early as the bank allows after the insert's write, and look K
@@ -320,21 +341,45 @@ A cancelled insert freed with its verify read in flight
    same bucket right after. Both keys must end with one copy each, and the
    CAM level in STATUS must return to zero.
 
+An insert seen from its allocation
+   Found in the message model with lookups seeing an insert from the cycle
+   in which it moves into the CAM (``ANSWER_FROM_ALLOCATION``), as rule 2 of
+   the plan first had it. A lookup of K finds way 0 holding another key J,
+   which the CPU wrote, and way 1 empty, and queues a learn of K with way 1
+   as its mask. The insert moves into the CAM, and from then on a lookup of
+   K would answer hit. The CPU then moves J to way 1 (it writes way 0
+   invalid and J into way 1). The insert's verify read of way 1 finds it
+   full, its mask is empty, and it fails as bucket full, so K is gone after
+   lookups may have hit it. Rule 2 now lets lookups see an insert only once
+   it holds a slot known to be empty, so an insert that fails has never been
+   seen.
+
+   Testbench case: learn a new key K whose only empty bucket is slot S and
+   look K up in every cycle, while an AXI write of another key into S is
+   granted in each cycle from K's L1B to ten cycles later, one run per
+   offset. S must end with the CPU's key, lookups of K from the write's
+   grant on must miss, and in a run in which CNT_BUCKET_FULL counts K no
+   lookup of K may have hit. Repeat with a learn of a second new key, whose
+   only empty bucket is also S, in place of the AXI write. One of the keys
+   must end in S, and the other must never have hit.
+
 An insert starved by five keys (case d)
    Found with lookups of untracked keys that use the insert's bank in every
    cycle and never repeat within four lookups (``OTHER_TRAFFIC``), with a
-   bound on the insert's wait (``INSERT_WAIT_CHECK``). An insert enters the
-   CAM in cycle 2 with both ways free. The untracked lookups hold its bank in
-   L1B from cycle 3 on, nothing is coalesced, and the insert cannot claim a
-   way. The run stops when its wait passes the model's bound of four cycles,
-   and a longer stream keeps it waiting as long. An insert that has verified
-   its slot waits the same way for its write. The sweeper skips its
-   candidate and a CPU command ends with SLVERR, but the behaviour section
-   of the unit interfaces bounds no insert, so the CAM and then the queue
-   would fill and learns would drop. With an insert dropped as bucket-full
-   after a bounded wait (``INSERT_GIVE_UP``), the bound holds and every other
-   property still holds (``pipeline-five-keys-give-up``, run without CPU
-   writes to stay small).
+   bound on the insert's wait (``INSERT_WAIT_CHECK``). A learn of F is
+   queued into the empty queue in cycle 1, and in cycle 2 its insert enters
+   the CAM and takes way 0 at once, since its lookup found both ways empty.
+   The untracked lookups hold its bank in L1B from cycle 3 on, nothing is
+   coalesced, and the insert cannot write. The run stops when its wait
+   passes the model's bound of four cycles, and a longer stream keeps it
+   waiting as long. An insert that must claim a way waits the same way for
+   its verify read. The sweeper skips its candidate and a CPU command ends
+   with SLVERR, but the behaviour section of the unit interfaces bounds no
+   insert, so the CAM and then the queue would fill and learns would drop.
+   With an insert dropped as bucket-full after a bounded wait
+   (``INSERT_GIVE_UP``), the bound holds and every other property still
+   holds (``pipeline-five-keys-give-up``, run without CPU writes to stay
+   small).
 
    Testbench case: run five keys of one bank at line rate (A, B, C, D, E,
    A, ...) while learning a new key whose only free way is in that bank, with
@@ -343,10 +388,18 @@ An insert starved by five keys (case d)
    must end within the bound of Interface, Bounds on background work.
 
 The rule-3 clause that keeps a CAM entry for lookups that probed before it
-entered is reached in the message model but never binds in the cycle model.
-An insert needs at least five cycles from its move into the CAM to its write,
-and by then the last lookup that probed before it has reached L6. A verify
-path one cycle shorter would make it bind, so we keep it.
+was seen now matters in the cycle model too. A learn queued into an empty
+queue takes its slot as it enters the CAM, so without a wait its insert could
+be written in the next cycle and leave the CAM in the one after. A lookup of
+the same key that probed the CAM before the insert was seen, and read its
+buckets before the write, would then reach L6 with the key in neither the CAM
+nor the queue and learn it a second time. Both models hold the write and the
+entry's exit from the CAM for such lookups, and either wait alone prevents
+this. We checked that on copies of the models, which are not among the
+replays. With either wait taken out both learning parts still pass, and with
+both taken out the cycle model stops at "an insert entered the CAM for a key
+that is already present". The hardware relies on the write's wait, since it
+frees an entry a fixed two cycles after its write's grant.
 
 Cases raised against the plan
 -----------------------------
@@ -380,7 +433,7 @@ which is the worst case.
 Decisions for the specification
 -------------------------------
 
-The models rely on these points. The first five have been settled since in
+The models rely on these points. The first seven have been settled since in
 the plan (Learning, aging and ordering) or in the as-built sections of Unit
 interfaces, and the models agree with that text.
 
@@ -396,16 +449,20 @@ interfaces, and the models agree with that text.
 #. A CPU write acts on learning in its grant cycle, including the L6
    decision of that cycle and an insert that moves from the queue in that
    cycle.
+#. Lookups see an insert only once it holds a slot known to be empty, so an
+   insert that fails as bucket full has never been seen.
+#. A CPU write to a slot that an insert holds overwrites the pending key,
+   and the insert is dropped.
 
 These are still open.
 
 #. A CAM entry stops matching probes in the cycle after its write is
    granted. It stays for the duplicate filter until rule 3 frees it.
 #. A CAM entry cancelled by a CPU write is freed when its verify read has
-   returned. Other cancelled entries, and entries whose mask is empty, are
-   freed at once.
-#. After a table write to its reserved slot an insert gives up the
-   reservation and claims again from its mask.
+   returned. Other cancelled entries, entries whose pending key a CPU write
+   overwrites and entries whose mask is empty are freed at once.
+#. After a table write to a slot that it is verifying, an insert gives up
+   the reservation and claims again from its mask.
 #. A hit update whose read cycle is taken by the sweeper's read writes
    without reading.
 #. The sweeper reads its next word only when the candidates of the current
@@ -438,9 +495,10 @@ minimum interval of four. The 64-cycle skip, the 16-cycle CPU priority and
 CPU_TIMEOUT are scaled down to 3, 2 and 4 cycles, and the insert bound to 4,
 since only their order matters. At most two CPU commands are issued per run,
 and none in the give-up run. The queue move takes one cycle without the
-RAM's read latency. The retained lookup of rule 7 is not modelled, and
-neither is the as-built pipelining of the units (the registered table-write
-event, the hit and stale port register and its write buffer, the insert
-engine's claim stages). Static entries, CPU reads, ECC, resets, the table
-initialization and the AXI side are left out too. The two parts are split
-as in the message model.
+RAM's read latency. An insert's write and the freeing of its CAM entry wait
+on the lookups in flight, where the hardware counts cycles. The retained
+lookup of rule 7 is not modelled, and neither is the as-built pipelining of
+the units (the registered table-write event, the hit and stale port register
+and its write buffer, the insert engine's claim stages). Static entries, CPU
+reads, ECC, resets, the table initialization and the AXI side are left out
+too. The two parts are split as in the message model.

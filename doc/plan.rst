@@ -7,7 +7,7 @@ Design
 ``hearne_fdb`` is one 4,096-entry slice of the unified forwarding table of a
 3.2 Tb/s switch. The chip carries 16 slices, and a hash of the key upstream
 picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps). It
-synthesizes to 52,774 logic cells, which include sixteen table banks, three
+synthesizes to 54,917 logic cells, which include sixteen table banks, three
 small two-port memories and the thermal and droop monitor as a black box.
 
 The table has eight hash ways. Each way is two single-port banks of 256 words,
@@ -49,7 +49,7 @@ Targets
    * - insert rate
      - one every 4 cycles, sustained
    * - size
-     - 52,774 logic cells at synthesis against an estimate of about 48,000,
+     - 54,917 logic cells at synthesis against an estimate of about 48,000,
        ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
    * - cell mix
      - SLVT at most 25% of cells, LVT unrestricted
@@ -116,12 +116,13 @@ synchronizers sit behind wrappers.
 Size
 ~~~~
 
-With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 52,774 logic
-cells and 7,875.7 um\ :sup:`2` of cell area (``make synth``,
-runs/synth_cells.txt). That is 9.9% over the requirement's estimate of about
+With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 54,917 logic
+cells and 8,212.1 um\ :sup:`2` of cell area (``make synth``,
+runs/synth_cells.txt). That is 14.4% over the requirement's estimate of about
 48,000 cells. Logic cells leave out buffers and ties and include the 20
-macros and the 142 clock gates. Release 1.1, before the clock gates,
-synthesized to 55,930 logic cells and 8,207.6 um\ :sup:`2`. The spare cells
+macros and the 143 clock gates. Release 1.2 synthesized to 52,774 logic
+cells, and release 1.1, before the clock gates, to 55,930 logic cells and
+8,207.6 um\ :sup:`2`. The spare cells
 of release 1.3 (Spare cells) are added at placement and are not counted
 here.
 
@@ -130,8 +131,8 @@ it, so the count by unit shows where the cells are rather than which unit
 overran. We counted it with ``make synth-units``, which runs the same
 synthesis but keeps each unit instance of ``hearne_fdb`` as its own module
 through mapping (runs/synth_units.txt). Kept apart, the units cannot be
-optimized across their boundaries, so they add up to 55,810 logic cells,
-3,036 (5.8%) more than the flat count. Each macro is counted in its unit
+optimized across their boundaries, so they add up to 58,113 logic cells,
+3,196 (5.8%) more than the flat count. Each macro is counted in its unit
 (two banks in each way, two in the learn queue, one in the hit-and-stale
 unit), and ``fdb_hash`` is counted in the lookup front, the insert engine and
 the CPU access, which hold one instance each.
@@ -148,81 +149,81 @@ the CPU access, which hold one instance each.
      - share
    * - ``fdb_way``
      - 8
-     - 9,315 (1,163 to 1,168 each)
+     - 9,310 (1,157 to 1,168 each)
      - 1,120
-     - 1,359.9
-     - 16.7%
+     - 1,360.2
+     - 16.0%
    * - ``fdb_pending_cam``
      - 1
-     - 8,238
-     - 963
-     - 1,134.9
-     - 14.8%
+     - 8,827
+     - 987
+     - 1,225.4
+     - 15.2%
    * - ``fdb_hit_stale``
      - 1
-     - 6,962
+     - 6,907
      - 689
-     - 900.6
-     - 12.5%
-   * - ``fdb_lookup_front``
-     - 1
-     - 5,684
-     - 1,300
-     - 878.3
-     - 10.2%
+     - 895.5
+     - 11.9%
    * - ``fdb_learn_queue``
      - 1
-     - 5,292
-     - 1,456
-     - 895.6
-     - 9.5%
+     - 6,542
+     - 1,688
+     - 1,066.4
+     - 11.3%
+   * - ``fdb_lookup_front``
+     - 1
+     - 5,776
+     - 1,319
+     - 890.9
+     - 9.9%
    * - ``fdb_insert_engine``
      - 1
-     - 4,148
-     - 483
-     - 598.9
-     - 7.4%
+     - 4,490
+     - 491
+     - 644.2
+     - 7.7%
    * - ``fdb_regs``
      - 1
-     - 3,837
+     - 3,838
      - 651
-     - 547.3
-     - 6.9%
+     - 547.9
+     - 6.6%
    * - ``fdb_passthrough``
      - 1
      - 3,078
      - 1,539
      - 516.1
-     - 5.5%
+     - 5.3%
    * - ``fdb_bank_arbiter``
      - 1
-     - 2,721
+     - 2,714
      - 405
-     - 416.8
-     - 4.9%
+     - 415.6
+     - 4.7%
    * - ``fdb_cpu_access``
      - 1
-     - 2,199
+     - 2,200
      - 333
-     - 348.1
-     - 3.9%
+     - 348.2
+     - 3.8%
    * - ``fdb_result_merge``
      - 1
-     - 1,976
-     - 532
-     - 299.5
-     - 3.5%
+     - 2,105
+     - 604
+     - 322.7
+     - 3.6%
    * - ``fdb_sweeper``
      - 1
-     - 1,702
+     - 1,652
      - 204
-     - 216.9
-     - 3.0%
+     - 211.6
+     - 2.8%
    * - ``fdb_axi_slave``
      - 1
-     - 513
+     - 515
      - 154
-     - 76.7
+     - 77.2
      - 0.9%
    * - ``fdb_sensor_if``
      - 1
@@ -236,6 +237,12 @@ the CPU access, which hold one instance each.
      - 10
      - 5.9
      - 0.1%
+   * - ``fdb_edge_sync``
+     - 2
+     - 14
+     - 4
+     - 2.0
+     - 0.0%
    * - ``fdb_reset_sync``
      - 2
      - 10
@@ -256,13 +263,13 @@ the CPU access, which hold one instance each.
      - 0.0%
    * - all units
      -
-     - 55,810
-     - 9,873
-     - 8,211.7
+     - 58,113
+     - 10,232
+     - 8,546.0
      - 100%
 
 The pending CAM is the largest single unit even at its floor depth, and with
-the hit-and-stale unit, the lookup front and the learn queue it holds 26,176
+the hit-and-stale unit, the lookup front and the learn queue it holds 28,052
 logic cells, about half of the block. The pass-through has no logic, but each
 of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
 followed by an inverter, so it counts 3,078 cells.
@@ -388,24 +395,33 @@ Design review are the reason for most of them.
    (``key[23:0] ^ key[47:24] ^ {8'b0, key[63:48]}``), the learns decided in
    earlier cycles that are not yet in the queue, and the CAM by full key,
    compared again against the L6 key. A signature is released when its
-   insert moves into the CAM, whose full-key compare covers the insert from
+   insert enters a CAM entry, whose full-key compare covers the insert from
    that cycle on. Holding the signature until the insert leaves the CAM, as
    the architecture first had it, would also drop a different key of equal
    signature while the insert is pending, which the Interface does not allow.
-2. **Insert.** The queue head moves into a free CAM entry, and from then on
-   each lookup that probes the CAM sees it. In each cycle the insert may
-   claim a way of its mask whose bank is free that cycle and whose index no
-   other CAM entry has reserved. It takes the least-loaded of those by eight
-   occupancy counters, the lowest way on a tie. It verify-reads the slot and
-   writes it when the bank is free again. A slot found full clears its mask
-   bit and the insert claims again, and an empty mask is a bucket-full
-   failure. The insert writes hit = 1 and stale = 0 with its entry. Inserts
-   increment the occupancy counters and aged deletes decrement them, while
-   CPU writes leave them alone.
+2. **Insert.** The queue head moves into a free CAM entry. Lookups see the
+   insert only once it holds a slot known to be empty, which no other insert
+   can take, and for the ordering rule of the requirements it has moved into
+   the CAM in that cycle. A learn queued into an empty queue keeps its
+   buckets in the queue, which adds every table write to them until the
+   insert leaves. The free ways of its mask that no insert and no CPU write
+   of a valid entry has reached since its lookup read them are still empty,
+   so the insert takes one of them as it enters the CAM, and its lookup's
+   read stands for the verify read. Ways that have filled since are left out
+   of its mask. Any other insert claims, in each cycle, a way of its mask
+   whose bank is free that cycle, verify-reads the slot and holds it when the
+   read finds it empty. Either way the insert takes the least-loaded of the
+   candidate ways whose index no other CAM entry has reserved, by eight
+   occupancy counters, the lowest way on a tie. A slot found full clears its
+   mask bit and the insert claims again. An empty mask is a bucket-full
+   failure, which lookups have therefore never seen. The insert writes the
+   slot when its bank is free, with hit = 1 and stale = 0. Inserts increment
+   the occupancy counters and aged deletes decrement them, while CPU writes
+   leave them alone.
 3. **CAM lifetime.** A CAM entry is freed only after its write has reached the
    bank, every lookup that probed the CAM before that has read the bank after
-   the write, and no lookup that probed before the entry arrived is still
-   short of L6.
+   the write, and no lookup that probed before the entry was seen is still
+   short of L6. The duplicate filter sees the entry from its arrival.
 4. **Hit bits.** A table hit sets hit and clears stale with a masked write,
    after a read of the word, made when the sweeper is not reading, shows hit
    clear. The write is skipped when hit is already set, so the write port has
@@ -428,7 +444,10 @@ Design review are the reason for most of them.
    delete write is held while a lookup in L1 to L6 has the slot among its
    buckets.
 6. **CPU write and insert.** A CPU write to a slot that an insert has reserved
-   is ordered before the insert, which verifies the slot again. A valid CPU
+   is ordered before the insert. An insert still verifying the slot verifies
+   it again. An insert that holds the slot is overwritten, as its entry
+   would be in the table: lookups presented from the write's grant on no
+   longer see it, and it is dropped without a count. A valid CPU
    write of key K also clears the learn flag of lookups of K in L1 to L6,
    cancels queued inserts whose signature equals K's, and cancels CAM entries
    of K that have not yet written.

@@ -286,6 +286,34 @@ Runs
      - Where requests meet (insert and CPU write, insert and delete, two
        inserts)
 
+Part 4 of ``fault_cases`` ends with CPU writes into the slot of a pending
+insert. A new key has one empty bucket, in way 5, and static entries in the
+other seven. In each attempt the key is learned once and then looked up every
+cycle, while the CPU writes an entry of another key into that slot with its
+TBL_CMD handshake from 4 cycles before to 24 cycles after the learn. The
+valid entries come first and then the invalid ones, 58 attempts in all, and
+the slot is emptied after each. Every hit must carry the learned result.
+Lookups presented 16 or more cycles after the learn and before the handshake
+must hit. A miss after a hit is allowed only in a lookup presented after the
+handshake, since the write cannot be granted earlier, and the key must then
+miss for good. After a valid write the slot must hold the CPU's entry, and no
+lookup presented in or after the B response cycle may hit. After an invalid
+write it holds the key or nothing. A hit answered by the handshake cycle
+means that the insert held the slot before the grant, so the key must then
+end outside the table and must not fail as bucket full. CNT_INSERTS and
+CNT_BUCKET_FULL count at most one for each learn, CNT_INSERTS must count the
+insert whenever the key is in the slot, and CNT_LEARN_QUEUED must count every
+learn. Since a write acts the same up to its grant whatever it holds, an
+invalid write must end like the valid one at the same offset, except that
+the insert may stay where the valid write came before it. The valid writes
+must end all three ways (bucket full, pending insert dropped, written entry
+overwritten), and at the end no bucket of the key may hold it. In the RTL run
+the valid writes fail the insert as bucket full up to offset 8, drop the
+pending insert from 9 to 13 and overwrite the written entry from 14 on, and
+the invalid writes end the same way, with the key kept up to offset 8. This
+covers Learning and Where requests meet (insert and CPU write) in the
+Interface, and adds about 6,600 cycles to the run.
+
 The two streams of ``line_rate`` are one run and the five-key stream is
 another, so that R4 and R13 show apart. The four parts of ``fault_cases`` are
 one run, with both resets between them, because sign-off's bench takes at
@@ -1294,13 +1322,15 @@ in an idle window fails the run.
      - TS_TEMP and TS_DROOP sample the sensor while the free-running
        divider counts 11, so the gate opens once in 16 cycles (20 edges in
        the 320 cycles of ``activity``).
-   * - ``u_pending_cam.g_entry[0].u_contents_gate`` and ``u_mask_gate``
-     - The contents and mask gates of an entry open whenever it is free and
-       the entry below it is busy, from the state flops alone and ahead of
-       the allocation compare. Entry 0 has no entry below it, so both its
-       gates run in every cycle in which the CAM is empty, which is every
-       idle cycle. This is a choice for timing, not work that the idle
-       block does.
+   * - ``u_pending_cam.g_entry[0].u_contents_gate``, ``u_mask_gate`` and
+       ``u_id_gate``
+     - The contents, mask and slot id gates of an entry open whenever it is
+       free and the entry below it is busy, from the state flops alone and
+       ahead of the allocation compare. The slot id gate opens then because
+       an insert that takes its slot on allocation loads the id with the
+       contents. Entry 0 has no entry below it, so its three gates run in
+       every cycle in which the CAM is empty, which is every idle cycle.
+       This is a choice for timing, not work that the idle block does.
 
 Faults the gate bench catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -798,12 +798,15 @@ signal                width  from                         to
 ``head_key``          64     ``fdb_learn_queue``          engine, CAM port ``alloc_key``
 ``head_result``       24     ``fdb_learn_queue``          CAM port ``alloc_result``
 ``head_mask``         8      ``fdb_learn_queue``          engine, CAM port ``alloc_mask``
+``head_exact``        8      ``fdb_learn_queue``          ``fdb_insert_engine``
+``head_index``        8 x 9  ``fdb_learn_queue``          ``fdb_insert_engine``
 ``head_pop``          1      ``fdb_insert_engine``        ``fdb_learn_queue``
 ====================  =====  ===========================  ==================================
 
 The queue also takes ``l6_learn_req``, ``l6_key``, ``l6_src_result``,
-``l6_free_mask`` and ``cam_l6_match``, and ``tw_q_valid``,
-``tw_q_requester`` and ``tw_q_entry``.
+``l6_free_mask``, ``l6_index`` (the buckets of the lookup in L6, which the
+merge registers from ``l5_index``) and ``cam_l6_match``, and ``tw_q_valid``,
+``tw_q_requester``, ``tw_q_id`` and ``tw_q_entry``.
 
 The queue registers a learn request together with its compares against the
 queue signatures and ``cam_l6_match``, and decides one cycle after L6. A
@@ -814,11 +817,22 @@ directly, since it is not live yet. ``learn_queued``, ``drop_full`` and
 the same cycle) into a register and cancels one cycle later. The head is
 offered to the engine only in a cycle without such a store, and a read-ahead
 entry is checked (parity, live, cancel) on its way into the head register.
-The extra decision cycle adds one cycle to the learn latency. By the
-pipeline count (push one cycle after L6, memory write, read-ahead, head,
-allocation) a lookup presented 12 cycles after the learn-flagged one sees
-the CAM entry when the queue is empty, within the 16 of Interface, Latency
-seen at the ports.
+The extra decision cycle adds one cycle to the learn latency.
+
+A request queued into an empty queue (or into one whose only entry leaves in
+that cycle) is the next head, and the queue keeps its buckets for it in
+``head_index`` until it leaves. In the decision cycle its buckets are
+compared with the table writes on ``tw_q`` of that cycle and the six before
+it, which reaches back to the writes granted in its lookup's L1 cycle, and
+after that with every write on ``tw_q``. Insert writes and CPU writes of a
+valid entry count as filling the slot. Deletes and CPU writes of an invalid
+entry leave it empty. While such a head is loaded, ``head_mask`` leaves out
+its filled ways and ``head_exact`` gives the others, which are empty now.
+``head_exact`` is zero for every other head. By the pipeline count (push one
+cycle after L6, memory write, read-ahead, head, allocation) a lookup
+presented 12 cycles after the learn-flagged one finds the insert holding its
+slot when the queue is empty, within the 16 of Interface, Latency seen at
+the ports.
 
 Insert engine and CAM
 ~~~~~~~~~~~~~~~~~~~~~
@@ -830,6 +844,9 @@ signal                 width           from      meaning
                                                  enters the CAM
 ``alloc_slot``         1               engine    it enters the claim slot at
                                                  once (else it waits to claim)
+``alloc_exact``        1               engine    it takes slot ``alloc_id`` at
+                                                 once, without a verify read
+``alloc_id``           12              engine    that slot
 ``free_valid``         1               CAM       an entry is free
 ``free_entry``         ``CAM_AW``      CAM       the entry that ``alloc`` fills
 ``reclaim_valid``      1               CAM       an entry waits to claim again
@@ -837,7 +854,9 @@ signal                 width           from      meaning
 ``reclaim_load``       1               engine    it enters the claim slot
 ``slot_entry``         ``CAM_AW``      engine    the claim slot's entry
 ``slot_index``         8 x 9           engine    bucket indices that the slot
-                                                 holds in the next cycle
+                                                 holds in the next cycle, or
+                                                 ``head_index`` while the head
+                                                 may take a slot at once
 ``slot_conflict``      8               CAM       ways whose slot at those
                                                  indices another entry has
                                                  reserved
@@ -866,7 +885,28 @@ The CAM also takes ``l1_valid``, ``l1_key``, ``l6_key``, ``tw_q_*``,
 ``cam_l6_match`` and ``cam_level``. The engine takes ``bank_free``,
 ``tw_q_valid``, ``tw_q_requester`` and ``tw_q_entry``, drives the ``ins_*``
 requests, ``insert_done`` and ``bucket_full``, and takes ``aged_delete`` and
-``aged_way`` from the sweeper for its occupancy counters.
+``aged_way`` from the sweeper for its occupancy counters. It also takes
+``head_exact`` and ``head_index``.
+
+Lookups see an insert only in state WRITE, when it holds a slot known to be
+empty, and from then until its entry is freed. The duplicate filter
+(``cam_l6_match``) sees every entry that is not free, from its allocation
+on, since the queue releases the signature then. When ``free_valid`` is high
+and ``head_exact`` is not zero, the engine puts ``head_index`` on
+``slot_index``, and the least-loaded way of ``head_exact`` that is neither
+in ``slot_conflict`` nor being claimed in that cycle becomes the slot of the
+head. If there is one, the engine raises ``alloc_exact`` with the head's
+allocation and the entry goes straight to WRITE with ``entry_id`` loaded
+from ``alloc_id``. Otherwise the head enters as any other. The claim slot
+makes no claim in that cycle, so that the two never take the same slot, and
+none in the next, since its registered conflicts belong to the head's
+buckets. An insert that claims through the slot is seen once its verify read
+has found the slot empty.
+
+An entry is offered for its write from the fourth cycle in WRITE on. The
+write is granted a cycle later at the earliest and the entry is freed two
+cycles after the grant, so that a lookup that probed just before the entry
+was seen still finds it in L6 for its learn check.
 
 An insert reaches the claim slot through two engine stages, a key register
 (loaded from the queue head or the CAM read-out) and a hash register, and
@@ -888,11 +928,25 @@ the entry that is in it or that was just granted.
 
 The CAM registers its compares of ``tw_q_*`` (a CPU store against the keys,
 another unit's write against the reserved slots) and acts on them one cycle
-after ``tw_q_valid``. The engine withholds ``ins_wr_req`` in both cycles, and
-a CPU store drops its claim pipeline in the second, when the CAM sends every
-entry in state SLOT back to claiming. A claim of a cancelled entry in between
-is harmless: its ``claim_done`` finds the entry out of state SLOT, and the
-entry cannot be verifying again before that read data returns.
+after ``tw_q_valid``. A write to the slot of an entry in VERIFY sends it back
+to claiming. A CPU write to the slot of an entry in WRITE frees the entry,
+since the write overwrites the pending key, and counts nothing. A delete
+cannot reach a slot in WRITE. A CPU store of an entry's key, or a CPU write
+to its slot, hides the entry from the probe in the ``tw_q`` cycle already,
+so that a lookup presented in the grant cycle sees only the CPU's write. The
+engine withholds ``ins_wr_req`` in both cycles, and a CPU store drops its
+claim pipeline in the second, when the CAM sends every entry in state SLOT
+back to claiming. A claim of a cancelled entry in between is harmless: its
+``claim_done`` finds the entry out of state SLOT, and the entry cannot be
+verifying again before that read data returns.
+
+Every registered compare with an entry field is made only in a state in
+which that field is loaded. ``entry_id`` loads with the step into VERIFY or
+WRITE, so the verify data, the reservations and the writes of other units
+are compared with it only in those states. It is not reset, and before an
+entry's first claim after power-up it is unknown. ``entry_key`` loads with
+the allocation, and the queue holds its head in any cycle with a CPU write
+on ``tw_q``, so no allocation meets the key compare of a CPU store.
 
 Hit-and-stale unit and sweeper
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

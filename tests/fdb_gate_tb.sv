@@ -558,12 +558,14 @@ module fdb_gate_tb;
   string idle_gate_parts[$] = '{
     "u_sensor_if.u_sample_gate",
     "u_pending_cam.g_entry[0].u_contents_gate",
-    "u_pending_cam.g_entry[0].u_mask_gate"
+    "u_pending_cam.g_entry[0].u_mask_gate",
+    "u_pending_cam.g_entry[0].u_id_gate"
   };
   string idle_gate_reasons[$] = '{
     "the sensor outputs are sampled once in 16 cycles, while the free-running divider counts 11",
     "entry 0 opens whenever it is free, since its gate takes the state flops alone, ahead of the allocation compare",
-    "entry 0 opens whenever it is free, since its gate takes the state flops alone, ahead of the allocation compare"
+    "entry 0 opens whenever it is free, since its gate takes the state flops alone, ahead of the allocation compare",
+    "entry 0 opens whenever it is free, since an insert that takes its slot at once loads the slot id with the contents"
   };
 
   function automatic bit allowed_in_idle(input string name, output string reason);

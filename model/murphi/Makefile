@@ -42,6 +42,8 @@ counterexamples:
 		pipeline aging pipeline-same-cycle SAME_CYCLE_LATE
 	$(REPLAY) "entry deleted before two sweeper reads" \
 		pipeline aging pipeline-hold-next HOLD_FROM_NEXT
+	$(REPLAY) "an insert that lookups may have seen failed as bucket full" \
+		messages learning messages-answer-from-allocation ANSWER_FROM_ALLOCATION
 	$(RUN) pipeline learning pipeline-cam-match CAM_MATCH_UNTIL_FREE
 	$(RUN) pipeline learning pipeline-five-keys-give-up \
 		INSERT_WAIT_CHECK OTHER_TRAFFIC INSERT_GIVE_UP NO_CPU_WRITES

@@ -25,6 +25,7 @@ const
   CAM_MATCH_UNTIL_FREE : false;
   REPORT_CANCEL_ONLY : false;
   FREE_ON_CANCEL : false;
+  ANSWER_FROM_ALLOCATION : false;
 
 type
   Key : scalarset(KEY_COUNT);
@@ -66,12 +67,15 @@ type
     table_hit : boolean;
     hit_way : Way;
     free : WayMask;
+    filled : WayMask;
     entry_deleted : boolean;
   end;
 
+  -- filled: slots filled since the lookup read them
   QueueEntry : record
     key : Key;
     mask : WayMask;
+    filled : WayMask;
     cancelled : boolean;
   end;
 
@@ -140,7 +144,10 @@ begin
   if cam[c].state = CAM_WRITTEN then
     return CAM_MATCH_UNTIL_FREE;
   endif;
-  return true;
+  if cam[c].state = CAM_VERIFIED then
+    return true;
+  endif;
+  return ANSWER_FROM_ALLOCATION;
 end;
 
 function reserved_by_other(w : Way; c : CamId) : boolean;
@@ -195,6 +202,17 @@ begin
   cam[c].state := CAM_FREE;
 end;
 
+-- From here on lookups see the insert, which holds a slot known to be empty.
+procedure hold_slot(c : CamId; w : Way);
+begin
+  cam[c].state := CAM_VERIFIED;
+  cam[c].way := w;
+  if !ANSWER_FROM_ALLOCATION then
+    reference[cam[c].key].present := true;
+    reference[cam[c].key].value := LEARNED_VALUE;
+  endif;
+end;
+
 procedure pop_queue();
 begin
   for i : QueueIndex do
@@ -238,12 +256,31 @@ begin
   if candidates[w].state != CAND_NONE then
     candidates[w].cancelled := true;
   endif;
+  for l : LookupId do
+    if lookups[l].stage = LOOKUP_READ & lookups[l].learn & !lookups[l].answer.present then
+      lookups[l].filled[w] := lookups[l].filled[w] | table[w].valid;
+    endif;
+  end;
+  for i : QueueIndex do
+    if i < queue_count then
+      queue[i].filled[w] := queue[i].filled[w] | table[w].valid;
+    endif;
+  end;
+  -- Only a CPU write reaches a held slot. It overwrites the pending key,
+  -- and the insert is dropped.
   for c : CamId do
     if cam[c].state = CAM_READING & cam[c].way = w then
       cam[c].dirty := true;
     elsif cam[c].state = CAM_VERIFIED & cam[c].way = w then
-      cam[c].state := CAM_CLAIM;
-      undefine cam[c].way;
+      if ANSWER_FROM_ALLOCATION then
+        cam[c].state := CAM_CLAIM;
+        undefine cam[c].way;
+      else
+        if !(table[w].valid & table[w].key = cam[c].key) then
+          forget(cam[c].key);
+        endif;
+        free_cam(c);
+      endif;
     endif;
   end;
 end;
@@ -333,9 +370,11 @@ begin
   for v : Value do
     lookups[l].seen[v] := false;
   end;
+  -- A lookup that does not see an insert keeps it in the CAM until the
+  -- lookup has answered, so that its learn check still finds the key.
   for c : CamId do
     if cam[c].state != CAM_FREE then
-      cam[c].missed[l] := false;
+      cam[c].missed[l] := !cam_matches(c);
     endif;
   end;
 end;
@@ -375,6 +414,7 @@ ruleset l : LookupId do
       elsif lookups[l].learn then
         for w : Way do
           lookups[l].free[w] := !table[w].valid;
+          lookups[l].filled[w] := false;
         end;
       endif;
     endif;
@@ -410,6 +450,7 @@ ruleset l : LookupId do
       if lookups[l].learn & !key_queued(k) & !key_in_cam(k) & queue_count < QUEUE_DEPTH then
         queue[queue_count].key := k;
         queue[queue_count].mask := lookups[l].free;
+        queue[queue_count].filled := lookups[l].filled;
         queue[queue_count].cancelled := false;
         queue_count := queue_count + 1;
       endif;
@@ -449,8 +490,10 @@ ruleset c : CamId do
     for l : LookupId do
       cam[c].missed[l] := lookups[l].stage != LOOKUP_IDLE;
     end;
-    reference[k].present := true;
-    reference[k].value := LEARNED_VALUE;
+    if ANSWER_FROM_ALLOCATION then
+      reference[k].present := true;
+      reference[k].value := LEARNED_VALUE;
+    endif;
     pop_queue();
     observe();
   end;
@@ -459,13 +502,15 @@ ruleset c : CamId do
     LEARNING & cam[c].state = CAM_CLAIM & forall w : Way do !cam[c].mask[w] end
   ==>
   begin
-    forget(cam[c].key);
+    assert !reference[cam[c].key].present "an insert that lookups may have seen failed as bucket full";
     free_cam(c);
     observe();
   end;
 
+  -- The write waits for the lookups that probed before the insert held its
+  -- slot, as the hardware does, so that a written insert leaves at once.
   rule "insert writes its slot"
-    LEARNING & cam[c].state = CAM_VERIFIED
+    LEARNING & cam[c].state = CAM_VERIFIED & forall l : LookupId do !cam[c].missed[l] end
   ==>
   var w : Way;
   begin
@@ -492,6 +537,27 @@ ruleset c : CamId do
 end;
 
 ruleset c : CamId; w : Way do
+  rule "insert takes a way known empty as it moves into the CAM"
+    LEARNING & !ANSWER_FROM_ALLOCATION & queue_count > 0 & !queue[0].cancelled & cam[c].state = CAM_FREE
+    & queue[0].mask[w] & !queue[0].filled[w] & !reserved_by_other(w, c)
+  ==>
+  var k : Key;
+  begin
+    k := queue[0].key;
+    assert !reference[k].present "an insert entered the CAM for a key that is already present";
+    assert !table[w].valid "an insert took a slot that is not empty";
+    cam[c].key := k;
+    cam[c].mask := queue[0].mask;
+    cam[c].dirty := false;
+    cam[c].cancelled := false;
+    for l : LookupId do
+      cam[c].missed[l] := lookups[l].stage != LOOKUP_IDLE;
+    end;
+    hold_slot(c, w);
+    pop_queue();
+    observe();
+  end;
+
   rule "insert claims a way and reads it"
     LEARNING & cam[c].state = CAM_CLAIM & cam[c].mask[w] & !reserved_by_other(w, c)
   ==>
@@ -521,10 +587,11 @@ ruleset c : CamId; w : Way do
       cam[c].state := CAM_CLAIM;
       undefine cam[c].way;
     else
-      cam[c].state := CAM_VERIFIED;
+      hold_slot(c, w);
     endif;
     undefine verify_message[w];
     verify_message[w].valid := false;
+    observe();
   end;
 end;
 

@@ -40,6 +40,7 @@ const
   EXCLUSIVE_COALESCE : false;
   HOLD_FROM_NEXT : false;
   SAME_CYCLE_LATE : false;
+  ANSWER_FROM_ALLOCATION : false;
 
   -- scenarios for the bound on inserts and for a line-rate stream of one key
   INSERT_WAIT_CHECK : false;
@@ -104,13 +105,18 @@ type
     hit_way : Way;
     hit_value : Value;
     free : WayMask;
+    filled : WayMask;
     missed : array [CamId] of boolean;
     entry_deleted : boolean;
   end;
 
+  -- filled: slots filled since the lookup's bank read; fresh: queued into
+  -- an empty queue, the only entries whose filled ways the hardware tracks
   QueueEntry : record
     key : Key;
     mask : WayMask;
+    filled : WayMask;
+    fresh : boolean;
     cancelled : boolean;
   end;
 
@@ -195,7 +201,10 @@ begin
   if cam[c].state = CAM_WRITTEN then
     return CAM_MATCH_UNTIL_FREE;
   endif;
-  return true;
+  if cam[c].state = CAM_VERIFIED then
+    return true;
+  endif;
+  return ANSWER_FROM_ALLOCATION;
 end;
 
 function reserved_by_other(w : Way; c : CamId) : boolean;
@@ -322,6 +331,17 @@ begin
   end;
 end;
 
+-- From here on lookups see the insert, which holds a slot known to be empty.
+procedure hold_slot(c : CamId; w : Way);
+begin
+  cam[c].state := CAM_VERIFIED;
+  cam[c].way := w;
+  if !ANSWER_FROM_ALLOCATION then
+    reference[cam[c].key].present := true;
+    reference[cam[c].key].value := LEARNED_VALUE;
+  endif;
+end;
+
 procedure clear_candidate();
 begin
   undefine candidate;
@@ -384,18 +404,37 @@ begin
     hit_read[w] := HIT_OLD_SET;
   endif;
   cancel_candidate(w);
+  -- Only a CPU write reaches a held slot. It overwrites the pending key,
+  -- and the insert is dropped.
   for c : CamId do
     if cam[c].state = CAM_READING & cam[c].way = w then
       cam[c].dirty := true;
     elsif cam[c].state = CAM_VERIFIED & cam[c].way = w then
-      cam[c].state := CAM_CLAIM;
-      undefine cam[c].way;
-      undefine cam[c].full;
+      if ANSWER_FROM_ALLOCATION then
+        cam[c].state := CAM_CLAIM;
+        undefine cam[c].way;
+        undefine cam[c].full;
+      else
+        if !(table[w].valid & table[w].key = cam[c].key) then
+          forget(cam[c].key);
+        endif;
+        free_cam(c);
+      endif;
     endif;
   end;
   for s : Stage do
     if pipe[s].kind = STAGE_KEY & (s > L1B | (s = L1B & !EXCLUSIVE_COALESCE)) then
       pipe[s].written := true;
+    endif;
+    if pipe[s].kind = STAGE_KEY & s >= L1B then
+      if !pipe[s].table_hit then
+        pipe[s].filled[w] := pipe[s].filled[w] | table[w].valid;
+      endif;
+    endif;
+  end;
+  for i : QueueIndex do
+    if i < queue_count then
+      queue[i].filled[w] := queue[i].filled[w] | table[w].valid;
     endif;
   end;
 end;
@@ -437,6 +476,13 @@ var k : Key;
 begin
   k := pipe[L1].key;
   pipe[L1].cam_hit := exists c : CamId do cam_matches(c) & cam[c].key = k end;
+  -- A lookup that does not see an insert keeps it in the CAM until L6, so
+  -- that its learn check still finds the key.
+  for c : CamId do
+    if cam[c].state != CAM_FREE & !cam_matches(c) then
+      pipe[L1].missed[c] := true;
+    endif;
+  end;
   pipe[L1].probe_reference := reference[k];
 end;
 
@@ -456,6 +502,7 @@ begin
       pipe[L1B].hit_value := pipe[source].hit_value;
     else
       pipe[L1B].free := pipe[source].free;
+      pipe[L1B].filled := pipe[source].filled;
     endif;
   else
     pipe[L1B].reads := true;
@@ -472,6 +519,7 @@ begin
     if !pipe[L1B].table_hit then
       for w : Way do
         pipe[L1B].free[w] := !table[w].valid;
+        pipe[L1B].filled[w] := false;
       end;
     endif;
   endif;
@@ -520,6 +568,8 @@ begin
   elsif !pipe[L6].table_hit & !pipe[L6].cam_hit & pipe[L6].learn & !key_queued(k) & !key_in_cam(k) & queue_count < QUEUE_DEPTH then
     queue[queue_count].key := k;
     queue[queue_count].mask := pipe[L6].free;
+    queue[queue_count].filled := pipe[L6].filled;
+    queue[queue_count].fresh := queue_count = 0;
     queue[queue_count].cancelled := false;
     queue_count := queue_count + 1;
   endif;
@@ -542,7 +592,7 @@ begin
           cam[c].mask[cam[c].way] := false;
           cam[c].state := CAM_CLAIM;
         else
-          cam[c].state := CAM_VERIFIED;
+          hold_slot(c, cam[c].way);
         endif;
         undefine cam[c].latency;
         undefine cam[c].dirty;
@@ -814,7 +864,10 @@ begin
   else
     writer := CAM_DEPTH;
     for d : CamId do
-      if writer = CAM_DEPTH & cam[d].state = CAM_VERIFIED then
+      -- The write waits until the lookups that probed before the insert
+      -- held its slot have passed L4, as the hardware's does.
+      if writer = CAM_DEPTH & cam[d].state = CAM_VERIFIED
+         & !exists s : Stage do s < L5 & pipe[s].kind = STAGE_KEY & pipe[s].missed[d] end then
         if cam[d].way != read_way then
           writer := d;
         endif;
@@ -845,7 +898,9 @@ begin
     queue[queue_count].key := KEY_FOREIGN;
     for x : Way do
       queue[queue_count].mask[x] := !table[x].valid;
+      queue[queue_count].filled[x] := false;
     end;
+    queue[queue_count].fresh := queue_count = 0;
     queue[queue_count].cancelled := false;
     queue_count := queue_count + 1;
   endif;
@@ -894,7 +949,7 @@ begin
     endif;
     if cam[d].state = CAM_CLAIM then
       if forall x : Way do !cam[d].mask[x] end then
-        forget(cam[d].key);
+        assert !reference[cam[d].key].present "an insert that lookups may have seen failed as bucket full";
         free_cam(d);
       endif;
     endif;
@@ -923,8 +978,21 @@ begin
             pipe[s].missed[c] := true;
           endif;
         end;
-        reference[queue[0].key].present := true;
-        reference[queue[0].key].value := LEARNED_VALUE;
+        -- A fresh insert takes a way that has not filled since its lookup
+        -- read it empty at once, the claimed way first when both qualify.
+        if ANSWER_FROM_ALLOCATION then
+          reference[queue[0].key].present := true;
+          reference[queue[0].key].value := LEARNED_VALUE;
+        elsif queue[0].fresh then
+          w := claim_way;
+          if !queue[0].mask[w] | queue[0].filled[w] | reserved_by_other(w, c) then
+            w := (claim_way + 1) % WAY_COUNT;
+          endif;
+          if queue[0].mask[w] & !queue[0].filled[w] & !reserved_by_other(w, c) then
+            assert !table[w].valid "an insert took a slot that is not empty";
+            hold_slot(c, w);
+          endif;
+        endif;
         pop_queue();
       endif;
     endif;

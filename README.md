@@ -20,6 +20,9 @@ to the east pins over the grey standard cells.
 
 ## Targets and results
 
+The table gives the figures of release 1.2, the signed-off release. Release
+1.3's RTL changes some of them, as its section below shows.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `bench` and `goals` |
@@ -74,10 +77,10 @@ and half-load figures (runs/power_02.rst, Repeat from an empty checkout).
 
 The locked `cells = 48000` is the requirement's estimate. Sign-off's size
 check accepts up to 1.5 times it, 72,000 synthesized cells with buffers and
-ties aside. Release 1.2's netlist has 52,754 such cells (`signoff run --only
-size` on the synthesis of commit f9d8a02 with these limits). The planned size
-is 52,774 logic cells as flow/synth.tcl counts them, with the cells by unit in
-doc/plan.rst, Size. Release 1.3's spare cells are added at placement and
+ties aside. Release 1.2's netlist has 52,754 such cells and release 1.3's RTL
+54,897 (`signoff run --only size` on the synthesis of commits f9d8a02 and
+db1ebe7). The planned size is what the release synthesizes to, with the cells
+by unit in doc/plan.rst, Size. The spare cells are added at placement and
 counted apart.
 
 CI judges the four bench goals and the two outline goals on every landing:
@@ -87,20 +90,54 @@ database (`-D layout=place`), which gives the die's area and aspect.
 
 ## Release 1.3 (in progress)
 
-Release 1.3 puts spare cells into the base layers, so that a functional
-change after tape-out costs metal masks only, and keeps the function of
-release 1.2 (commit 79890e1, the release before): the RTL, the constraints
-and the testbench are unchanged. The spare cells, the metal-only procedure
-and the worked patch of revision 1.3.1 (a learn switch for each table type)
-are in doc/plan.rst, Engineering changes, and the spare cell map is
-scripts/hearne_fdb.spares.csv (`make spare-map`).
+Release 1.3 mends four faults of release 1.2's RTL (commit 79890e1, the
+release before) and puts spare cells into the base layers, so that a
+functional change after tape-out costs metal masks only. It is not signed
+off yet, and the targets table above still gives release 1.2's figures.
 
-Release 1.3 is not signed off yet. Its run, route_14 (`make signoff` with
-`RECORD=1` from an empty clone of dc56f96), had passed the detailed route and
-was in the ECO stage at commit time (runs/route_14.rst). The targets table
-above still gives release 1.2's figures.
+The four faults broke rules of the requirements and the Interface, and each
+is shown by a part of the bench run `fault_cases` that fails on release
+1.2's RTL and passes on release 1.3's (doc/testplan.rst; rows R25 to R31 of
+doc/design_review.rst):
 
-| | release 1.2 (route_12) | release 1.3 so far (route_14) |
+| fault of release 1.2 | mend |
+|---|---|
+| With seven or more keys repeating on one bank, each retained lookup was replaced just before its key returned, so a CPU read of that bank timed out and the sweeper skipped (R25) | the retained lookup is kept while its key comes back (doc/plan.rst, rule 7) |
+| A key answered as a hit from the pending inserts could then fail as bucket full and miss (R28) | a pending insert is seen only once it holds a slot known to be empty; a learn queued into an empty queue takes such a slot as it leaves the queue, so the learn latency stays within 16 cycles (rules 1 to 3) |
+| A CAM entry in its claim cycle could act on another insert's verify data, compared with its previous slot id (R29) | every registered compare with an entry field is made only in a state in which the field is loaded |
+| A reset pin falling in a cycle with `aclken` low left the AXI port taking a transfer after the logic behind it had entered the reset (R26) | a second synchronizer of each pin, loading at AXI edges, holds the port's ready and valid outputs low |
+
+| RTL figure | release 1.2 | release 1.3 (db1ebe7) |
+|---|---|---|
+| synthesized cells (flow/synth.tcl) | 57,152, 52,774 logic | 59,524, 54,917 logic |
+| sign-off size check (at most 72,000) | 52,754 | 54,897 |
+| bench runs | 11 of 11 | 12 of 12 |
+| insert interval, `+test=workload +seed=1` | 2.37 cycles | 3.08 cycles (limit 4) |
+| line and branch coverage, own bench | 99.4% and 97.5% | 99.5% and 98.1% |
+| mutants, with the gate benches | 30 of 30, 16 of 20 | 30 of 30, 15 of 20 |
+
+The RTL figures come from `signoff run --only lock,design,bench,coverage,mutants`
+and `--only size` on commit db1ebe7. The new control survivor 101 is the
+clearing of the retained lookup's use flag when a new wait starts; the other
+survivors are release 1.2's 92, 94, 99 and 101 (now 102), doc/testplan.rst.
+
+The layout run of release 1.3, route_15, is `make signoff` with `RECORD=1`
+from an empty clone of db1ebe7 with an empty `build/` and `HOME`, on 15
+cores. Placement in a scratch clone of the same commit read -4.6 ps setup
+at SS (release 1.2: -10.3 ps). The run had not reached its detailed route
+when this was written, so release 1.3 has no routed figures yet.
+
+The spare cells, the metal-only procedure and the worked patch of revision
+1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
+changes, and the spare cell map is scripts/hearne_fdb.spares.csv
+(`make spare-map`). The reach script (scripts/check_spare_reach.py, `make
+check-spares`) runs in CI on the placed database and in `make signoff` on the
+final one. On release 1.2's placement, which has no spares, it fails with `no
+spare cell found` and 29 other failures. route_14 was the first run with
+spares on release 1.2's RTL, and it was stopped in its ECO stage
+(runs/route_14.rst):
+
+| | release 1.2 (route_12) | route_14, spares on release 1.2's RTL |
 |---|---|---|
 | spare cells | none | 871 spares and 126 ties in 25 clusters, 117.5 um2 (1.2% of the standard-cell area after placement) |
 | spare flops on the tree and chains | | 100; 9,917 flops on chains against 9,817 |
@@ -110,26 +147,21 @@ above still gives release 1.2's figures.
 | setup on the routed extraction, before and after the ECO's repair | -8.5 and -1.4 ps (route_13) | -9.7 and +2.4 ps |
 | detailed route | 0 markers, 3,350 s (route_13) | 0 markers, 9,200 s |
 
-The reach script (scripts/check_spare_reach.py, `make check-spares`) runs in
-CI on the placed database and in `make signoff` on the final one. On release
-1.2's placement, which has no spares, it fails with `no spare cell found` and
-29 other failures. The layout check of `make signoff` now also holds every
-spare of the placed database to the final one.
-
 The flow also times `ts_clk` hold at the fast corner alone before GDS
 (`make ts-hold`, flow/ts_hold.tcl). Its two-corner sessions read that hold
 about 200 ps short. On release 1.2's global route the one-corner check
 gives a worst of +44.0 ps in both modes, and the `ts_trim` to `sensor_trim`
-path that the two-corner session read at -46.6 ps has +173.5 ps. The stage came in
-after route_14 started, so route_14's own `make signoff` does not run it.
+path that the two-corner session read at -46.6 ps has +173.5 ps.
 
 The routing of a metal-only change was tried on route_14's routed database
-(runs/metal_01.rst): a spare buffer put into a net and a swap of like pins
-routed among the held wires of 69,406 other nets in 3 min 45 s and 3.8 GB,
-every held net kept its wiring, and sign-off's `frozen` check of a scratch
-configuration passed 6 of 6 items (0 cells added, removed, resized or
-moved; 5 nets rerouted). The router's checker found two new corner spacing
-markers beside held wires, so the method is not yet clean.
+at commit ab8b6e8 (runs/metal_01.rst), with scripts/metal_eco.sh,
+metal_patch.tcl, metal_route.tcl, metal_splice.py and metal_check.tcl, which
+stay outside the build and CI: a spare buffer put into a net and a swap of
+like pins routed among the held wires of 69,406 other nets in 3 min 45 s and
+3.8 GB, every held net kept its wiring, and sign-off's `frozen` check of a
+scratch configuration passed 6 of 6 items (0 cells added, removed, resized
+or moved; 5 nets rerouted). The router's checker found two new corner
+spacing markers beside held wires, so the method is not yet clean.
 
 ## Release 1.2
 
