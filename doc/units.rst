@@ -827,8 +827,9 @@ it, which reaches back to the writes granted in its lookup's L1 cycle, and
 after that with every write on ``tw_q``. Insert writes and CPU writes of a
 valid entry count as filling the slot. Deletes and CPU writes of an invalid
 entry leave it empty. While such a head is loaded, ``head_mask`` leaves out
-its filled ways and ``head_exact`` gives the others, which are empty now.
-``head_exact`` is zero for every other head. By the pipeline count (push one
+its filled ways and ``head_exact`` gives the others, which are empty now,
+from the second cycle after ``head_index`` has loaded. ``head_exact`` is
+zero for every other head. By the pipeline count (push one
 cycle after L6, memory write, read-ahead, head, allocation) a lookup
 presented 12 cycles after the learn-flagged one finds the insert holding its
 slot when the queue is empty, within the 16 of Interface, Latency seen at
@@ -854,12 +855,12 @@ signal                 width           from      meaning
 ``reclaim_load``       1               engine    it enters the claim slot
 ``slot_entry``         ``CAM_AW``      engine    the claim slot's entry
 ``slot_index``         8 x 9           engine    bucket indices that the slot
-                                                 holds in the next cycle, or
-                                                 ``head_index`` while the head
-                                                 may take a slot at once
+                                                 holds in the next cycle
 ``slot_conflict``      8               CAM       ways whose slot at those
                                                  indices another entry has
                                                  reserved
+``head_conflict``      8               CAM       the same for the queue
+                                                 head's ``head_index``
 ``claim_done``         1               engine    the slot's verify read was
                                                  granted in the previous cycle
 ``claim_id``           12              engine    the slot it reserves
@@ -892,16 +893,18 @@ Lookups see an insert only in state WRITE, when it holds a slot known to be
 empty, and from then until its entry is freed. The duplicate filter
 (``cam_l6_match``) sees every entry that is not free, from its allocation
 on, since the queue releases the signature then. When ``free_valid`` is high
-and ``head_exact`` is not zero, the engine puts ``head_index`` on
-``slot_index``, and the least-loaded way of ``head_exact`` that is neither
-in ``slot_conflict`` nor being claimed in that cycle becomes the slot of the
-head. If there is one, the engine raises ``alloc_exact`` with the head's
-allocation and the entry goes straight to WRITE with ``entry_id`` loaded
-from ``alloc_id``. Otherwise the head enters as any other. The claim slot
-makes no claim in that cycle, so that the two never take the same slot, and
-none in the next, since its registered conflicts belong to the head's
-buckets. An insert that claims through the slot is seen once its verify read
-has found the slot empty.
+and ``head_exact`` is not zero, the least-loaded way of ``head_exact`` that
+no entry holds becomes the slot of the head. The CAM compares its
+reservations with ``head_index`` (``head_conflict``) and the engine registers
+that compare with the claim of the same cycle added, so the decision starts
+from flops. A reservation released in between keeps its way out for one
+cycle only. If a way is left, the engine raises ``alloc_exact`` with the
+head's allocation and the entry goes straight to WRITE with ``entry_id``
+loaded from ``alloc_id``. Otherwise the head enters as any other. The claim
+slot makes no claim in a cycle with ``alloc_exact``, so that the two never
+take the same slot, and its own registered conflicts add the allocation of
+that cycle. An insert that claims through the slot is seen once its verify
+read has found the slot empty.
 
 An entry is offered for its write from the fourth cycle in WRITE on. The
 write is granted a cycle later at the earliest and the entry is freed two
