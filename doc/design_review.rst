@@ -391,4 +391,5 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
      - medium
      - The CPU write overwrites the pending key as it would overwrite the
        entry (Interface, Where requests meet), and the insert is dropped.
-     - The message model's learning part.
+     - ``fault_cases`` part 4, a valid and an invalid CPU write at 29
+       offsets around a learn; the message model's learning part.

@@ -241,6 +241,9 @@ Runs
        sixteen keys repeat on the banks of two idle entries around the second
        visit to their words. CNT_SWEEP_SKIP must stay 0, CNT_AGED must count
        both entries, and lookups of them must then miss.
+       Last, a group of six keys on bank 0 of way 7 holds a read, stops, and
+       is looked up once more 200 cycles later. A second group of six then
+       repeats on that bank while the CPU reads the same slot twice (below).
      - R13, Bounds on background work
    * - ``fault_cases``, part 2, reset phase
      - ``rst_n`` alone and ``aresetn`` alone, each falling once in a cycle
@@ -350,6 +353,20 @@ That adds 16 + P cycles, and the B response may wait one more cycle for an
 ``aclken`` edge, so the bound is 16 + 16 + P + 1 = 33 + P cycles (38 for five
 keys, 49 for sixteen). The same help keeps a sweeper candidate in that bank
 well inside the 64 cycles after which it would be skipped.
+
+The last case of part 1 checks when the retained lookup is replaced. The key
+retained for the first group's read comes back once, more than 200 cycles
+after its previous lookup, so its last interval is over 128 cycles and it
+never turns stale. The first read beside the second group starts a new wait,
+but that key has come back since the previous wait started, so the read may
+end with SLVERR after CPU_TIMEOUT. If it ends with OKAY it must return the
+entry, and CNT_CPU_TIMEOUT must agree with its response. No lookup of the key
+comes after that wait starts, so the second read's wait must replace the
+retained lookup. That read must end with OKAY within 33 + 6 = 39 cycles and
+return the entry. A block that kept the old lookup until its key came back
+would time out again here. The reads of the groups above rest on the other
+rule, since the key retained before each of them stopped after a short period
+and has turned stale by then.
 
 A crowd in part 3 of ``fault_cases`` is built from the H3 hash, which is
 linear in the key. By Gaussian elimination over the 48 rows of index bits 5 to
@@ -563,16 +580,19 @@ states a rule of the Interface. Two survivors of release 1.1 were answered
 by a proof instead, and two stay open because no rule of the Interface tells
 them from the RTL.
 
-The clock gates of release 1.2 changed the draw. With the released bench
-and the two extra benches (Clock gate bench, Gated register groups),
-``signoff run --only design,bench,coverage,mutants`` catches all 30 mutants
-drawn over all modules and 16 of the 20 in control logic, against bars of
-26 and 14. The released bench alone, which is what binds at a release,
-catches 28 and 15. The survivors are 92, 94, 99 and 101 of this draw. 94 and
-99 are the open survivors 93 and 100 of release 1.1, and 101 is its 102.
-92 is new and changes no port behaviour (Gated register groups).
+The draw follows the RTL. With the bench and the two extra benches (Clock
+gate bench, Gated register groups), ``signoff run --only
+design,bench,coverage,mutants`` on release 1.3's RTL catches all 30 mutants
+drawn over all modules and 16 of the 20 in control logic, against bars of 26
+and 14. The bench alone, which is what binds at a release, catches 28 and 16.
+The survivors are 92, 94, 99 and 102 of this draw. 94 and 99 are the open
+survivors 93 and 100 of release 1.1, and 102 is release 1.1's 102 and
+release 1.2's 101. 92 changes no port behaviour (Gated register groups).
+Mutant 101 of this draw, which keeps the retained lookup's use flag at the
+start of a wait, is caught by the stream-switch case of ``fault_cases``
+part 1.
 
-Survivor 101 is proved on the gated RTL by ``hit_stale_init.sh``, which now
+Survivor 102 is proved on the gated RTL by ``hit_stale_init.sh``, which now
 models each clock gate as an enable of the flops behind it (Proofs, below).
 Survivor 92 is proved by ``hit_stale_lost_reset.sh``, whose observer
 states the argument of Gated register groups as lemmas that are proved with
@@ -872,8 +892,8 @@ reason given there.
 Buffer write during the initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``tests/mutants/hit_stale_init.sh`` answers survivor 101 (102 in release
-1.1's draw) on ``hearne_fdb``. The change lets ``buffer_write`` rise in a
+``tests/mutants/hit_stale_init.sh`` answers survivor 102 (102 in release
+1.1's draw, 101 in release 1.2's) on ``hearne_fdb``. The change lets ``buffer_write`` rise in a
 cycle with ``init_write`` high, so the two designs can part only after a
 cycle in which ``init_write`` and the rest of the buffer-write condition are
 both true. We prove with the observer in

@@ -43,3 +43,5 @@ route_14p,2026-12-23,place (spares),-10.4,-25.7,9.0,,,9476.4
 route_14c,2026-12-23,cts (spares),-15.8,-15.8,-21.0,,,10079.4
 route_14g,2026-12-23,groute (spares),-14.7,-81.5,-46.4,0,,
 route_14,2026-12-24,route (spares),,,,0,0,
+route_15x,2026-12-24,place (c577bad first CAM form),-293.5,-118360.9,,,,
+place_31,2026-12-24,place (db1ebe7 scratch clone),-4.6,-4.6,6.6,,,9719.2

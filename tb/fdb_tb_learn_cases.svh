@@ -497,4 +497,267 @@
         attempts += 2;
       end
     $display("claim against verify data: %0d of %0d attempts failed", failures, attempts);
+
+    check_cpu_write_over_learn();
+  endtask
+
+  // CPU write over a learned key
+  // One key has a single empty bucket, and the CPU writes another key's
+  // entry there, valid and then invalid, at TBL_CMD handshakes from a few
+  // cycles before the key's learn to well after the key hits. Every lookup
+  // of the key is recorded here rather than in the model, since a hit may
+  // turn into a miss once the write can have been granted.
+  localparam int OVERWRITE_FIRST = -4;
+  localparam int OVERWRITE_LAST = 24;
+
+  bit          overwrite_watching = 1'b0;
+  logic [63:0] overwrite_key;
+  logic [63:0] overwrite_other;
+  logic [11:0] overwrite_slot;
+  longint      overwrite_issued[$];
+  bit          overwrite_hit[$];
+  logic [23:0] overwrite_result[$];
+  longint      overwrite_lag;
+  bit          overwrite_parity;
+  longint      overwrite_inserts;
+  longint      overwrite_full;
+
+  always @(posedge clk)
+    if (overwrite_watching && rsp_valid && tagged_key[rsp_tag] == overwrite_key) begin
+      overwrite_issued.push_back(tagged_issued[rsp_tag]);
+      overwrite_hit.push_back(rsp_hit);
+      overwrite_result.push_back(rsp_result);
+    end
+
+  // TBL_INDEX and TBL_KEY_* stay on the slot and the other key throughout
+  task automatic empty_overwrite_slot();
+    logic [1:0] response;
+    reg_write(REG_TBL_RESULT, 32'd0);
+    table_command(CMD_WRITE, response);
+    if (response !== AXI_OKAY)
+      fail($sformatf("emptying slot %h answered %0d", overwrite_slot, response));
+  endtask
+
+  // Outcome letters: F bucket full, D pending insert dropped by the write,
+  // O inserted and then overwritten, K inserted after the write
+  task automatic overwrite_attempt(input bit valid_write, input int offset, output string outcome);
+    longint       command_at;
+    longint       learn_at;
+    longint       last_at;
+    longint       handshake;
+    longint       answered;
+    longint       first_hit;
+    longint       lost_at;
+    longint       inserts;
+    longint       full;
+    longint       value;
+    logic [1:0]   response;
+    int           expected;
+    int           wrong;
+    longint       at;
+    string        problem;
+    bit           present;
+    bit           early_hit;
+    string        label;
+    table_entry_t entry;
+
+    label = $sformatf("CPU write %0d cycles after the learn", offset);
+    label = valid_write ? {"valid ", label} : {"invalid ", label};
+    if (valid_write)
+      reg_write(REG_TBL_RESULT, {8'd1, source_of(overwrite_other)});
+
+    // The handshake comes in a fixed AXI phase, so the learn moves instead
+    command_at = cycle + 4 + (offset > 0 ? offset : 0);
+    if (command_at[0] != overwrite_parity)
+      command_at++;
+    learn_at = command_at + overwrite_lag - offset;
+    last_at = learn_at + 20;
+    if (last_at < command_at + overwrite_lag + 14)
+      last_at = command_at + overwrite_lag + 14;
+    overwrite_issued.delete();
+    overwrite_hit.delete();
+    overwrite_result.delete();
+    schedule_lookup(learn_at, overwrite_key, 1'b1, 1'b0);
+    for (longint t = learn_at + 1; t <= last_at; t++)
+      schedule_lookup(t, overwrite_key, 1'b0, 1'b0);
+    table_command_at(command_at, CMD_WRITE, response);
+    handshake = command_start_cycle;
+    answered = command_end_cycle;
+    if (response !== AXI_OKAY)
+      fail($sformatf("%s: answered %0d", label, response));
+    if (handshake - learn_at != offset)
+      fail($sformatf("%s: TBL_CMD handshake came %0d cycles after the learn", label, handshake - learn_at));
+
+    // One more lookup once learning is idle, then the slot and the counters
+    wait_until(last_at);
+    wait_learning_idle();
+    send_lookup(overwrite_key, 1'b0, 1'b0);
+    table_read(overwrite_slot, entry, 1'b0);
+    present = entry.valid && entry.key == overwrite_key;
+    counter_read(REG_CNT_INSERTS, value);
+    inserts = value - overwrite_inserts;
+    overwrite_inserts = value;
+    counter_read(REG_CNT_BUCKET_FULL, value);
+    full = value - overwrite_full;
+    overwrite_full = value;
+    expected = int'(last_at - learn_at) + 2;
+    for (int waited = 0; waited < 20 && overwrite_issued.size() < expected; waited++)
+      @(posedge clk);
+
+    // Hits carry the learned result. A miss after a hit needs the write
+    // granted, so after the handshake, and lasts. A hit that was answered
+    // by the handshake means that the insert held the slot before the
+    // grant, so the key must be gone from the B response on.
+    first_hit = -1;
+    lost_at = -1;
+    early_hit = 1'b0;
+    wrong = 0;
+    foreach (overwrite_issued[i]) begin
+      at = overwrite_issued[i] - learn_at;
+      problem = "";
+      if (overwrite_hit[i]) begin
+        if (overwrite_result[i] !== source_of(overwrite_key))
+          problem = $sformatf("hit with result %h, learned %h", overwrite_result[i], source_of(overwrite_key));
+        else if (lost_at >= 0)
+          problem = $sformatf("hit after the miss of cycle %0d", lost_at - learn_at);
+        else if (valid_write && overwrite_issued[i] >= answered)
+          problem = $sformatf("hit at or after the B response in cycle %0d", answered - learn_at);
+        else if (early_hit && overwrite_issued[i] >= answered)
+          problem = $sformatf("hit at or after the B response in cycle %0d, with a hit answered before the handshake",
+                              answered - learn_at);
+        if (first_hit < 0)
+          first_hit = overwrite_issued[i];
+        if (overwrite_issued[i] + LOOKUP_LATENCY <= handshake)
+          early_hit = 1'b1;
+      end else if (first_hit >= 0 && lost_at < 0) begin
+        lost_at = overwrite_issued[i];
+        if (lost_at <= handshake)
+          problem = $sformatf("missed after the hit of cycle %0d, before the write could be granted",
+                              first_hit - learn_at);
+      end else if (overwrite_issued[i] >= learn_at + 16 && overwrite_issued[i] < handshake) begin
+        problem = "missed 16 or more cycles after the learn, before the TBL_CMD handshake";
+      end
+      if (problem != "") begin
+        if (wrong == 0)
+          fail($sformatf("%s: lookup of cycle %0d %s", label, at, problem));
+        wrong++;
+      end
+    end
+    if (wrong > 1)
+      note($sformatf("%s: %0d lookups of the key broke these rules", label, wrong));
+    if (overwrite_issued.size() != expected)
+      fail($sformatf("%s: %0d lookups of the key answered, %0d presented", label, overwrite_issued.size(),
+                     expected));
+    else if (overwrite_hit[$] && !present)
+      fail($sformatf("%s: the last lookup hit, but slot %h does not hold the key", label, overwrite_slot));
+    else if (!overwrite_hit[$] && present)
+      fail($sformatf("%s: the last lookup missed, but slot %h holds the key", label, overwrite_slot));
+
+    // The slot holds the CPU's valid entry, or the key or nothing after an
+    // invalid write
+    if (valid_write && (!entry.valid || entry.key !== overwrite_other || entry.result !== source_of(overwrite_other)))
+      fail($sformatf("%s: slot %h holds key %h, result %h, valid %0d, not the CPU's entry", label,
+                     overwrite_slot, entry.key, entry.result, entry.valid));
+    else if (!valid_write && entry.valid && (!present || entry.result !== source_of(overwrite_key)))
+      fail($sformatf("%s: slot %h holds key %h with result %h after an invalid write", label, overwrite_slot,
+                     entry.key, entry.result));
+    if (present && early_hit)
+      fail($sformatf("%s: the key is in slot %h, though a hit was answered before the TBL_CMD handshake", label,
+                     overwrite_slot));
+    if (full != 0 && early_hit)
+      fail($sformatf("%s: the insert failed as bucket full, though a hit was answered before the TBL_CMD handshake",
+                     label));
+
+    // An overwritten pending insert counts in neither counter
+    if (inserts + full > 1 || (present && inserts != 1))
+      fail($sformatf("%s: %0d inserts and %0d bucket full for one learn, and %0d copies of the key in slot %h",
+                     label, inserts, full, present, overwrite_slot));
+
+    if (present)
+      outcome = "K";
+    else if (full != 0)
+      outcome = "F";
+    else if (inserts != 0)
+      outcome = "O";
+    else
+      outcome = "D";
+    if (entry.valid)
+      empty_overwrite_slot();
+    model_gone(overwrite_key);
+    model_gone(overwrite_other);
+  endtask
+
+  task automatic check_cpu_write_over_learn();
+    longint queued;
+    longint value;
+    int     copies;
+    int     way_found;
+    string  outcome;
+    string  outcomes[2];
+    string  valid_outcomes[int];
+    bit     seen[string];
+    string  kind_name;
+    longint start;
+    logic [1:0] response;
+
+    watchdog_cycles = cycle + 12000;
+    claim_key(5, overwrite_key);
+    overwrite_slot = slot_of(overwrite_key, 5);
+    overwrite_other = key_for_bucket(5, overwrite_slot[8:0]);
+    overwrite_watching = 1'b1;
+
+    for (int kind = 1; kind >= 0; kind--) begin
+      // The first write sets the AXI phase of every later one
+      preload_entry(overwrite_slot, overwrite_other, 24'd0, 1'b0, 1'b0);
+      counter_read(REG_CNT_LEARN_QUEUED, queued);
+      counter_read(REG_CNT_INSERTS, overwrite_inserts);
+      counter_read(REG_CNT_BUCKET_FULL, overwrite_full);
+      start = cycle + 4;
+      overwrite_parity = start[0];
+      table_command_at(start, CMD_WRITE, response);
+      overwrite_lag = command_start_cycle - start;
+
+      // Up to its grant a write acts alike whatever it holds, so an invalid
+      // write must drop (D) or overwrite (O) the insert wherever the valid
+      // one did. Where the valid write came first (F), the insert may read
+      // the slot again and stay (K).
+      outcomes[kind] = "";
+      for (int offset = OVERWRITE_FIRST; offset <= OVERWRITE_LAST; offset++) begin
+        overwrite_attempt(kind == 1, offset, outcome);
+        outcomes[kind] = {outcomes[kind], outcome};
+        if (kind == 1)
+          valid_outcomes[offset] = outcome;
+        else if (valid_outcomes[offset] != outcome && !(valid_outcomes[offset] == "F" && outcome == "K"))
+          fail($sformatf("invalid CPU write %0d cycles after the learn: outcome %s, but %s for a valid write", offset,
+                         outcome, valid_outcomes[offset]));
+      end
+
+      // Every learn queued
+      counter_read(REG_CNT_LEARN_QUEUED, value);
+      if (value - queued != OVERWRITE_LAST - OVERWRITE_FIRST + 1)
+        fail($sformatf("CNT_LEARN_QUEUED counted %0d of %0d learns", value - queued,
+                       OVERWRITE_LAST - OVERWRITE_FIRST + 1));
+      if (kind == 1)
+        kind_name = "Valid";
+      else
+        kind_name = "Invalid";
+      $display("%s CPU writes over a learn, TBL_CMD %0d to %0d cycles after it: %s", kind_name,
+               OVERWRITE_FIRST, OVERWRITE_LAST, outcomes[kind]);
+    end
+    overwrite_watching = 1'b0;
+
+    // The emptying writes leave no copy of the key. A stray copy in one of
+    // its static buckets would still be there.
+    count_copies(overwrite_key, copies, way_found);
+    if (copies != 0)
+      fail($sformatf("key %h has %0d copies after the emptying writes, the first in way %0d", overwrite_key, copies,
+                     way_found));
+
+    // The valid writes must have met the insert before, while and after it
+    // held the slot, or the offsets missed the window
+    foreach (valid_outcomes[offset])
+      seen[valid_outcomes[offset]] = 1'b1;
+    if (!seen.exists("F") || !seen.exists("D") || !seen.exists("O"))
+      fail($sformatf("valid CPU writes from %0d to %0d cycles after the learn ended %s, expected F, D and O among them",
+                     OVERWRITE_FIRST, OVERWRITE_LAST, outcomes[1]));
   endtask

@@ -42,12 +42,26 @@
     return 16 + 16 + period + 1;
   endfunction
 
+  function automatic void check_read_beside(input table_entry_t entry, input logic [11:0] target_id,
+                                             input logic [63:0] target, input int period);
+    longint took;
+    took = entry.ended - entry.started;
+    if (entry.response !== AXI_OKAY)
+      fail($sformatf("CPU read of slot %h beside %0d keys repeating on its bank answered %0d after %0d cycles",
+                     target_id, period, entry.response, took));
+    else if (took > retained_read_bound(period))
+      fail($sformatf("CPU read of slot %h beside %0d keys repeating on its bank took %0d cycles, at most %0d allowed",
+                     target_id, period, took, retained_read_bound(period)));
+    else if (!entry.valid || entry.key !== target)
+      fail($sformatf("CPU read of slot %h gives key %h valid %0d, expected %h", target_id, entry.key,
+                     entry.valid, target));
+  endfunction
+
   task automatic read_beside_period(input int period, input int way, input bit bank);
     logic [63:0]  keys[$];
     logic [63:0]  target;
     logic [11:0]  target_id;
     table_entry_t entry;
-    longint       took;
 
     keys_on_bank(period, way, bank, keys);
     target_id = slot_off_keys(keys, way, bank);
@@ -59,18 +73,9 @@
     table_read(target_id, entry, 1'b0);
     stop_stream();
 
-    took = entry.ended - entry.started;
     $display("%0d keys on bank %0d of way %0d: CPU read of slot %h answered %0d after %0d cycles",
-             period, bank, way, target_id, entry.response, took);
-    if (entry.response !== AXI_OKAY)
-      fail($sformatf("CPU read of slot %h beside %0d keys repeating on its bank answered %0d after %0d cycles",
-                     target_id, period, entry.response, took));
-    else if (took > retained_read_bound(period))
-      fail($sformatf("CPU read of slot %h beside %0d keys repeating on its bank took %0d cycles, at most %0d allowed",
-                     target_id, period, took, retained_read_bound(period)));
-    else if (!entry.valid || entry.key !== target)
-      fail($sformatf("CPU read of slot %h gives key %h valid %0d, expected %h", target_id, entry.key,
-                     entry.valid, target));
+             period, bank, way, target_id, entry.response, entry.ended - entry.started);
+    check_read_beside(entry, target_id, target, period);
     expect_counter(REG_CNT_CPU_TIMEOUT, 0, $sformatf("CNT_CPU_TIMEOUT after the read beside %0d keys", period));
     reg_write(REG_CNT_CPU_TIMEOUT, 32'd0);
   endtask
@@ -123,6 +128,64 @@
     look_up_all('{second_idle});
   endtask
 
+  // Retained key back once after a long pause
+  // Its last interval, over 128 cycles, never makes it stale. The first read
+  // beside the second group may time out, since the key came back after the
+  // previous wait began. The second read starts a wait with no lookup of the
+  // key since the first began, so the lookup holding the bank must replace it.
+  task automatic reads_after_retained_key_stops(input int way, input bit bank);
+    logic [63:0]  first_keys[$];
+    logic [63:0]  second_keys[$];
+    logic [63:0]  all_keys[$];
+    logic [63:0]  target;
+    logic [11:0]  target_id;
+    table_entry_t entry;
+    longint       timeouts;
+
+    keys_on_bank(6, way, bank, first_keys);
+    keys_on_bank(6, way, bank, second_keys);
+    all_keys = {first_keys, second_keys};
+
+    // The write must miss the buckets of the retained key, which would drop it
+    target_id = slot_off_keys(all_keys, way, bank);
+    target = key_for_bucket(way, target_id[8:0]);
+    table_write_ok(target_id, target, source_of(target), 1'b1, 1'b0);
+
+    // First group
+    start_stream(first_keys);
+    wait_cycles(12);
+    table_read(target_id, entry, 1'b0);
+    stop_stream();
+    $display("first group on bank %0d of way %0d: CPU read of slot %h answered %0d after %0d cycles",
+             bank, way, target_id, entry.response, entry.ended - entry.started);
+    check_read_beside(entry, target_id, target, 6);
+
+    // One lookup of each key after the pause
+    wait_cycles(200);
+    look_up_all(first_keys);
+
+    // Second group, two reads
+    start_stream(second_keys);
+    wait_cycles(12);
+    table_read(target_id, entry, 1'b0);
+    $display("second group, first read: answered %0d after %0d cycles", entry.response,
+             entry.ended - entry.started);
+    if (entry.response === AXI_OKAY && (!entry.valid || entry.key !== target))
+      fail($sformatf("CPU read of slot %h gives key %h valid %0d, expected %h", target_id, entry.key,
+                     entry.valid, target));
+    else if (entry.response !== AXI_OKAY && entry.response !== AXI_SLVERR)
+      fail($sformatf("first CPU read beside the second group answered %0d", entry.response));
+    timeouts = entry.response === AXI_SLVERR ? 1 : 0;
+
+    table_read(target_id, entry, 1'b0);
+    stop_stream();
+    $display("second group, second read: answered %0d after %0d cycles", entry.response,
+             entry.ended - entry.started);
+    check_read_beside(entry, target_id, target, 6);
+    expect_counter(REG_CNT_CPU_TIMEOUT, timeouts, "CNT_CPU_TIMEOUT after the reads beside the second group");
+    reg_write(REG_CNT_CPU_TIMEOUT, 32'd0);
+  endtask
+
   task automatic run_retain_period();
     int periods[$] = '{5, 6, 7, 8, 10, 16};
 
@@ -136,6 +199,8 @@
     counters_clear();
     foreach (periods[i])
       read_beside_period(periods[i], i + 1, 1'(i));
+
+    reads_after_retained_key_stops(7, 1'b0);
   endtask
 
   // Run: reset_phase

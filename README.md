@@ -114,12 +114,13 @@ doc/design_review.rst):
 | bench runs | 11 of 11 | 12 of 12 |
 | insert interval, `+test=workload +seed=1` | 2.37 cycles | 3.08 cycles (limit 4) |
 | line and branch coverage, own bench | 99.4% and 97.5% | 99.5% and 98.1% |
-| mutants, with the gate benches | 30 of 30, 16 of 20 | 30 of 30, 15 of 20 |
+| mutants, with the gate benches | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 |
+| mutants, own bench alone | 28 of 30, 15 of 20 | 28 of 30, 16 of 20 |
 
 The RTL figures come from `signoff run --only lock,design,bench,coverage,mutants`
-and `--only size` on commit db1ebe7. The new control survivor 101 is the
-clearing of the retained lookup's use flag when a new wait starts; the other
-survivors are release 1.2's 92, 94, 99 and 101 (now 102), doc/testplan.rst.
+and `--only size` on the RTL of commit db1ebe7 with the bench as committed
+with this section. The survivors are release 1.2's 92, 94, 99 and 101, now
+numbered 102 (doc/testplan.rst).
 
 The layout run of release 1.3, route_15, is `make signoff` with `RECORD=1`
 from an empty clone of db1ebe7 with an empty `build/` and `HOME`, on 15
