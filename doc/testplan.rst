@@ -7,8 +7,9 @@ inside the design. Sign-off builds it with Verilator and runs it once for each
 entry of the bench list in design.json, from the project root. A run picks its
 test with ``+test=NAME`` and takes the clock period from ``+period_ns``. It
 ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a hung run with
-``BENCH FAIL``. The twelve runs take a few thousand cycles each and under a
-second of simulation together on the RTL. The Verilator build takes about 30
+``BENCH FAIL``. The twelve runs take a few thousand cycles each, and
+``fault_cases`` about 52,000, about 2 seconds of simulation together on the
+RTL. The Verilator build takes about 30
 seconds.
 
 How the bench judges the design
