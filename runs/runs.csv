@@ -44,4 +44,6 @@ route_14c,2026-12-23,cts (spares),-15.8,-15.8,-21.0,,,10079.4
 route_14g,2026-12-23,groute (spares),-14.7,-81.5,-46.4,0,,
 route_14,2026-12-24,route (spares),,,,0,0,
 route_15x,2026-12-24,place (c577bad first CAM form),-293.5,-118360.9,,,,
-place_31,2026-12-24,place (db1ebe7 scratch clone),-4.6,-4.6,6.6,,,9719.2
+route_15p,2026-12-24,place (release 1.3 RTL),-4.6,-4.6,6.6,,,9719.2
+route_15c,2026-12-24,cts (release 1.3 RTL),0.3,0.0,-77.3,,,10440.4
+route_15g,2026-12-24,groute (release 1.3 RTL),-436.5,-57908.4,-67.0,0,,

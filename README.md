@@ -122,11 +122,13 @@ and `--only size` on the RTL of commit db1ebe7 with the bench as committed
 with this section. The survivors are release 1.2's 92, 94, 99 and 101, now
 numbered 102 (doc/testplan.rst).
 
-The layout run of release 1.3, route_15, is `make signoff` with `RECORD=1`
+The layout run of release 1.3, route_15, was `make signoff` with `RECORD=1`
 from an empty clone of db1ebe7 with an empty `build/` and `HOME`, on 15
-cores. Placement in a scratch clone of the same commit read -4.6 ps setup
-at SS (release 1.2: -10.3 ps). The run had not reached its detailed route
-when this was written, so release 1.3 has no routed figures yet.
+cores (runs/route_15.rst). It placed at -4.6 ps setup at SS (release 1.2:
+-10.3 ps) and built the clock tree at +0.3 ps, but its global route ended at
+-436.5 ps, with delay cells of the kit in four buffers on the path from
+`tw_q_id` into a bank's clock gate enable, so it was stopped before the
+detailed route. Release 1.3 has no routed figures yet.
 
 The spare cells, the metal-only procedure and the worked patch of revision
 1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
