@@ -526,7 +526,10 @@ report_worst_slack -min
 # Timing repair at both corners
 # Setup repair may swap cells to SLVT, whose share the specification caps at a
 # quarter of the cells. Hold buffers stay LVT, since SLVT only adds leakage there.
+# Opening the SLVT cells opens their weak and delay cells too, so the platform's
+# bar is laid again over them (route_15 took SLVT delay cells for buffers).
 unset_dont_use $::env(REPAIR_SLVT_CELLS)
+set_dont_use $::env(LIB_DONT_USE)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 set_dont_use $::env(REPAIR_SLVT_CELLS)
 unset_dont_use $::env(REPAIR_HOLD_CELLS)

@@ -66,6 +66,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design
   }
   unset_dont_use $::env(REPAIR_SLVT_CELLS)
+  set_dont_use $::env(LIB_DONT_USE)
   repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
   set_dont_use $::env(REPAIR_SLVT_CELLS)
   if {$round == $rounds} {
