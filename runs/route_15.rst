@@ -5,7 +5,8 @@ Route_15 is ``make signoff`` with ``RECORD=1`` from an empty clone of commit
 db1ebe7, with an empty ``build/`` and ``HOME``, on 15 cores (stages on 4
 threads). It is release 1.3's RTL (the four mends of Design review R25 to
 R31) with the spare cells at placement. It was stopped at the start of its
-detailed route, since global route ended 436.5 ps short of setup.
+detailed route, since global route ended 436.5 ps short of setup, and its
+clock tree and global route were run again with a repair fix.
 
 An earlier start at c577bad, the first form of the CAM mend, was stopped
 after placement at -293.5 ps. Its worst paths ran from the CAM state through
@@ -65,11 +66,38 @@ routed estimate's worst path was ``l5_valid`` through one inverter into 34
 clock gate clones of ``u_result_merge.u_l6_gate`` (104 fF, 862 ps slew,
 -266.8 ps), a net that the placement parasitics had read as small.
 
+Repair without the SLVT delay cells
+-----------------------------------
+
+The stages open the SLVT cells for setup repair with ``unset_dont_use
+*_ASAP7_75t_SL``, and that also opened the SLVT forms of the cells that the
+platform bars (its weak and delay cells, ``*xp*``), which the LVT bar had
+kept out. Commit 9f43d5e lays the platform's bar again after the SLVT cells
+are opened, in the clock tree and global route stages. The clock tree and
+global route of the same clone were run again with it (``make groute``):
+
+===========================  ============  ============
+figure                       route_15      9f43d5e
+===========================  ============  ============
+clock tree, setup at SS      +0.3 ps       +0.3 ps
+round 1 routed estimate      -266.8 ps     -266.8 ps
+round 2 routed estimate      -395.1 ps     -45.2 ps
+round 3 routed estimate      -413.1 ps     -45.9 ps
+after repair, setup at SS    -436.5 ps     -41.9 ps
+after repair, TNS            -57,908.4 ps  -359.0 ps
+gating setup at SS           -436.5 ps     +1.2 ps
+overflow                     0             0
+stage time                   2,722 s       1,498 s
+===========================  ============  ============
+
+The worst path is now ``claim_done`` to the claim slot's ``conflict_q``
+(-41.9 ps, eight endpoints from -31.9 to -41.9 ps). It passes the claim
+slot's index select and the CAM's compare, and the engine's new term for the
+allocation of the same cycle joins it at the end. Release 1.2's global route
+read -4.9 ps, so this path is to be shortened before the detailed route.
+
 Still open
 ----------
 
-The delay cells on setup paths and the clone enable net are to be mended
-before the next run: the stage's setup repair should not take delay cells,
-and the hold repair should put its delay on the branch to the flop that needs
-it. The route, ECO, swap, final, GDS, sign-off and own checks of release 1.3
-have not run.
+The ``conflict_q`` path above, then the detailed route, ECO, swap, final,
+GDS, sign-off and own checks of release 1.3.

@@ -47,3 +47,4 @@ route_15x,2026-12-24,place (c577bad first CAM form),-293.5,-118360.9,,,,
 route_15p,2026-12-24,place (release 1.3 RTL),-4.6,-4.6,6.6,,,9719.2
 route_15c,2026-12-24,cts (release 1.3 RTL),0.3,0.0,-77.3,,,10440.4
 route_15g,2026-12-24,groute (release 1.3 RTL),-436.5,-57908.4,-67.0,0,,
+route_15h,2026-12-24,groute (9f43d5e repair bar),-41.9,-359.0,-69.4,0,,

@@ -128,7 +128,10 @@ cores (runs/route_15.rst). It placed at -4.6 ps setup at SS (release 1.2:
 -10.3 ps) and built the clock tree at +0.3 ps, but its global route ended at
 -436.5 ps, with delay cells of the kit in four buffers on the path from
 `tw_q_id` into a bank's clock gate enable, so it was stopped before the
-detailed route. Release 1.3 has no routed figures yet.
+detailed route. The setup repair had been let use the kit's SLVT delay
+cells. With that barred (commit 9f43d5e) the same global route ends at -41.9
+ps, on the claim slot's conflict path in the insert engine. Release 1.3 has
+no routed figures yet.
 
 The spare cells, the metal-only procedure and the worked patch of revision
 1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
