@@ -36,8 +36,10 @@ module fdb_insert_engine
   input  logic [CAM_AW-1:0]            reclaim_entry,
   output logic                         reclaim_load,
   output logic [CAM_AW-1:0]            slot_entry,
-  output logic [WAYS-1:0][INDEX_W-1:0] slot_index,
-  input  logic [WAYS-1:0]              slot_conflict,
+  output logic [WAYS-1:0][INDEX_W-1:0] load_index,
+  input  logic [WAYS-1:0]              load_conflict,
+  output logic [WAYS-1:0][INDEX_W-1:0] held_index,
+  input  logic [WAYS-1:0]              held_conflict,
   input  logic [WAYS-1:0]              head_conflict,
   output logic                         claim_done,
   output logic [ID_W-1:0]              claim_id,
@@ -86,11 +88,8 @@ module fdb_insert_engine
   logic [WAYS-1:0][INDEX_W-1:0] hash_stage_index;
   logic [WAYS-1:0]              hash_mask;
   logic                         slot_held;
-  logic [WAYS-1:0][INDEX_W-1:0] held_index;
   logic [WAYS-1:0]              slot_mask;
   logic [WAYS-1:0]              conflict_q;
-  logic [WAYS-1:0]              claim_conflict;
-  logic [WAYS-1:0]              alloc_conflict;
   logic [WAYS-1:0]              head_claim_conflict;
   logic [WAYS-1:0]              head_conflict_q;
   logic [WAYS-1:0]              exact_available;
@@ -256,20 +255,22 @@ module fdb_insert_engine
     hash_mask <= key_mask;
   end
 
-  // Claim slot. The CAM compares the index that the slot holds next cycle
-  // with the reserved slots, and we add the claim and the allocation that
-  // become reservations in this cycle, so that conflict_q is exact apart from
-  // releases.
-  assign slot_index = slot_take ? hash_stage_index : held_index;
-
-  always_comb begin
+  // Claim slot. The CAM compares the reserved slots with both indices that
+  // the slot may hold next cycle, the one it loads and the one it holds, and
+  // we add the claim and the allocation that become reservations in this
+  // cycle, so that conflict_q is exact apart from releases. The slot's move
+  // only selects between the two results, so that it does not pass the
+  // compares.
+  function automatic logic [WAYS-1:0] taken_at(input logic [WAYS-1:0][INDEX_W-1:0] index);
     for (int way = 0; way < WAYS; way++) begin
-      claim_conflict[way] = claim_done && claim_id[ID_W-1:WAY_LSB] == 3'(way)
-                         && claim_id[INDEX_W-1:0] == slot_index[way];
-      alloc_conflict[way] = alloc_exact && alloc_id[ID_W-1:WAY_LSB] == 3'(way)
-                         && alloc_id[INDEX_W-1:0] == slot_index[way];
+      taken_at[way] = (claim_done && claim_id[ID_W-1:WAY_LSB] == 3'(way)
+                       && claim_id[INDEX_W-1:0] == index[way])
+                   || (alloc_exact && alloc_id[ID_W-1:WAY_LSB] == 3'(way)
+                       && alloc_id[INDEX_W-1:0] == index[way]);
     end
-  end
+  endfunction
+
+  assign load_index = hash_stage_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,7 +283,8 @@ module fdb_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    conflict_q <= slot_conflict | claim_conflict | alloc_conflict;
+    conflict_q <= slot_take ? load_conflict | taken_at(hash_stage_index)
+                            : held_conflict | taken_at(held_index);
   end
 
   assign slot_enable = slot_take;

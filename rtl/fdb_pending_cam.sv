@@ -54,8 +54,10 @@ module fdb_pending_cam
   output logic [CAM_AW-1:0]            reclaim_entry,
   input  logic                         reclaim_load,
   input  logic [CAM_AW-1:0]            slot_entry,
-  input  logic [WAYS-1:0][INDEX_W-1:0] slot_index,
-  output logic [WAYS-1:0]              slot_conflict,
+  input  logic [WAYS-1:0][INDEX_W-1:0] load_index,
+  output logic [WAYS-1:0]              load_conflict,
+  input  logic [WAYS-1:0][INDEX_W-1:0] held_index,
+  output logic [WAYS-1:0]              held_conflict,
   input  logic [WAYS-1:0][INDEX_W-1:0] head_index,
   output logic [WAYS-1:0]              head_conflict,
   input  logic                         claim_done,
@@ -100,8 +102,6 @@ module fdb_pending_cam
   logic [CAM_DEPTH-1:0][WAYS-1:0]     entry_mask;
   logic [CAM_DEPTH-1:0][ID_W-1:0]     entry_id;
   /* verilator lint_on MULTIDRIVEN */
-  logic [ID_W-1:0]                    reserved_id;
-  logic [ID_W-1:0]                    head_held_id;
 
   logic [CAM_DEPTH-1:0] busy;
   logic [CAM_DEPTH-1:0] reserved;
@@ -372,27 +372,24 @@ module fdb_pending_cam
     end
   end
 
-  // Reservations at the index that the claim slot will hold next cycle and
-  // at the queue head's buckets; the engine registers both.
-  always_comb begin
-    slot_conflict = '0;
+  // Ways whose bucket at the given index an entry has reserved
+  function automatic logic [WAYS-1:0] reserved_at(input logic [WAYS-1:0][INDEX_W-1:0] index);
+    logic [ID_W-1:0] id;
+    reserved_at = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
-      reserved_id = entry_id[entry];
-      if (reserved[entry] && reserved_id[INDEX_W-1:0] == slot_index[reserved_id[ID_W-1:WAY_LSB]]) begin
-        slot_conflict[reserved_id[ID_W-1:WAY_LSB]] = 1'b1;
+      id = entry_id[entry];
+      if (reserved[entry] && id[INDEX_W-1:0] == index[id[ID_W-1:WAY_LSB]]) begin
+        reserved_at[id[ID_W-1:WAY_LSB]] = 1'b1;
       end
     end
-  end
+  endfunction
 
-  always_comb begin
-    head_conflict = '0;
-    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
-      head_held_id = entry_id[entry];
-      if (reserved[entry] && head_held_id[INDEX_W-1:0] == head_index[head_held_id[ID_W-1:WAY_LSB]]) begin
-        head_conflict[head_held_id[ID_W-1:WAY_LSB]] = 1'b1;
-      end
-    end
-  end
+  // Reservations at the two indices that the claim slot may hold next cycle
+  // (the one it loads and the one it holds) and at the queue head's buckets;
+  // the engine registers them.
+  assign load_conflict = reserved_at(load_index);
+  assign held_conflict = reserved_at(held_index);
+  assign head_conflict = reserved_at(head_index);
 
   // Claim pick. It stays on its entry until that entry is loaded or leaves
   // the state, then moves to the next waiting entry above it, so none waits

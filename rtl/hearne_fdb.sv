@@ -186,8 +186,10 @@ module hearne_fdb
   logic [CAM_AW-1:0]            reclaim_entry;
   logic                         reclaim_load;
   logic [CAM_AW-1:0]            slot_entry;
-  logic [WAYS-1:0][INDEX_W-1:0] slot_index;
-  logic [WAYS-1:0]              slot_conflict;
+  logic [WAYS-1:0][INDEX_W-1:0] load_index;
+  logic [WAYS-1:0]              load_conflict;
+  logic [WAYS-1:0][INDEX_W-1:0] held_index;
+  logic [WAYS-1:0]              held_conflict;
   logic [WAYS-1:0]              head_conflict;
   logic                         claim_done;
   logic [ID_W-1:0]              claim_id;
@@ -709,8 +711,10 @@ module hearne_fdb
     .reclaim_entry        (reclaim_entry),
     .reclaim_load         (reclaim_load),
     .slot_entry           (slot_entry),
-    .slot_index           (slot_index),
-    .slot_conflict        (slot_conflict),
+    .load_index           (load_index),
+    .load_conflict        (load_conflict),
+    .held_index           (held_index),
+    .held_conflict        (held_conflict),
     .head_index           (head_index),
     .head_conflict        (head_conflict),
     .claim_done           (claim_done),
@@ -776,8 +780,10 @@ module hearne_fdb
     .reclaim_entry    (reclaim_entry),
     .reclaim_load     (reclaim_load),
     .slot_entry       (slot_entry),
-    .slot_index       (slot_index),
-    .slot_conflict    (slot_conflict),
+    .load_index       (load_index),
+    .load_conflict    (load_conflict),
+    .held_index       (held_index),
+    .held_conflict    (held_conflict),
     .head_conflict    (head_conflict),
     .claim_done       (claim_done),
     .claim_id         (claim_id),
