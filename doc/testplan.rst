@@ -1408,6 +1408,20 @@ AXI ready, valid and response outputs, ``pt_out_valid``, ``ts_alarm``,
 ``scan_out``) is X or Z from the fifth cycle on, or if ``lkp_ready`` has not
 risen. A compile error also fails the script.
 
+Equivalence of a restructure
+----------------------------
+
+A change meant to move logic without changing behaviour is proved against
+the commit before it with ``scripts/rtl_equiv.sh BASE``. It reads both RTL
+trees whole (design.json's files, ``CAM_DEPTH`` of flow/config.mk, macros
+and kit cells as black boxes), flattens them and matches them register by
+register by name with Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2``, ``equiv_status -assert``). A renamed, added or
+removed register stays unmatched and fails. The claim slot's split compare
+(commit 0798f65) was proved so against 76cf060, 43,079 of 43,079 compared
+signals; the same change with the allocation term left out of the held
+case left 8 unproven and failed, and so did the RTL of c577bad.
+
 Limits
 ------
 

@@ -854,11 +854,15 @@ signal                 width           from      meaning
 ``reclaim_entry``      ``CAM_AW``      CAM       that entry
 ``reclaim_load``       1               engine    it enters the claim slot
 ``slot_entry``         ``CAM_AW``      engine    the claim slot's entry
-``slot_index``         8 x 9           engine    bucket indices that the slot
-                                                 holds in the next cycle
-``slot_conflict``      8               CAM       ways whose slot at those
+``load_index``         8 x 9           engine    bucket indices in the hash
+                                                 register, which the slot
+                                                 loads when it moves
+``load_conflict``      8               CAM       ways whose slot at those
                                                  indices another entry has
                                                  reserved
+``held_index``         8 x 9           engine    bucket indices that the slot
+                                                 holds
+``held_conflict``      8               CAM       the same for ``held_index``
 ``head_conflict``      8               CAM       the same for the queue
                                                  head's ``head_index``
 ``claim_done``         1               engine    the slot's verify read was
@@ -913,9 +917,11 @@ was seen still finds it in L6 for its learn check.
 
 An insert reaches the claim slot through two engine stages, a key register
 (loaded from the queue head or the CAM read-out) and a hash register, and
-the CAM keeps it in state SLOT over all three. The engine registers
-``slot_conflict`` and adds the claim that becomes a reservation in that
-cycle, so the slot claims from registered conflicts. ``ins_rd_req`` and
+the CAM keeps it in state SLOT over all three. The engine adds the claim
+and the allocation that become reservations in a cycle to both
+``load_conflict`` and ``held_conflict``, and registers the one for the index
+that the slot holds next cycle, so the slot claims from registered
+conflicts and its move only selects between the two. ``ins_rd_req`` and
 ``ins_rd_id`` follow ``bank_free`` through about six gate levels (a per-way
 select, the least-loaded choice from a registered order and an AND-OR of the
 ids), because a claim may take any way of its mask whose bank is free in that
