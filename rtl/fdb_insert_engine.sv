@@ -47,9 +47,10 @@ module fdb_insert_engine
   input  logic [ID_W-1:0]              write_id,
   output logic                         write_done,
   output logic                         select_reclaim,
-  input  logic [KEY_W-1:0]             select_key,
-  input  logic [RESULT_W-1:0]          select_result,
-  input  logic [WAYS-1:0]              select_mask,
+  input  logic [KEY_W-1:0]             reclaim_key,
+  input  logic [WAYS-1:0]              reclaim_mask,
+  input  logic [KEY_W-1:0]             candidate_key,
+  input  logic [RESULT_W-1:0]          candidate_result,
   input  logic                         verify_failed,
 
   // Bank arbiter
@@ -215,8 +216,8 @@ module fdb_insert_engine
   always_ff @(posedge clk) begin
     if (select_reclaim) begin
       key_entry <= reclaim_entry;
-      key_value <= select_key;
-      key_mask <= select_mask;
+      key_value <= reclaim_key;
+      key_mask <= reclaim_mask;
     end else if (admit && alloc_slot && !alloc_exact) begin
       key_entry <= free_entry;
       key_value <= head_key;
@@ -382,8 +383,8 @@ module fdb_insert_engine
   always_ff @(posedge clk) begin
     if (write_load) begin
       write_slot <= write_id;
-      write_key <= select_key;
-      write_result <= select_result;
+      write_key <= candidate_key;
+      write_result <= candidate_result;
     end
   end
 

@@ -68,9 +68,10 @@ module fdb_pending_cam
   output logic [ID_W-1:0]              write_id,
   input  logic                         write_done,
   input  logic                         select_reclaim,
-  output logic [KEY_W-1:0]             select_key,
-  output logic [RESULT_W-1:0]          select_result,
-  output logic [WAYS-1:0]              select_mask,
+  output logic [KEY_W-1:0]             reclaim_key,
+  output logic [WAYS-1:0]              reclaim_mask,
+  output logic [KEY_W-1:0]             candidate_key,
+  output logic [RESULT_W-1:0]          candidate_result,
   output logic                         verify_failed,
 
   output logic [4:0]                   cam_level
@@ -139,11 +140,11 @@ module fdb_pending_cam
   logic                 reclaim_held;
   logic [CAM_AW-1:0]    reclaim_next;
   logic                 reclaim_found;
-  logic [CAM_AW-1:0]    select_entry;
 
   logic [CAM_DEPTH-1:0] probe_match;
   logic [CAM_DEPTH-1:0] l6_match;
-  logic [RESULT_W-1:0]  probe_result;
+  logic                 probe_valid_q;
+  logic [CAM_DEPTH-1:0] probe_match_q;
 
   logic [CAM_DEPTH-1:0] contents_enable;
   logic [CAM_DEPTH-1:0] contents_clk;
@@ -488,11 +489,13 @@ module fdb_pending_cam
     write_presented <= write_entry;
   end
 
-  // Shared read-out for the reclaim key and the write data
-  assign select_entry = select_reclaim ? reclaim_entry : write_candidate;
-  assign select_key = entry_key[select_entry];
-  assign select_result = entry_result[select_entry];
-  assign select_mask = entry_mask[select_entry];
+  // Read-outs for the reclaim entry (into the engine's key stage) and the
+  // write candidate (into its write register), each selected by its own
+  // index, so that neither waits for the other's choice.
+  assign reclaim_key = entry_key[reclaim_entry];
+  assign reclaim_mask = entry_mask[reclaim_entry];
+  assign candidate_key = entry_key[write_candidate];
+  assign candidate_result = entry_result[write_candidate];
 
   // Lookup probe
   // A held insert is hidden from the cycle in which a CPU write of its key or
@@ -506,24 +509,35 @@ module fdb_pending_cam
     end
   end
 
+  // The matches are registered, and the answer's result is read in the next
+  // cycle from the matching entry. An entry that matches is in WRITE, so it
+  // is not allocated again at that edge and its result is still the one it
+  // held.
   always_comb begin
-    probe_result = '0;
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
       probe_match[entry] = visible[entry] && entry_key[entry] == l1_key;
-      probe_result = probe_result | ({RESULT_W{probe_match[entry]}} & entry_result[entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cam_hit <= 1'b0;
+      probe_valid_q <= 1'b0;
     end else begin
-      cam_hit <= l1_valid && |probe_match;
+      probe_valid_q <= l1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    cam_result <= probe_result;
+    probe_match_q <= probe_match;
+  end
+
+  assign cam_hit = probe_valid_q && |probe_match_q;
+
+  always_comb begin
+    cam_result = '0;
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      cam_result = cam_result | ({RESULT_W{probe_match_q[entry]}} & entry_result[entry]);
+    end
   end
 
   // Learn check

@@ -197,9 +197,10 @@ module hearne_fdb
   logic [ID_W-1:0]              write_id;
   logic                         write_done;
   logic                         select_reclaim;
-  logic [KEY_W-1:0]             select_key;
-  logic [RESULT_W-1:0]          select_result;
-  logic [WAYS-1:0]              select_mask;
+  logic [KEY_W-1:0]             reclaim_key;
+  logic [WAYS-1:0]              reclaim_mask;
+  logic [KEY_W-1:0]             candidate_key;
+  logic [RESULT_W-1:0]          candidate_result;
   logic                         verify_failed;
   logic [4:0]                   cam_level;
   logic                         insert_done;
@@ -723,9 +724,10 @@ module hearne_fdb
     .write_id             (write_id),
     .write_done           (write_done),
     .select_reclaim       (select_reclaim),
-    .select_key           (select_key),
-    .select_result        (select_result),
-    .select_mask          (select_mask),
+    .reclaim_key          (reclaim_key),
+    .reclaim_mask         (reclaim_mask),
+    .candidate_key        (candidate_key),
+    .candidate_result     (candidate_result),
     .verify_failed        (verify_failed),
     .cam_level            (cam_level)
   );
@@ -791,9 +793,10 @@ module hearne_fdb
     .write_id         (write_id),
     .write_done       (write_done),
     .select_reclaim   (select_reclaim),
-    .select_key       (select_key),
-    .select_result    (select_result),
-    .select_mask      (select_mask),
+    .reclaim_key      (reclaim_key),
+    .reclaim_mask     (reclaim_mask),
+    .candidate_key    (candidate_key),
+    .candidate_result (candidate_result),
     .verify_failed    (verify_failed),
     .bank_free        (bank_free),
     .ins_rd_req       (ins_rd_req),
