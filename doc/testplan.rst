@@ -1421,6 +1421,12 @@ removed register stays unmatched and fails. The claim slot's split compare
 (commit 0798f65) was proved so against 76cf060, 43,079 of 43,079 compared
 signals; the same change with the allocation term left out of the held
 case left 8 unproven and failed, and so did the RTL of c577bad.
+The CAM's separate read-outs for the reclaim entry and the write candidate
+(commit 89f277e) were proved so against 0313843, on a copy of 89f277e with
+the registered lookup matches of the same commit taken out. Those matches
+change which registers hold the answer (``probe_match_q`` for
+``cam_result``), so the script cannot match them, and the bench alone
+covers that part.
 
 Limits
 ------

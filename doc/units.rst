@@ -216,8 +216,8 @@ Lookup events at L6
   bucket is empty);
 * ``hit_update``, ``hit_update_id[11:0]``: a table hit, for the hit bit.
 
-The CAM probe (``fdb_pending_cam``) takes the L1 key and returns, registered
-into L2, ``cam_hit``, ``cam_result``; a second compare of the L6 key against
+The CAM probe (``fdb_pending_cam``) takes the L1 key and returns in the next
+cycle ``cam_hit`` and ``cam_result``, read from its registered matches; a second compare of the L6 key against
 the CAM keys gives ``cam_l6_match`` for the learn decision.
 
 Behaviour that every unit relies on
@@ -372,9 +372,11 @@ signal               width  timing
 ``l1_valid``         1      L1, from the input registers: every valid lookup
                             probes the CAM, whether or not it reads the table
 ``l1_key``           64     L1, from the input registers
-``cam_hit``          1      registered by the CAM, valid in L1B for the L1
-                            probe
-``cam_result``       24     as ``cam_hit``
+``cam_hit``          1      valid in L1B for the L1 probe: the CAM registers
+                            the lookup's valid and the entries' matches, and
+                            ORs the matches
+``cam_result``       24     L1B, the result of the matching entry, selected by
+                            the registered matches
 ``l6_key``           64     L6, from a pipeline register of the merge
 ``cam_l6_match``     1      combinational from the CAM in L6, used by the learn
                             queue only (duplicate filter)
@@ -875,11 +877,13 @@ signal                 width           from      meaning
 ``write_done``         1               engine    the write register's entry
                                                  of the previous cycle was
                                                  granted then
-``select_reclaim``     1               engine    read out the reclaim entry
-                                                 (else the write candidate)
-``select_key``,        64, 24, 8       CAM       the selected entry
-``select_result``,
-``select_mask``
+``select_reclaim``     1               engine    the key stage loads the
+                                                 reclaim entry (and the write
+                                                 register does not load)
+``reclaim_key``,       64, 8           CAM       the reclaim entry's key and
+``reclaim_mask``                                 mask
+``candidate_key``,     64, 24          CAM       the write candidate's key and
+``candidate_result``                             result
 ``verify_failed``      1               CAM       a verify read found the last
                                                  way of a mask full
 =====================  ==============  ========  ================================
@@ -916,7 +920,7 @@ cycles after the grant, so that a lookup that probed just before the entry
 was seen still finds it in L6 for its learn check.
 
 An insert reaches the claim slot through two engine stages, a key register
-(loaded from the queue head or the CAM read-out) and a hash register, and
+(loaded from the queue head or the reclaim entry's read-out) and a hash register, and
 the CAM keeps it in state SLOT over all three. The engine adds the claim
 and the allocation that become reservations in a cycle to both
 ``load_conflict`` and ``held_conflict``, and registers the one for the index
@@ -928,8 +932,9 @@ ids), because a claim may take any way of its mask whose bank is free in that
 cycle. ``ins_rd_id`` always names a bank in ``bank_free``.
 
 The write goes through a write register in the engine, which loads the
-CAM's write candidate in every cycle in which the read-out is not taken by a
-reclaim, so the entries waiting to write are offered in turn. ``ins_wr_req``
+CAM's write candidate in every cycle in which the key stage does not load a
+reclaim, so the entries waiting to write are offered in turn. Each of the
+two loads has its own read-out, selected by its own index. ``ins_wr_req``
 is the register's entry ANDed with its bank in ``bank_free``, and the
 other ``ins_wr_*`` come straight from flops. Both units follow the same rule
 for whether the register still holds a live entry, so the CAM never offers
