@@ -1425,8 +1425,8 @@ The CAM's separate read-outs for the reclaim entry and the write candidate
 (commit 89f277e) were proved so against 0313843, on a copy of 89f277e with
 the registered lookup matches of the same commit taken out. Those matches
 change which registers hold the answer (``probe_match_q`` for
-``cam_result``), so the script cannot match them, and the bench alone
-covers that part.
+``cam_result``), so the script cannot match them; for that part only the
+bench was run.
 
 Limits
 ------
