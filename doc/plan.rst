@@ -7,7 +7,7 @@ Design
 ``hearne_fdb`` is one 4,096-entry slice of the unified forwarding table of a
 3.2 Tb/s switch. The chip carries 16 slices, and a hash of the key upstream
 picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps). It
-synthesizes to 55,467 logic cells, which include sixteen table banks, three
+synthesizes to 55,497 logic cells, which include sixteen table banks, three
 small two-port memories and the thermal and droop monitor as a black box.
 
 The table has eight hash ways. Each way is two single-port banks of 256 words,
@@ -49,7 +49,7 @@ Targets
    * - insert rate
      - one every 4 cycles, sustained
    * - size
-     - 55,467 logic cells at synthesis against an estimate of about 48,000,
+     - 55,497 logic cells at synthesis against an estimate of about 48,000,
        ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
    * - cell mix
      - SLVT at most 25% of cells, LVT unrestricted
@@ -116,8 +116,8 @@ synchronizers sit behind wrappers.
 Size
 ~~~~
 
-With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,467 logic
-cells and 8,320.6 um\ :sup:`2` of cell area (``make synth``,
+With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,497 logic
+cells and 8,342.2 um\ :sup:`2` of cell area (``make synth``,
 runs/synth_cells.txt). That is 15.6% over the requirement's estimate of about
 48,000 cells. Logic cells leave out buffers and ties and include the 20
 macros and the 143 clock gates. Release 1.2 synthesized to 52,774 logic
@@ -131,8 +131,8 @@ it, so the count by unit shows where the cells are rather than which unit
 overran. We counted it with ``make synth-units``, which runs the same
 synthesis but keeps each unit instance of ``hearne_fdb`` as its own module
 through mapping (runs/synth_units.txt). Kept apart, the units cannot be
-optimized across their boundaries, so they add up to 58,475 logic cells,
-3,008 (5.4%) more than the flat count. Each macro is counted in its unit
+optimized across their boundaries, so they add up to 59,279 logic cells,
+3,782 (6.8%) more than the flat count. Each macro is counted in its unit
 (two banks in each way, two in the learn queue, one in the hit-and-stale
 unit), and ``fdb_hash`` is counted in the lookup front, the insert engine and
 the CPU access, which hold one instance each.
@@ -147,66 +147,66 @@ the CPU access, which hold one instance each.
      - flops
      - area (um\ :sup:`2`)
      - share
+   * - ``fdb_pending_cam``
+     - 1
+     - 9,664
+     - 971
+     - 1,354.9
+     - 16.3%
    * - ``fdb_way``
      - 8
      - 9,311 (1,158 to 1,168 each)
      - 1,120
      - 1,359.3
-     - 15.9%
-   * - ``fdb_pending_cam``
-     - 1
-     - 9,309
-     - 987
-     - 1,291.8
-     - 15.9%
+     - 15.7%
    * - ``fdb_hit_stale``
      - 1
-     - 6,747
+     - 7,208
      - 689
-     - 880.4
-     - 11.5%
+     - 943.4
+     - 12.2%
    * - ``fdb_learn_queue``
      - 1
      - 6,533
      - 1,688
      - 1,066.9
-     - 11.2%
+     - 11.0%
    * - ``fdb_lookup_front``
      - 1
      - 5,776
      - 1,319
      - 890.9
-     - 9.9%
+     - 9.7%
    * - ``fdb_insert_engine``
      - 1
-     - 4,543
+     - 4,530
      - 491
-     - 652.7
-     - 7.8%
+     - 650.7
+     - 7.6%
    * - ``fdb_regs``
      - 1
      - 3,838
      - 651
      - 547.9
-     - 6.6%
+     - 6.5%
    * - ``fdb_passthrough``
      - 1
      - 3,078
      - 1,539
      - 516.1
-     - 5.3%
+     - 5.2%
    * - ``fdb_bank_arbiter``
      - 1
-     - 2,709
+     - 2,710
      - 405
-     - 415.5
+     - 416.1
      - 4.6%
    * - ``fdb_cpu_access``
      - 1
      - 2,200
      - 333
      - 348.2
-     - 3.8%
+     - 3.7%
    * - ``fdb_result_merge``
      - 1
      - 2,105
@@ -230,7 +230,7 @@ the CPU access, which hold one instance each.
      - 88
      - 30
      - 13.3
-     - 0.2%
+     - 0.1%
    * - ``fdb_table_init``
      - 1
      - 46
@@ -263,13 +263,13 @@ the CPU access, which hold one instance each.
      - 0.0%
    * - all units
      -
-     - 58,475
-     - 10,232
-     - 8,605.3
+     - 59,279
+     - 10,216
+     - 8,730.1
      - 100%
 
 The pending CAM is the largest single unit even at its floor depth, and with
-the hit-and-stale unit, the lookup front and the learn queue it holds 28,365
+the hit-and-stale unit, the lookup front and the learn queue it holds 29,181
 logic cells, about half of the block. The pass-through has no logic, but each
 of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
 followed by an inverter, so it counts 3,078 cells.
