@@ -586,14 +586,20 @@ gate bench, Gated register groups), ``signoff run --only
 design,bench,coverage,mutants`` on release 1.3's RTL catches all 30 mutants
 drawn over all modules and 16 of the 20 in control logic, against bars of 26
 and 14. The bench alone, which is what binds at a release, catches 28 and 16.
-The survivors are 92, 94, 99 and 102 of this draw. 94 and 99 are the open
-survivors 93 and 100 of release 1.1, and 102 is release 1.1's 102 and
-release 1.2's 101. 92 changes no port behaviour (Gated register groups).
-Mutant 101 of this draw, which keeps the retained lookup's use flag at the
-start of a wait, is caught by the stream-switch case of ``fault_cases``
-part 1.
+The survivors are 92, 94, 100 and 103 of this draw (commit 89f277e). 94
+and 100 are the open survivors 93 and 100 of release 1.1, and 103 is
+release 1.1's 102 and release 1.2's 101. 92 changes no port behaviour
+(Gated register groups). Mutant 102 of this draw, which keeps the retained
+lookup's use flag at the start of a wait, is caught by the stream-switch
+case of ``fault_cases`` part 1. Mutant 96, ``probe_valid_q`` of the pending
+CAM held at 1, was set aside and redrawn by the check's own rule for
+changes that touch only unused reads; it would raise ``cam_hit`` in a cycle
+after one without a lookup. Read in the RTL, that answer is staged with an
+invalid lookup, and the merge takes ``l6_cam_hit`` only together with
+``l6_valid`` (``l6_hit``, ``l6_learn_req``); this was not proved, and no
+case of the bench aims at it.
 
-Survivor 102 is proved on the gated RTL by ``hit_stale_init.sh``, which now
+Survivor 103 is proved on the gated RTL by ``hit_stale_init.sh``, which now
 models each clock gate as an enable of the flops behind it (Proofs, below).
 Survivor 92 is proved by ``hit_stale_lost_reset.sh``, whose observer
 states the argument of Gated register groups as lemmas that are proved with
@@ -671,7 +677,7 @@ earlier draw is no longer drawn, and its script has been retired.
      - No case. Only inserts queued behind others are delayed, and the
        Interface bounds none of them (see below).
    * - claim pick kept on CAM entry 0 when no insert waits
-       (``fdb_pending_cam``, survivor 99, 100 in release 1.1's draw)
+       (``fdb_pending_cam``, survivor 100, also 100 in release 1.1's draw)
      - No case. One claim moves by a cycle and can change places with
        another, and the Interface leaves the claim order free (see below).
 
@@ -679,8 +685,8 @@ Open survivors
 ~~~~~~~~~~~~~~
 
 The numbers in this section are those of release 1.1's draw, whose
-measurements it gives. In release 1.2's draw the same two changes are
-survivors 94 and 99.
+measurements it gives. In release 1.3's draw the same two changes are
+survivors 94 and 100.
 
 Survivor 93 holds ``stage_addr == head_plus_one`` at 1 in
 ``fdb_learn_queue``. The read-ahead is then skipped whenever the head leaves
@@ -893,7 +899,7 @@ reason given there.
 Buffer write during the initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``tests/mutants/hit_stale_init.sh`` answers survivor 102 (102 in release
+``tests/mutants/hit_stale_init.sh`` answers survivor 103 (102 in release
 1.1's draw, 101 in release 1.2's) on ``hearne_fdb``. The change lets ``buffer_write`` rise in a
 cycle with ``init_write`` high, so the two designs can part only after a
 cycle in which ``init_write`` and the rest of the buffer-write condition are
