@@ -76,16 +76,27 @@ check-floorplan: place
 	openroad -python scripts/check_floorplan.py --odb $(BUILD)/place/$(DESIGN).odb \
 	  --floorplan $(BUILD)/floorplan/$(DESIGN).odb --config flow/config.mk
 
-# Reach of the spare cells, on the placed database unless SPARE_ODB names another
+# Reach of the spare cells, on the placed database (check-spares) or on the
+# final one (check-spares-final). SPARE_ODB falls under the place stage's
+# SPARE_% settings and so counts in that stage's key: set on make's command
+# line, it would place the block again. Give the final database its own
+# target instead.
 SPARE_ODB ?= $(BUILD)/place/$(DESIGN).odb
 
-.PHONY: check-spares
-check-spares: place
+define spare_reach
 	@mkdir -p $(BUILD)/spares
-	openroad -python scripts/check_spare_reach.py --odb $(SPARE_ODB) --kinds $(SPARE_KINDS) \
+	openroad -python scripts/check_spare_reach.py --odb $(1) --kinds $(SPARE_KINDS) \
 	  --limit-um $(SPARE_REACH_UM) --limit-p95-um $(SPARE_REACH_P95_UM) \
 	  --register-end '$(SPARE_REGISTER_END)' --gate-end '$(SPARE_GATE_END)' \
-	  --report $(BUILD)/spares/reach_$(notdir $(patsubst %/,%,$(dir $(SPARE_ODB)))).txt
+	  --report $(BUILD)/spares/reach_$(2).txt
+endef
+
+.PHONY: check-spares check-spares-final
+check-spares: place
+	$(call spare_reach,$(SPARE_ODB),place)
+
+check-spares-final: final
+	$(call spare_reach,$(BUILD)/final/$(DESIGN).odb,final)
 
 flow-ci: check-floorplan check-spares
 

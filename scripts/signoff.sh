@@ -49,7 +49,7 @@ run sensor_ir python3 scripts/check_sensor_ir.py build/signoff/hearne_fdb/ir/VDD
 run scan_shift bash scripts/scan_shift.sh build/flow/final/hearne_fdb.v
 run layout openroad -python scripts/check_layout.py --odb build/flow/final/hearne_fdb.odb \
   --floorplan build/flow/floorplan/hearne_fdb.odb --placed build/flow/place/hearne_fdb.odb --config flow/config.mk
-run spare_reach make check-spares SPARE_ODB=build/flow/final/hearne_fdb.odb
+run spare_reach make check-spares-final
 run pin_order openroad -python scripts/check_pin_order.py --odb build/flow/final/hearne_fdb.odb
 run views make check-views
 for corner in slow fast; do

@@ -282,7 +282,7 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
 | `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction with its second route, threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
 | `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
-| `make check-spares` | the spares' reach on the placed database, or on `SPARE_ODB` |
+| `make check-spares`, `make check-spares-final` | the spares' reach on the placed database, or on the final one |
 | `make ts-hold` | `ts_clk` hold at the fast corner alone on the final database, both modes (part of `make gds`) |
 | `make patch-slack` | slack where the worked patch's gate can go, at SS and at FF alone (`PATCH_ODB`, `PATCH_SPEF` for another database) |
 | `make spare-map` | the spare cell map (scripts/hearne_fdb.spares.csv) from the final database |
