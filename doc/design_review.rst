@@ -277,8 +277,9 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        60 um grid over the registers. The *k*-th nearest spare of each kind
        must lie within 50 um of 95% of the registers and of the patch's ends,
        and within 100 um of every register.
-     - ``scripts/check_spare_reach.py`` (``make check-spares``) in CI on the
-       placed database and in ``make signoff`` on the final one. It fails on
+     - ``scripts/check_spare_reach.py`` in CI on the placed database
+       (``make check-spares``) and in ``make signoff`` on the final one
+       (``make check-spares-final``). It fails on
        release 1.2's placement, which has no spares.
    * - R21
      - A spare flop that a patch takes is unclocked, unbalanced or never

@@ -1191,12 +1191,13 @@ of both ends of the worked patch. A one-spare patch there costs at most about
 135 ps at SS. Every register must have it within 100 um, where one net costs
 about 116 ps and a longer one wants a spare buffer in it. Distances are
 Manhattan, from cell centre to cell centre. ``scripts/check_spare_reach.py``
-(``make check-spares``) measures them and fails above either limit. On
+(``make check-spares`` on the placed database, ``make check-spares-final``
+on the final one) measures them and fails above either limit. On
 release 1.2's placement, which has no spares, it fails with ``no spare cell
 found`` and 29 other failures (release 1.2's placement, rebuilt from
 79890e1).
 
-On route_14's placement the reach is:
+On route_16's final database (``make check-spares-final``) the reach is:
 
 .. list-table::
    :header-rows: 1
@@ -1208,72 +1209,74 @@ On route_14's placement the reach is:
      - 95th percentile (um)
    * - ``INVx1``
      - 3
-     - 58.6
-     - 36.1
+     - 61.2
+     - 34.9
    * - ``BUFx2``
      - 1
-     - 57.6
-     - 37.1
+     - 57.2
+     - 35.3
    * - ``NAND2x1``
      - 4
-     - 58.4
-     - 38.0
+     - 61.5
+     - 35.9
    * - ``NOR2x1``
      - 1
-     - 56.5
-     - 37.7
+     - 61.4
+     - 35.3
    * - ``AND2x2``
      - 2
-     - 57.3
-     - 35.8
+     - 62.0
+     - 34.3
    * - ``OR2x2``
      - 1
-     - 58.2
-     - 37.4
+     - 62.3
+     - 35.6
    * - ``AO21x1``
      - 4
-     - 55.2
-     - 37.4
+     - 62.7
+     - 36.6
    * - ``AO22x1``
      - 6
-     - 57.2
-     - 38.8
+     - 61.1
+     - 37.3
    * - ``AOI21x1``
      - 1
-     - 58.8
-     - 37.6
+     - 61.6
+     - 35.7
    * - ``OAI21x1``
      - 1
-     - 56.2
-     - 37.8
+     - 62.0
+     - 35.5
    * - ``AOI22x1``
      - 1
-     - 57.4
-     - 35.2
+     - 58.6
+     - 34.1
    * - ``OAI22x1``
      - 1
-     - 54.3
-     - 36.7
+     - 61.3
+     - 35.6
    * - ``XOR2x2``
      - 1
-     - 53.4
-     - 36.6
+     - 58.9
+     - 35.5
    * - ``HB1xp67``
      - 1
-     - 52.6
-     - 36.5
+     - 60.3
+     - 35.7
    * - ``HB4xp67``
      - 1
-     - 53.3
-     - 36.8
+     - 57.5
+     - 36.5
    * - ``SDFHx1``
      - 4
-     - 58.8
-     - 43.1
+     - 60.6
+     - 38.7
 
-The worst registers are key registers of way 4 and pass-through flops at the
-edge of the standard-cell area. At the patch's ends every kind lies within
-8.4 um (register end 3.4 um, with the decode fallback 4.0 um).
+The worst registers are key registers of way 4, at the edge of the
+standard-cell area. At the patch's ends every kind lies within 21.6 um: 3.9
+um at the register end, 4.8 um with the decode fallback and 21.6 um at the
+gate end. On route_14's placement the worst was 58.8 um, the 95th
+percentile 43.1 um and the ends within 8.4 um.
 
 **Spare flops.** The spare flops hang on the free-running ``clk`` as sinks
 of the tree and sit on the scan chains with ``D`` tied, so a flop that a

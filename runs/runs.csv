@@ -48,3 +48,12 @@ route_15p,2026-12-24,place (release 1.3 RTL),-4.6,-4.6,6.6,,,9719.2
 route_15c,2026-12-24,cts (release 1.3 RTL),0.3,0.0,-77.3,,,10440.4
 route_15g,2026-12-24,groute (release 1.3 RTL),-436.5,-57908.4,-67.0,0,,
 route_15h,2026-12-24,groute (9f43d5e repair bar),-41.9,-359.0,-69.4,0,,
+route_16ap,2026-12-25,place (0798f65 split claim-slot compare),7.8,0.0,9.1,,,9822.9
+route_16ac,2026-12-25,cts (0798f65),2.1,0.0,-75.8,,,
+route_16ag,2026-12-25,groute (0798f65),-44.7,-2983.1,-56.9,0,,
+route_16p,2026-12-25,place (89f277e registered CAM matches and read-outs),8.2,0.0,9.0,,,9809.8
+route_16c,2026-12-25,cts (89f277e),3.2,0.0,-89.9,,,10556.9
+route_16g,2026-12-25,groute (89f277e),-55.6,-851.3,-72.2,0,,
+route_16r,2026-12-25,route (89f277e routed extraction),-5.3,-13.0,-52.9,0,0,
+route_16e,2026-12-25,eco (89f277e),8.4,0.0,-51.9,0,0,
+route_16s,2026-12-25,swap (89f277e),12.5,0.0,,,,

@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_12 (`make picture-final`).
+The picture is the routed database of run route_16 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -20,80 +20,89 @@ to the east pins over the grey standard cells.
 
 ## Targets and results
 
-The table gives the figures of release 1.2, the signed-off release. Release
-1.3's RTL changes some of them, as its section below shows.
+The table gives the figures of release 1.3, the signed-off release, on
+route_16's database. Release 1.2's figures stand in its section below.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `bench` and `goals` |
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
-| insert interval | at most 4 cycles | 2.37 | RTL bench `+test=workload +seed=1`, the only run that gives the figure, in signoff `bench`, judged by `goals`; runs/signoff.csv `bench_insert_interval_cycles` (release 1.1's RTL gave 2.62 in this run, runs/power_01.rst) |
+| insert interval | at most 4 cycles | 3.08 | RTL bench `+test=workload +seed=1`, the only run that gives the figure, in signoff `bench`, judged by `goals`; runs/signoff.csv `bench_insert_interval_cycles` (release 1.2's RTL gave 2.37 in this run) |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
-| size | about 48,000 cells (estimate) | 52,774 logic cells at synthesis (`CAM_DEPTH` 8), 9.9% over the estimate (release 1.1: 55,930); 66,523 placed cells after routing | runs/synth_cells.txt, runs/synth_units.txt, route_12, runs/cam_depth.rst |
-| outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.2% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
-| utilization after routing | | 57.1% (cells and macros over the core; taps, fill and decaps not counted) | route_12, `scripts/check_layout.py` |
-| setup, 840 ps | slack at least 0 | func: +13.3 ps at SS, +118.0 ps at TT, +162.6 ps at FF; shift +451.0 ps | route_12, signoff `slack` |
-| hold | slack at least 0 | +24.1 ps at SS, +16.8 ps at TT, +6.1 ps at FF, in both modes | route_12, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 373.5 ps and 83.7 ps at SS, insertion 247.8 ps at FF; port skew 25.7 ps (limit 42 ps in func); clock slew 52.5 ps at TT (limit 60 ps) | route_12, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 49.0 ps at SS, one buffer, no register | route_12, `scripts/check_clocks.tcl`, signoff `slack` |
-| slew | 320 ps | 0 pins over; worst 299.3 ps at SS | route_12, signoff `electrical` |
-| SLVT share | at most 25% | 2.1% (1,388 of 66,523 cells) | route_12, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 at global route and after the ECO | route_12 |
-| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_12 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` and `lvs` pass (121,690 markers of the rules that stock blocks break too, not judged) | route_12 |
-| power | | 114.5 mW on the workload, 92.1 mW at half load, at 840 ps (release 1.1: 159.5 and 156.0 mW) | route_12, signoff `power`, `make power-load`, runs/power_02.rst |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.37%, VSS 1.92%; `VDD_TS` 0.047% | route_12, signoff `ir`, `scripts/check_sensor_ir.py` |
-| line and branch coverage | 90% each | 99.4% and 97.5% by the released bench (release 1.1: 99.4% and 97.8%) | signoff `coverage` in `make ci` and in route_12's sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | gated RTL: 28 of 30 and 15 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (its kept flags proved never to reach a read word by `tests/mutants/hit_stale_lost_reset.sh`), 94 and 99 (release 1.1's 93 and 100, open: no rule of the Interface tells them apart) and 101 (release 1.1's 102, proved again on the gated RTL by `tests/mutants/hit_stale_init.sh`), doc/testplan.rst. Release 1.1: 29 of 30, 17 of 20 | signoff `mutants`, doc/testplan.rst |
-| protocol models | no violation, no deadlock | 4 parts pass, 15 counterexamples of the earlier rules replay | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, a shift passes through every chain of the final netlist, gated flops included, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_12, runs/stitch_01.rst |
-| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_12 |
+| size | about 48,000 cells (estimate) | 55,497 logic cells at synthesis (`CAM_DEPTH` 8), 15.6% over the estimate; 55,477 in sign-off's size check; 69,670 placed cells after routing, spares aside | runs/synth_cells.txt, runs/synth_units.txt, route_16, runs/cam_depth.rst |
+| outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.5% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
+| utilization after routing | | 57.9% (cells and macros over the core; spares, taps, fill and decaps not counted) | route_16, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: +15.6 ps at SS, +118.3 ps at TT, +170.3 ps at FF; shift +418.6 ps | route_16, signoff `slack` |
+| hold | slack at least 0 | +21.6 ps at SS, +15.8 ps at TT, +8.1 ps at FF, in both modes | route_16, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 389.1 ps and 81.3 ps at SS, insertion 264.2 ps at FF; port skew 31.7 ps at SS, 33.0 ps at FF (limit 42 ps in func); clock slew 48.4 ps at TT (limit 60 ps) | route_16, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 81.4 ps at SS, one buffer, no register | route_16, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 291.6 ps at SS | route_16, signoff `electrical` |
+| SLVT share | at most 25% | 1.9% (1,312 of 69,670 cells) | route_16, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 at global route and after the ECO | route_16 |
+| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_16 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` and `lvs` pass (124,778 markers of the rules that stock blocks break too, not judged) | route_16 |
+| power | | 115.8 mW on the workload, 93.1 mW at half load, at 840 ps (release 1.2: 114.5 and 92.1 mW) | route_16, signoff `power`, `make power-load` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.36%, VSS 1.89%; `VDD_TS` 0.047% | route_16, signoff `ir`, `scripts/check_sensor_ir.py` |
+| line and branch coverage | 90% each | 99.5% and 98.1% by the released bench (release 1.2: 99.4% and 97.5%) | signoff `coverage` in `make ci` and in route_16's sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 16 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (proved by `tests/mutants/hit_stale_lost_reset.sh`), 94 and 100 (open: no rule of the Interface tells them apart) and 103 (proved by `tests/mutants/hit_stale_init.sh`); mutant 96 set aside by the check's rule, doc/testplan.rst | signoff `mutants`, doc/testplan.rst |
+| protocol models | no violation, no deadlock | 4 parts pass; 16 replays of earlier rules (14 counterexamples, 2 that must pass) | `make model`, doc/model_results.rst |
+| scan | 16 chains, shift at 250 MHz | 16 chains, 10,260 flops; a shift passes through every chain of the final netlist, gated flops included, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_16, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_16 |
+| spare reach | 100 um worst, 50 um at the 95th percentile and at the worked patch's ends | worst 62.7 um, 95th percentile 37.3 um, ends within 21.6 um (final database) | `make check-spares-final` on route_16 |
 
-Figures of route_12 come from `make signoff` with `RECORD=1` in the working
-checkout at commit 87b86c5, with the pin order table as a5e1568 commits
-it, on 8 threads and the detailed routes on 12
-(runs/power_02.rst). The stages through the route stage ran there at
-9ac95d5 to b426391 with the same inputs, and `make signoff` kept every
-stage by its key. The ECO stage repairs on the routed database's extraction
-and routes the whole die again (6,263 s and up to 38 GB), and the swap stage
-then swaps cells along the worst paths between threshold flavours, which
-keeps every wire. The sign-off runs time both modes at SS, TT and FF with
-parasitics that they extract themselves. Paths at the fakeram and
-fakeregfile macros rest on their typical-only views and their power on fixed
-figures, so those timing, power and IR figures are estimates.
+Figures of route_16 come from `make signoff` with `RECORD=1` in an empty
+clone of commit 89f277e, with an empty `build/` and `HOME`, on 15 cores
+(stages on 4 threads, the detailed routes on 12; runs/route_16.rst). It
+built the flow to GDS, passed sign-off and began its own checks. Its spare
+reach check then started placement again, because the command set a
+variable that counts in the place stage's key; that run was stopped before
+it wrote anything but its log. Commit e81902c gives the check its own
+target. The stopped run had removed the place stage's key, which a run of
+the stage with a no-op command wrote again, over the database of the first
+placement. `make signoff` with `RECORD=1` in the same clone at e81902c then
+kept every stage by its key and printed `SIGNOFF PASS hearne_fdb: 27
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record`, with all 11 own checks passing, and runs/signoff.csv unchanged
+from the first sign-off. The sign-off runs time both modes at SS, TT and FF
+with parasitics that they extract themselves. Paths at the fakeram and
+fakeregfile macros rest on their typical-only views and their power on
+fixed figures, so those timing, power and IR figures are estimates.
 
-The block is signed off on route_12's database (release 1.2). The whole
-`signoff run` on it ends in `SIGNOFF PASS hearne_fdb: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, with
-signoff/pending empty, and every own check of `make signoff` passes (10
-passed, 0 failed). The thinnest margins are hold at FF, +6.1 ps on a
-pass-through scan hop in both modes, setup at SS, +13.3 ps from
-`claim_done` to the insert engine's key, and the clock slew, 52.5 ps
-against 60 ps. `make signoff` with `RECORD=1` from synthesis in an empty
-clone of f7a0e4a, with an empty `build/` and `HOME` (route_13, 2 h 58 min
-on 15 cores), gave the same result: `SIGNOFF PASS`, 10 of 10 own checks,
-every recorded figure of runs/signoff.csv unchanged, and the same ECO, swap
-and half-load figures (runs/power_02.rst, Repeat from an empty checkout).
+The thinnest margins are hold at FF, +8.1 ps on a scan hop between two
+lookup key registers, setup at SS, +15.6 ps from the fresh queue head's
+flag to the claim slot's `conflict_q`, and the port skew, 31.7 ps against
+42 ps. `signoff run signoff/hearne_fdb.toml --release -j 6` on route_16's
+database, in the working checkout with runs/signoff.csv as committed,
+printed `SIGNOFF PASS` with 29 passed (Release 1.3, below).
 
 The locked `cells = 48000` is the requirement's estimate. Sign-off's size
 check accepts up to 1.5 times it, 72,000 synthesized cells with buffers and
-ties aside. Release 1.2's netlist has 52,754 such cells and release 1.3's RTL
-54,897 (`signoff run --only size` on the synthesis of commits f9d8a02 and
-db1ebe7). The planned size is what the release synthesizes to, with the cells
-by unit in doc/plan.rst, Size. The spare cells are added at placement and
-counted apart.
+ties aside, and release 1.3's netlist has 55,477 such cells (release 1.2:
+52,754). The planned size is what the release synthesizes to, with the
+cells by unit in doc/plan.rst, Size. The spare cells are added at placement
+and counted apart.
 
 CI judges the four bench goals and the two outline goals on every landing:
 its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 mends four faults of release 1.2's RTL (commit 79890e1, the
 release before) and puts spare cells into the base layers, so that a
-functional change after tape-out costs metal masks only. It is not signed
-off yet, and the targets table above still gives release 1.2's figures.
+functional change after tape-out costs metal masks only. It is signed off on
+route_16's database, and the targets table above gives its figures.
+`signoff run signoff/hearne_fdb.toml --release -j 6` on that database, in
+the working checkout at commit e81902c with runs/signoff.csv as committed,
+printed:
+
+    SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`lock` passed 2 of 2 and `record` 22 of 22. The hand-off views were built
+by `make views` in route_16's `make signoff`, and `make check-views` read
+them back with 16 of 16 checks passing (`lkp_*` setup 314.2 ps and `rsp_*`
+clock-to-output 259.9 ps against 355 ps in the slow model).
 
 The four faults broke rules of the requirements and the Interface, and each
 is shown by a part of the bench run `fault_cases` that fails on release
@@ -107,57 +116,51 @@ doc/design_review.rst):
 | A CAM entry in its claim cycle could act on another insert's verify data, compared with its previous slot id (R29) | every registered compare with an entry field is made only in a state in which the field is loaded |
 | A reset pin falling in a cycle with `aclken` low left the AXI port taking a transfer after the logic behind it had entered the reset (R26) | a second synchronizer of each pin, loading at AXI edges, holds the port's ready and valid outputs low |
 
-| RTL figure | release 1.2 | release 1.3 (db1ebe7) |
+The mends lengthened three paths of the pending CAM and the insert engine,
+which the release shortens without a change of behaviour: the claim slot's
+conflict compare, the lookup probe's answer and the CAM's read-outs
+(doc/units.rst, CAM probe and Insert engine and CAM).
+`scripts/rtl_equiv.sh` proved the first and the read-outs equal to the RTL
+before them, register by register, and for the probe's answer only the
+bench was run (doc/testplan.rst, Equivalence of a restructure).
+
+| figure | release 1.2 (route_12) | release 1.3 (route_16) |
 |---|---|---|
-| synthesized cells (flow/synth.tcl) | 57,152, 52,774 logic | 59,524, 54,917 logic |
-| sign-off size check (at most 72,000) | 52,754 | 54,897 |
+| synthesized cells (flow/synth.tcl) | 57,152, 52,774 logic | 60,421, 55,497 logic |
+| sign-off size check (at most 72,000) | 52,754 | 55,477 |
 | bench runs | 11 of 11 | 12 of 12 |
 | insert interval, `+test=workload +seed=1` | 2.37 cycles | 3.08 cycles (limit 4) |
 | line and branch coverage, own bench | 99.4% and 97.5% | 99.5% and 98.1% |
 | mutants, with the gate benches | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 |
 | mutants, own bench alone | 28 of 30, 15 of 20 | 28 of 30, 16 of 20 |
+| spare cells | none | 871 spares and 126 ties in 25 clusters, 117.5 um2 |
+| flops on the scan chains | 9,817 | 10,260 (100 of them spare flops) |
+| setup and hold, worst | +13.3 ps at SS, +6.1 ps at FF | +15.6 ps at SS, +8.1 ps at FF |
+| clock spread and slew | 83.7 ps at SS, 52.5 ps at TT | 81.3 ps at SS, 48.4 ps at TT |
+| placed cells, SLVT share | 66,523, 2.1% | 69,670, 1.9% |
+| power, workload and half load | 114.5 and 92.1 mW | 115.8 and 93.1 mW (aims 120 and 100) |
+| spares' power at half load | | 0.15 mW, and 0.24 mW on the spare flops' clock leaves |
 
-The RTL figures come from `signoff run --only lock,design,bench,coverage,mutants`
-and `--only size` on the RTL of commit db1ebe7 with the bench as committed
-with this section. The survivors are release 1.2's 92, 94, 99 and 101, now
-numbered 102 (doc/testplan.rst).
-
-The layout run of release 1.3, route_15, was `make signoff` with `RECORD=1`
-from an empty clone of db1ebe7 with an empty `build/` and `HOME`, on 15
-cores (runs/route_15.rst). It placed at -4.6 ps setup at SS (release 1.2:
--10.3 ps) and built the clock tree at +0.3 ps, but its global route ended at
--436.5 ps, with delay cells of the kit in four buffers on the path from
-`tw_q_id` into a bank's clock gate enable, so it was stopped before the
-detailed route. The setup repair had been let use the kit's SLVT delay
-cells. With that barred (commit 9f43d5e) the same global route ends at -41.9
-ps, on the claim slot's conflict path in the insert engine. Release 1.3 has
-no routed figures yet.
+The layout runs of release 1.3 are route_15 (runs/route_15.rst) and
+route_16a, both stopped at global route, and route_16 (runs/route_16.rst): placement +8.2 ps,
+clock tree +3.2 ps, global route -55.6 ps on the routed estimate, -5.3 ps on
+the detailed route's extraction, +8.4 ps after the ECO, +12.5 ps after the
+threshold swap and +15.6 ps at sign-off (all setup at SS). The half-load
+power comes from `make power-load` in the same clone.
 
 The spare cells, the metal-only procedure and the worked patch of revision
 1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
-changes, and the spare cell map is scripts/hearne_fdb.spares.csv
-(`make spare-map`). The reach script (scripts/check_spare_reach.py, `make
-check-spares`) runs in CI on the placed database and in `make signoff` on the
-final one. On release 1.2's placement, which has no spares, it fails with `no
-spare cell found` and 29 other failures. route_14 was the first run with
-spares on release 1.2's RTL, and it was stopped in its ECO stage
-(runs/route_14.rst):
-
-| | release 1.2 (route_12) | route_14, spares on release 1.2's RTL |
-|---|---|---|
-| spare cells | none | 871 spares and 126 ties in 25 clusters, 117.5 um2 (1.2% of the standard-cell area after placement) |
-| spare flops on the tree and chains | | 100; 9,917 flops on chains against 9,817 |
-| spare reach (k-th nearest of each kind) | | worst 58.8 um, 95th percentile 43.1 um, against 100 and 50 um (placed database) |
-| setup after placement, SS | -10.3 ps | -10.4 ps |
-| setup at global route, SS | -4.9 ps | -14.7 ps |
-| setup on the routed extraction, before and after the ECO's repair | -8.5 and -1.4 ps (route_13) | -9.7 and +2.4 ps |
-| detailed route | 0 markers, 3,350 s (route_13) | 0 markers, 9,200 s |
+changes, and the spare cell map is scripts/hearne_fdb.spares.csv (`make
+spare-map`, written from route_16's final database). The reach script
+(scripts/check_spare_reach.py) runs in CI on the placed database (`make
+check-spares`) and in `make signoff` on the final one (`make
+check-spares-final`). On release 1.2's placement, which has no spares, it
+fails with `no spare cell found` and 29 other failures.
 
 The flow also times `ts_clk` hold at the fast corner alone before GDS
 (`make ts-hold`, flow/ts_hold.tcl). Its two-corner sessions read that hold
-about 200 ps short. On release 1.2's global route the one-corner check
-gives a worst of +44.0 ps in both modes, and the `ts_trim` to `sensor_trim`
-path that the two-corner session read at -46.6 ps has +173.5 ps.
+about 70 ps short. On route_16's final database the one-corner check gives a
+worst of +17.9 ps in mode func (`sensor_trim[1]` into the sensor).
 
 The routing of a metal-only change was tried on route_14's routed database
 at commit ab8b6e8 (runs/metal_01.rst), with scripts/metal_eco.sh,
@@ -167,14 +170,15 @@ like pins routed among the held wires of 69,406 other nets in 3 min 45 s and
 3.8 GB, every held net kept its wiring, and sign-off's `frozen` check of a
 scratch configuration passed 6 of 6 items (0 cells added, removed, resized
 or moved; 5 nets rerouted). The router's checker found two new corner
-spacing markers beside held wires, so the method is not yet clean.
+spacing markers beside held wires, so the method is not yet clean, and it
+has not been tried on route_16's database.
 
 ## Release 1.2
 
 Release 1.2 is the block's first power recovery, signed off on route_12's
 database: clock gates on the memory clocks and on most register groups
 (doc/plan.rst, Clock gating). Its RTL is in this checkout from commit
-27b83a0 on. The targets table above gives its figures. The hand-off views
+27b83a0 on. The hand-off views
 were built from it by `make views`, and `make check-views` read them back
 with 16 of 16 checks passing (`lkp_*` setup 318.6 ps and `rsp_*`
 clock-to-output 290.8 ps against 355 ps in the slow model).
@@ -222,6 +226,16 @@ through the 142 gates themselves, the arrivals had spread about 112 ps at
 SS (runs/cts_02.rst). After routing they spread 83.7 ps, within the plan's
 100 ps, and the clones' outputs raised the clock slew at the registers from
 25.2 to 52.5 ps at TT.
+
+Route_12's own figures, which the targets table gave until release 1.3:
+setup +13.3 ps at SS, +118.0 ps at TT and +162.6 ps at FF, hold +6.1 ps at
+FF on a pass-through scan hop, clock insertion 373.5 ps and spread 83.7 ps
+at SS, port skew 25.7 ps, clock slew 52.5 ps at TT, worst slew 299.3 ps,
+IR drop 1.37% on VDD and 1.92% on VSS, 66,523 placed cells (2.1% SLVT) and
+57.1% utilization. They come from `make signoff` with `RECORD=1` in the
+working checkout at commit 87b86c5 (runs/power_02.rst), and `make signoff`
+with `RECORD=1` from synthesis in an empty clone of f7a0e4a (route_13, 2 h
+58 min on 15 cores) repeated every recorded figure.
 
 ## Release 1.1
 
