@@ -305,8 +305,9 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make picture-final` | the routed layout picture (runs/final_layout.png) |
 | `make views` | the hand-off views: timing models at both corners, abstract LEF, netlist, SPEF, both modes' constraints written out by OpenSTA, GDS, the sensor's views and the pin order table |
 | `make check-views` | reads the views back as the chip would (`scripts/check_views.py`) |
-| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, layout, clocks at both corners, four-state reset, pin order, hand-off views); hours, outside CI; `RECORD=1` renews runs/signoff.csv |
+| `make signoff` | `make gds`, then the whole `signoff run` and the own checks (feed points, sensor rail drop, scan shift on the final netlist, layout, spare reach on the final database, pin order, hand-off views, clocks at both corners, four-state reset); hours, outside CI; `RECORD=1` renews runs/signoff.csv |
 | `make model` | the Murphi models of the table protocol (outside CI) |
+| `scripts/rtl_equiv.sh BASE` | proves the RTL of this checkout equal to that of commit BASE, register by register, for a change that should not change behaviour (outside CI) |
 | `signoff run signoff/hearne_fdb.toml --only lock,design,bench --out DIR` | the testbench runs alone |
 
 `build/` holds everything that is built. Each flow stage keeps a database
