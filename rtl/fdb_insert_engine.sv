@@ -1,7 +1,8 @@
 // Insert engine: from the learn queue head through the CAM into the table
 //
 // The queue head enters the CAM as soon as an entry is free, and takes its
-// slot at once when the queue knows one of its free ways to be still empty.
+// slot at once when the queue knows one of its free ways to be still empty
+// and that way's bank was free a cycle before.
 // Other inserts pass a key and a hash stage into the claim slot, which asks
 // each cycle for a verify read of the least-loaded way of its mask whose bank
 // is free and whose slot no other entry has reserved. A write register offers
@@ -93,8 +94,15 @@ module fdb_insert_engine
   logic [WAYS-1:0]              conflict_q;
   logic [WAYS-1:0]              head_claim_conflict;
   logic [WAYS-1:0]              head_conflict_q;
+  logic [WAYS-1:0]              claim_on_head_q;
+  logic [WAYS-1:0]              head_bank_free_q;
   logic [WAYS-1:0]              exact_available;
+  logic [WAYS-1:0]              exact_ready;
+  logic [WAYS-1:0]              exact_choice;
   logic [WAYS-1:0]              exact_winner;
+  logic                         bank_wait;
+  logic                         hold_head;
+  logic [1:0]                   bank_wait_cycles;
 
   logic                         slot_take;
   logic                         hash_take;
@@ -157,13 +165,14 @@ module fdb_insert_engine
   assign hash_take = (!hash_valid || slot_take) && key_valid;
   assign key_free = !key_valid || hash_take;
 
-  // The queue head enters the CAM whenever an entry is free. It goes straight
-  // into the key stage when that is free and no older entry waits to claim;
-  // otherwise it waits in the CAM, and the key stage loads the waiting
-  // entries through the CAM's read-out.
+  // The queue head enters the CAM whenever an entry is free, unless it waits
+  // for the bank of an exact way. It goes straight into the key stage when
+  // that is free and no older entry waits to claim; otherwise it waits in the
+  // CAM, and the key stage loads the waiting entries through the CAM's
+  // read-out.
   assign select_reclaim = reclaim_valid && key_free && !flush;
   assign reclaim_load = select_reclaim;
-  assign admit = head_valid && free_valid && head_mask != '0;
+  assign admit = head_valid && free_valid && head_mask != '0 && !hold_head;
   assign alloc_slot = key_free && !reclaim_valid && !flush;
 
   // An empty mask fails at once, but not in a cycle with a verify failure,
@@ -176,10 +185,12 @@ module fdb_insert_engine
   // The head's exact ways are empty now, so the least-loaded one that no
   // entry holds becomes its slot without a verify read. The CAM compares its
   // reservations with the head's buckets a cycle ahead, and we add the claim
-  // of that cycle, so that the decision starts from flops. A reservation
-  // released in between only keeps its way out for a cycle. The claim slot
-  // makes no claim in a cycle with such an allocation, so that the two never
-  // take the same slot.
+  // of that cycle, so that the decision starts from flops. A claim granted in
+  // the cycle before the allocation is not a reservation yet, so we also
+  // register which way that claim's slot would share with the head. A
+  // reservation released in between only keeps its way out for a cycle. The
+  // claim slot makes no claim in a cycle with such an allocation, so that
+  // the two never take the same slot.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       head_claim_conflict[way] = claim_done && claim_id[ID_W-1:WAY_LSB] == 3'(way)
@@ -189,10 +200,41 @@ module fdb_insert_engine
 
   always_ff @(posedge clk) begin
     head_conflict_q <= head_conflict | head_claim_conflict;
+    for (int way = 0; way < WAYS; way++) begin
+      claim_on_head_q[way] <= winner[way] && held_index[way] == head_index[way];
+    end
   end
 
-  assign exact_available = head_exact & ~head_conflict_q;
-  assign exact_winner = least_loaded(exact_available, lower_preferred);
+  assign exact_available = head_exact & ~head_conflict_q & ~({WAYS{claim_done}} & claim_on_head_q);
+
+  // The held slot is written only when its bank is free, so the head takes
+  // an exact way whose bank was free in the cycle before. When none was, it
+  // waits in the queue for up to three cycles with a CAM entry free, which
+  // keeps the learn latency, and then takes the least-loaded exact way. So a
+  // stream that reads one bank in every cycle does not gather the inserts on
+  // that bank.
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      head_bank_free_q[way] <= head_index[way][INDEX_W-1] ? bank_free[2*way+1] : bank_free[2*way];
+    end
+  end
+
+  assign exact_ready = exact_available & head_bank_free_q;
+  assign bank_wait = exact_available != '0 && exact_ready == '0;
+  assign hold_head = bank_wait && bank_wait_cycles != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_wait_cycles <= '0;
+    end else if (!bank_wait) begin
+      bank_wait_cycles <= '0;
+    end else if (free_valid && bank_wait_cycles != 2'd3) begin
+      bank_wait_cycles <= bank_wait_cycles + 1'b1;
+    end
+  end
+
+  assign exact_choice = exact_ready != '0 ? exact_ready : exact_available;
+  assign exact_winner = least_loaded(exact_choice, lower_preferred);
   assign alloc_exact = admit && exact_available != '0;
 
   always_comb begin
