@@ -80,11 +80,13 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        keys do not show it.
      - high
      - A lookup whose key equals one of the four ahead of it reads no bank.
-       An insert claims any way of its mask whose bank is free that cycle.
-       The sweeper skips a candidate after 64 cycles and a CPU command ends
-       with SLVERR after CPU_TIMEOUT cycles.
+       An insert claims any way of its mask whose bank is free that cycle,
+       and one that takes its slot as it leaves the queue takes a way whose
+       bank was free the cycle before (R33). The sweeper skips a candidate
+       after 64 cycles and a CPU command ends with SLVERR after CPU_TIMEOUT
+       cycles.
      - ``line_rate``, with one-key and two-key streams during learning,
-       aging and CPU reads.
+       aging and CPU reads; ``fault_cases`` part 6 for a stream of new keys.
    * - R5
      - (a) A table read is accepted and then ``rst_n`` is asserted. The core
        drops the command and the AXI slave waits for ever. (b) A table write
@@ -394,3 +396,27 @@ are given by their ``+test=`` name, and flow runs by their record in runs/.
        entry (Interface, Where requests meet), and the insert is dropped.
      - ``fault_cases`` part 4, a valid and an invalid CPU write at 29
        offsets around a learn; the message model's learning part.
+   * - R32
+     - Two learns share their only empty bucket. The first claims it and
+       its verify read is granted, and the second leaves the queue in the
+       next cycle and takes the slot at once, because the claim shows only
+       in that cycle's ``claim_done`` and is not yet a reservation. Both
+       write the slot and the first key is lost.
+     - high
+     - The engine registers, with each claim request, the way whose held
+       bucket equals the queue head's, and the allocation leaves that way
+       out when the claim was granted.
+     - ``fault_cases`` part 5.
+   * - R33
+     - A stream of new keys reads one bank of one way in every cycle. A
+       learn that takes its slot as it leaves the queue took the
+       least-loaded way whatever its bank, and its write then waited for
+       that bank. The way's occupancy never rose, so every insert took a
+       slot there, the CAM and then the queue filled and learns dropped.
+     - high
+     - The allocation takes a way whose bank was free the cycle before, and
+       the head waits in the queue for up to three cycles when none was. A
+       head whose free ways' banks were all busy for those three cycles
+       still takes one of them, and its write waits for as long as the
+       stream holds that bank.
+     - ``fault_cases`` part 6.

@@ -419,9 +419,12 @@ the least-loaded of the empty ways that it can take in the cycle it claims,
 the lowest way on a tie (CNT_INSERTS). A learn queued into an empty queue
 takes its slot as it leaves the queue, among the ways that its lookup found
 empty, that no insert or valid CPU write has reached since and that no other
-insert holds. Any other insert claims a way whose bank is free in that cycle
-and reads the slot to verify that it is empty. A way's load counts its
-inserts less its aged deletes. CPU writes do not change it, and it stops at
+insert holds. Of those it takes a way whose bank was free in the cycle
+before. When none was, it waits in the queue for up to three cycles in
+which a pending-insert entry is free, and then takes one of them. Any other
+insert claims a way whose bank is free in that cycle and reads the slot to
+verify that it is empty. A way's load counts its inserts less its aged
+deletes. CPU writes do not change it, and it stops at
 zero. A queued learn whose pending insert is overwritten by a CPU write (see
 `Where requests meet`_) is counted in no counter.
 

@@ -407,8 +407,10 @@ Design review are the reason for most of them.
    insert leaves. The free ways of its mask that no insert and no CPU write
    of a valid entry has reached since its lookup read them are still empty,
    so the insert takes one of them as it enters the CAM, and its lookup's
-   read stands for the verify read. Ways that have filled since are left out
-   of its mask. Any other insert claims, in each cycle, a way of its mask
+   read stands for the verify read. It takes only a way whose bank was free
+   in the cycle before, since the write needs that bank, and waits in the
+   queue for up to three cycles when none was. Ways that have filled since
+   are left out of its mask. Any other insert claims, in each cycle, a way of its mask
    whose bank is free that cycle, verify-reads the slot and holds it when the
    read finds it empty. Either way the insert takes the least-loaded of the
    candidate ways whose index no other CAM entry has reserved, by eight

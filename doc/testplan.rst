@@ -8,7 +8,7 @@ entry of the bench list in design.json, from the project root. A run picks its
 test with ``+test=NAME`` and takes the clock period from ``+period_ns``. It
 ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a hung run with
 ``BENCH FAIL``. The twelve runs take a few thousand cycles each, and
-``fault_cases`` about 52,000, about 2 seconds of simulation together on the
+``fault_cases`` about 134,000, about 2 seconds of simulation together on the
 RTL. The Verilator build takes about 30
 seconds.
 
@@ -289,6 +289,27 @@ Runs
        least one insert. Lookups of the three keys must agree.
      - Where requests meet (insert and CPU write, insert and delete, two
        inserts)
+   * - ``fault_cases``, part 5, shared slot
+     - Learning on and the sweeper off, both resets before each attempt. Two
+       new keys A and B share slot X in one way, and the CPU fills all their
+       other buckets. Three other new keys with at least four empty buckets
+       away from X are learned in cycles 0 to 2 and A in cycle 3, so that A
+       claims X with a verify read. B is learned 5 to 12 cycles after A,
+       into an empty queue. Six draws of the keys, 48 attempts. In each,
+       CNT_LEARN_QUEUED must read 5, CNT_INSERTS 4 and CNT_BUCKET_FULL 1, X
+       must hold A or B, the other key must be in no bucket and miss, and
+       the key in X and the three others must hit.
+     - R32, Where requests meet (two inserts)
+   * - ``fault_cases``, part 6, held bank
+     - Learning on and the sweeper off, from an empty table. For 1,024
+       cycles one lookup a cycle of a new key whose bucket in way w lies in
+       bank b, every fourth one learned, with (w, b) at (0, 1) and (5, 0).
+       Each learned key is looked up again 17 cycles after its learn in
+       place of a new key. CNT_DROP_FULL must stay 0, CNT_INSERTS must grow
+       by at least 190 from cycle 200 to cycle 1,008, the counters must add
+       up to the 256 learns, the lookup 17 cycles after the first learn must
+       hit, and every learned key must hit after the stream.
+     - R4, R33, Throughput and latency
 
 Part 4 of ``fault_cases`` ends with CPU writes into the slot of a pending
 insert. A new key has one empty bucket, in way 5, and static entries in the
@@ -318,8 +339,14 @@ the invalid writes end the same way, with the key kept up to offset 8. This
 covers Learning and Where requests meet (insert and CPU write) in the
 Interface, and adds about 6,600 cycles to the run.
 
+Parts 5 and 6 each fail on the RTL of release 1.3, and each fails with the
+other part's mend alone (six and eight errors). The three-cycle limit on a
+head that waits for its bank is exercised elsewhere: with the wait unlimited,
+``learn_burst`` and ``review_cases`` fail, because their blocking lookups
+hold the banks of every free way of the first learned key.
+
 The two streams of ``line_rate`` are one run and the five-key stream is
-another, so that R4 and R13 show apart. The four parts of ``fault_cases`` are
+another, so that R4 and R13 show apart. The six parts of ``fault_cases`` are
 one run, with both resets between them, because sign-off's bench takes at
 most twelve runs.
 

@@ -905,8 +905,16 @@ and ``head_exact`` is not zero, the least-loaded way of ``head_exact`` that
 no entry holds becomes the slot of the head. The CAM compares its
 reservations with ``head_index`` (``head_conflict``) and the engine registers
 that compare with the claim of the same cycle added, so the decision starts
-from flops. A reservation released in between keeps its way out for one
-cycle only. If a way is left, the engine raises ``alloc_exact`` with the
+from flops. A claim granted in the cycle before the allocation shows only in
+that cycle's ``claim_done``, so the engine also registers, with each claim
+request, the way whose held index equals ``head_index``, and leaves that way
+out when ``claim_done`` is high. A reservation released in between keeps its
+way out for one cycle only. Of the ways left, the engine takes those whose
+bank was free in the cycle before (a registered copy of ``bank_free`` at
+``head_index``). When there are ways left but none of them had its bank
+free, the engine holds ``head_pop`` low for up to three cycles in which
+``free_valid`` is high, and then takes the least-loaded of all ways left.
+If a way is taken, the engine raises ``alloc_exact`` with the
 head's allocation and the entry goes straight to WRITE with ``entry_id``
 loaded from ``alloc_id``. Otherwise the head enters as any other. The claim
 slot makes no claim in a cycle with ``alloc_exact``, so that the two never
