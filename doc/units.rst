@@ -826,7 +826,11 @@ that cycle) is the next head, and the queue keeps its buckets for it in
 ``head_index`` until it leaves. In the decision cycle its buckets are
 compared with the table writes on ``tw_q`` of that cycle and the six before
 it, which reaches back to the writes granted in its lookup's L1 cycle, and
-after that with every write on ``tw_q``. Insert writes and CPU writes of a
+after that with every write on ``tw_q``. Whether the queue empties is known
+only late in the decision cycle, after ``head_pop``, so the buckets and the
+filled ways of every queued request are kept for a cycle and ``head_index``
+loads from that copy in the next cycle. The head is read from the memory
+two cycles later at the earliest, so the tracking is in place before it. Insert writes and CPU writes of a
 valid entry count as filling the slot. Deletes and CPU writes of an invalid
 entry leave it empty. While such a head is loaded, ``head_mask`` leaves out
 its filled ways and ``head_exact`` gives the others, which are empty now,

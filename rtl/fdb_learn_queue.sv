@@ -97,6 +97,10 @@ module fdb_learn_queue
   logic [HISTORY-1:1][ID_W-1:0] history_id;
   logic [WAYS-1:0]        decide_filled;
   logic                   fresh_push;
+  logic                   fresh_load;
+  logic [WAYS-1:0][INDEX_W-1:0] pushed_index;
+  logic [WAYS-1:0]        pushed_filled;
+  logic                   pushed_clk;
   logic                   fresh_valid;
   logic                   fresh_settled;
   logic [WAYS-1:0]        fresh_filled;
@@ -253,13 +257,37 @@ module fdb_learn_queue
   end
 
   // Request queued into an empty queue. It is the next head, and until it
-  // leaves we add every write to its buckets.
+  // leaves we add every write to its buckets. Whether the queue empties
+  // follows head_pop late in the cycle, so the request's buckets are kept a
+  // cycle and the tracking loads from flops. The head cannot be read from
+  // the memory before the third cycle after the push, so nothing sees the
+  // tracking any later than before.
   assign fresh_push = push && count == 6'(head_leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fresh_load <= 1'b0;
+    end else begin
+      fresh_load <= fresh_push;
+    end
+  end
+
+  fdb_clock_gate u_pushed_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (test_en),
+    .gclk    (pushed_clk)
+  );
+
+  always_ff @(posedge pushed_clk) begin
+    pushed_index <= decide_index;
+    pushed_filled <= decide_filled;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fresh_valid <= 1'b0;
-    end else if (fresh_push) begin
+    end else if (fresh_load) begin
       fresh_valid <= 1'b1;
     end else if (head_leave) begin
       fresh_valid <= 1'b0;
@@ -272,11 +300,11 @@ module fdb_learn_queue
     if (!rst_n) begin
       fresh_settled <= 1'b0;
     end else begin
-      fresh_settled <= fresh_valid && !fresh_push;
+      fresh_settled <= fresh_valid && !fresh_load;
     end
   end
 
-  assign fresh_enable = fresh_push;
+  assign fresh_enable = fresh_load;
 
   fdb_clock_gate u_fresh_gate (
     .clk     (clk),
@@ -286,12 +314,12 @@ module fdb_learn_queue
   );
 
   always_ff @(posedge fresh_clk) begin
-    head_index <= decide_index;
+    head_index <= pushed_index;
   end
 
   always_ff @(posedge clk) begin
-    if (fresh_push) begin
-      fresh_filled <= decide_filled;
+    if (fresh_load) begin
+      fresh_filled <= pushed_filled | (fill_now ? written_way(tw_q_id, pushed_index) : '0);
     end else begin
       fresh_filled <= fresh_filled | (fill_now ? written_way(tw_q_id, head_index) : '0);
     end
