@@ -52,10 +52,12 @@ answer can be told apart. Each unit is a state machine.
   the insert is dropped.
 
 Every queued learn keeps the ways filled since its lookup's read and may
-take its slot at once, which covers the hardware's narrower case of a learn
-queued into an empty queue. Verify reads and candidate reads are messages
-that come back later. A response that arrives for a unit not waiting for it,
-or a second read of one slot while the first is in flight, is an error.
+take its slot at once or stay in the queue. This covers the hardware's
+narrower case of a learn queued into an empty queue, which takes its slot
+when it leaves the queue and may first wait there for a free bank. Verify
+reads and candidate reads are messages that come back later. A response
+that arrives for a unit not waiting for it, or a second read of one slot
+while the first is in flight, is an error.
 
 Cycle model
 -----------
@@ -82,8 +84,9 @@ between clocks. Within the cycle the units act in this order.
 #. L6 answers, sends the hit update or makes the learn decision.
 #. Read responses are acted on from the fourth cycle after their grant. CAM
    entries are freed, fail or are loaded from the queue. A learn that was
-   queued into an empty queue takes a way as it is loaded, if a way of its
-   mask has not been filled since its lookup's bank read.
+   queued into an empty queue (a fresh head) takes a way as it is loaded,
+   if a way of its mask has not been filled since its lookup's bank read
+   and no other insert holds or verifies it.
 
 There is one tracked key, which all lookups carry, and one foreign key, which
 stands for every other key of the same buckets. The foreign key enters the
@@ -93,6 +96,23 @@ word. The CAM, the queue and the ways are as in the message model, except
 that only a learn queued into an empty queue can take its slot at once. In
 the aging part an insert is a single write of an empty slot that takes the
 CPU's path to the banks.
+
+A fresh head takes its way only if the banks were free in the cycle before,
+that is, if no lookup in L1B used the tracked banks in that cycle.
+Otherwise it stays at the head of the queue. It waits for at most three
+cycles in which a CAM entry is free, and in the next such cycle it takes
+the way with the banks busy. The wait ends early when the banks were free
+in the cycle before, or when no way is left to take, and in the second case
+the head enters the CAM and claims as any other insert. Without untracked
+traffic the banks are never busy in two cycles in a row, because a tracked
+lookup right behind one that read the banks is coalesced (no write can be
+granted while they are busy). The head then waits one cycle at most, and
+the end of the wait is reached only in the case d runs.
+
+A verify-read claim reserves its slot in its grant cycle, and the claim is
+granted before the queue moves. A fresh head therefore sees every claim
+granted in its own cycle or earlier, the cycle just before included. The
+counterexamples give the form that misses that claim.
 
 Properties
 ----------
@@ -140,29 +160,32 @@ Cover statements make sure that the runs reach the cases the properties are
 about, among them coalesced lookups, a write that stops coalescing, answers
 from the CAM, a learn meeting its key in the CAM, both CAM entries in use, an
 insert verifying again after a write, a CPU write cancelling a queued insert
-and one with its verify read in flight, a delete held by a lookup, a
-cancelled delete, a hit merged into the held word, a skipped candidate and a
-CPU time-out. A cover that is not reached fails the run.
+and one with its verify read in flight, a fresh head waiting for the banks
+(and, in the runs with untracked traffic, reaching the end of that wait), a
+delete held by a lookup, a cancelled delete, a hit merged into the held
+word, a skipped candidate and a CPU time-out. A cover that is not reached
+fails the run.
 
 Results
 -------
 
 The states and seconds are those that each verifier printed at the end of
-its log (``build/model/murphi/<run>.log``) in one ``make model`` run on a
+its log (``build/model/murphi/<run>.log``) in one ``make -C model/murphi
+all`` run of the current models, with the fresh head's bank wait, on a
 shared machine with four threads.
 
 ======================  ==========  ========  ========
 run                     states      seconds   result
 ======================  ==========  ========  ========
-messages, learning      9,811,659   111       no error
+messages, learning      9,811,659   108       no error
 messages, aging         976,212     11        no error
-pipeline, learning      19,033,692  144       no error
+pipeline, learning      18,918,512  134       no error
 pipeline, aging         5,295,304   36        no error
 ======================  ==========  ========  ========
 
 The replays run on one thread, so that each finds the same shortest trace.
 Their states come from the logs of one ``make -C model/murphi
-counterexamples`` run.
+counterexamples`` run of the same models.
 
 =================================  ========================================  ==========
 replay                             stops at                                  states
@@ -173,25 +196,27 @@ messages-free-on-cancel            verify read response for no insert        3,0
 messages-answer-from-allocation    a seen insert fails                       46,822
 messages-cpu-bits                  aging                                     73,216
 pipeline-cpu-learn                 insert enters for a present key           87
-pipeline-exclusive                 lookup answer                             18,524
-pipeline-five-keys                 insert wait bound                         19,488
+pipeline-exclusive                 lookup answer                             18,774
+pipeline-missed-claim              slot ownership                            1,070,045
+pipeline-five-keys                 insert wait bound                         23,298
 pipeline-cpu-bits                  aging                                     4,628,786
 pipeline-hit-cancel                aging                                     4,246,050
 pipeline-line-rate                 aging                                     53,612
 pipeline-report-only               aging                                     4,511,354
 pipeline-same-cycle                aging                                     4,274,370
 pipeline-hold-next                 aging                                     6,042,258
-pipeline-cam-match                 no error (must pass)                      11,666,504
-pipeline-five-keys-give-up         no error (must pass)                      509,796
+pipeline-cam-match                 no error (must pass)                      11,488,592
+pipeline-five-keys-give-up         no error (must pass)                      675,786
 =================================  ========================================  ==========
 
 Counterexamples
 ---------------
 
 Each counterexample was found with one rule set back to an earlier form, the
-one in the plan before its last revision or the one in the unit interfaces'
-behaviour section, and is replayed by the named run. Cycle numbers are those
-of the trace. T is the tracked key and F the foreign key.
+one in the plan before its last revision, the one in the unit interfaces'
+behaviour section or, in one case, the insert engine's before a fix, and is
+replayed by the named run. Cycle numbers are those of the trace. T is the
+tracked key and F the foreign key.
 
 CPU write of a key with a learn pending (case c)
    Found with the CPU write leaving learning alone (``CPU_KEEPS_LEARNS``),
@@ -363,23 +388,49 @@ An insert seen from its allocation
    only empty bucket is also S, in place of the AXI write. One of the keys
    must end in S, and the other must never have hit.
 
+Two inserts in one slot after a claim
+   Found with a fresh head that misses a verify-read claim granted in the
+   cycle just before it leaves the queue (``ALLOCATION_MISSES_CLAIM``), as
+   the insert engine did while such a claim showed only in ``claim_done``
+   and had not yet become a reservation. A learn of F is queued into the
+   empty queue in cycle 7. In cycle 8 a learn of T is queued behind it, and
+   F takes way 0 as it enters the CAM. In cycle 9 the CPU writes way 0
+   invalid, which drops the insert of F, and T enters the CAM. T was queued
+   behind another learn, so it claims, and its verify read of way 0 is
+   granted in cycle 10. In the same cycle a second learn of F is queued
+   into the now empty queue. In cycle 11 that head, with way 0 empty and
+   the banks free in cycle 10, misses T's claim and takes way 0 as well, so
+   two inserts reserve one slot. With the claim seen, it takes way 1.
+
+   Testbench case: let a learn of a new key K claim its slot S by a verify
+   read, and queue a learn of a second new key J, whose lookup found S
+   empty, into the empty queue so that J leaves the queue one cycle after
+   K's claim is granted. Repeat with the offset from two cycles before to
+   two after. Each key must end with one valid copy, in a slot of its own.
+
 An insert starved by five keys (case d)
    Found with lookups of untracked keys that use the insert's bank in every
    cycle and never repeat within four lookups (``OTHER_TRAFFIC``), with a
    bound on the insert's wait (``INSERT_WAIT_CHECK``). A learn of F is
    queued into the empty queue in cycle 1, and in cycle 2 its insert enters
-   the CAM and takes way 0 at once, since its lookup found both ways empty.
-   The untracked lookups hold its bank in L1B from cycle 3 on, nothing is
-   coalesced, and the insert cannot write. The run stops when its wait
-   passes the model's bound of four cycles, and a longer stream keeps it
-   waiting as long. An insert that must claim a way waits the same way for
-   its verify read. The sweeper skips its candidate and a CPU command ends
+   the CAM and takes way 0 at once, since its lookup found both ways empty
+   and the banks were free in cycle 1. The untracked lookups hold its bank
+   in L1B from cycle 3 on, nothing is coalesced, and the insert cannot
+   write. The run stops when its wait passes the model's bound of four
+   cycles, and a longer stream keeps it waiting as long. An insert that must
+   claim a way waits the same way for its verify read. The bank wait of a
+   fresh head does not help here, since after three cycles in the queue the
+   head takes its way with the bank busy and then waits in the CAM as
+   before. The sweeper skips its candidate and a CPU command ends
    with SLVERR, but the behaviour section of the unit interfaces bounds no
    insert, so the CAM and then the queue would fill and learns would drop.
    With an insert dropped as bucket-full after a bounded wait
    (``INSERT_GIVE_UP``), the bound holds and every other property still
    holds (``pipeline-five-keys-give-up``, run without CPU writes to stay
-   small).
+   small). A copy of the learning part with untracked traffic and CPU
+   writes, but with no bound on the wait, also passes, in 83,439,642 states
+   and 678 seconds. It is not among the runs because it takes longer than
+   five minutes.
 
    Testbench case: run five keys of one bank at line rate (A, B, C, D, E,
    A, ...) while learning a new key whose only free way is in that bank, with
@@ -489,12 +540,15 @@ inserts are atomic writes, and its CPU writes only valid entries.
 
 The cycle model tracks lookups of one key only, and the foreign key has no
 lookups of its own. Untracked lookups that keep the bank busy appear only in
-the case d runs. Both tracked slots' banks are busy or free together. The
-sweeper may start a word in any idle cycle, which is more often than the
-minimum interval of four. The 64-cycle skip, the 16-cycle CPU priority and
-CPU_TIMEOUT are scaled down to 3, 2 and 4 cycles, and the insert bound to 4,
-since only their order matters. At most two CPU commands are issued per run,
-and none in the give-up run. The queue move takes one cycle without the
+the case d runs. Both tracked slots' banks are busy or free together, so a
+fresh head never has to choose between a way whose bank was free and one
+whose bank was busy, and the occupancy counts that break the tie in the
+hardware are not modelled. The sweeper may start a word in any idle cycle,
+which is more often than the minimum interval of four. The 64-cycle skip, the
+16-cycle CPU priority and CPU_TIMEOUT are scaled down to 3, 2 and 4 cycles,
+and the insert bound to 4, since only their order matters. The fresh head's
+bank wait keeps its three cycles. At most two CPU commands are issued per
+run, and none in the give-up run. The queue move takes one cycle without the
 RAM's read latency. An insert's write and the freeing of its CAM entry wait
 on the lookups in flight, where the hardware counts cycles. The retained
 lookup of rule 7 is not modelled, and neither is the as-built pipelining of

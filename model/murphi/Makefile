@@ -28,6 +28,8 @@ counterexamples:
 		pipeline learning pipeline-cpu-learn CPU_KEEPS_LEARNS
 	$(REPLAY) "lookup missed a key that was present in its L1 and L1B cycles" \
 		pipeline learning pipeline-exclusive EXCLUSIVE_COALESCE
+	$(REPLAY) "a slot is reserved by at most one insert" \
+		pipeline learning pipeline-missed-claim ALLOCATION_MISSES_CLAIM
 	$(REPLAY) "insert waited longer than the bound" \
 		pipeline learning pipeline-five-keys INSERT_WAIT_CHECK OTHER_TRAFFIC
 	$(REPLAY) "entry deleted before two sweeper reads" \

@@ -22,6 +22,7 @@ const
   CPU_TIMEOUT : 4;
   CPU_COMMANDS : 2;
   INSERT_WAIT_LIMIT : 4;
+  BANK_WAIT_LIMIT : 3;
 
   -- The model runs in two parts. LEARNING covers the pipeline, the queue,
   -- the CAM, inserts and CPU writes. AGING covers the pipeline, hit updates,
@@ -41,6 +42,7 @@ const
   HOLD_FROM_NEXT : false;
   SAME_CYCLE_LATE : false;
   ANSWER_FROM_ALLOCATION : false;
+  ALLOCATION_MISSES_CLAIM : false;
 
   -- scenarios for the bound on inserts and for a line-rate stream of one key
   INSERT_WAIT_CHECK : false;
@@ -69,6 +71,7 @@ type
   CommandCount : 0..CPU_COMMANDS;
   Visits : 0..AGE_VISITS;
   InsertWait : 0..INSERT_WAIT_LIMIT + 1;
+  BankWait : 0..BANK_WAIT_LIMIT;
   WayMask : array [Way] of boolean;
 
   Entry : record
@@ -171,6 +174,8 @@ var
   cam : array [CamId] of CamEntry;
   queue : array [QueueIndex] of QueueEntry;
   queue_count : QueueCount;
+  head_busy_before : boolean;
+  head_wait : BankWait;
   cpu : CpuCommand;
   cpu_commands : CommandCount;
   quiet : boolean;
@@ -211,6 +216,22 @@ function reserved_by_other(w : Way; c : CamId) : boolean;
 begin
   return exists d : CamId do
     d != c & (cam[d].state = CAM_READING | cam[d].state = CAM_VERIFIED) & cam[d].way = w
+  end;
+end;
+
+-- ways a fresh head may take
+--
+-- ALLOCATION_MISSES_CLAIM leaves out a claim granted the cycle before, which
+-- the earlier hardware saw only a cycle later. Such a claim has counted its
+-- latency down twice by the time the queue moves.
+function open_for_head(w : Way; c : CamId) : boolean;
+begin
+  if !queue[0].mask[w] | queue[0].filled[w] then
+    return false;
+  endif;
+  return !exists d : CamId do
+    d != c & (cam[d].state = CAM_READING | cam[d].state = CAM_VERIFIED) & cam[d].way = w
+    & !(ALLOCATION_MISSES_CLAIM & cam[d].state = CAM_READING & cam[d].latency = READ_LATENCY - 2)
   end;
 end;
 
@@ -956,6 +977,7 @@ begin
   end;
   if queue_start > 0 then
     if queue[0].cancelled then
+      head_wait := 0;
       pop_queue();
     else
       c := CAM_DEPTH;
@@ -964,7 +986,14 @@ begin
           c := d;
         endif;
       end;
-      if c != CAM_DEPTH then
+      -- A fresh head with a way to take but no bank free last cycle stays
+      -- in the queue, for BANK_WAIT_LIMIT cycles with a free entry at most.
+      if c != CAM_DEPTH & queue[0].fresh & !ANSWER_FROM_ALLOCATION
+         & head_busy_before & head_wait < BANK_WAIT_LIMIT
+         & exists x : Way do open_for_head(x, c) end then
+        head_wait := head_wait + 1;
+      elsif c != CAM_DEPTH then
+        head_wait := 0;
         assert !reference[queue[0].key].present "an insert entered the CAM for a key that is already present";
         cam[c].state := CAM_CLAIM;
         cam[c].key := queue[0].key;
@@ -985,10 +1014,10 @@ begin
           reference[queue[0].key].value := LEARNED_VALUE;
         elsif queue[0].fresh then
           w := claim_way;
-          if !queue[0].mask[w] | queue[0].filled[w] | reserved_by_other(w, c) then
+          if !open_for_head(w, c) then
             w := (claim_way + 1) % WAY_COUNT;
           endif;
-          if queue[0].mask[w] & !queue[0].filled[w] & !reserved_by_other(w, c) then
+          if open_for_head(w, c) then
             assert !table[w].valid "an insert took a slot that is not empty";
             hold_slot(c, w);
           endif;
@@ -997,6 +1026,9 @@ begin
       endif;
     endif;
   endif;
+
+  -- kept for a fresh head only, to keep the state space small
+  head_busy_before := busy & queue_count > 0 & queue[0].fresh & !queue[0].cancelled;
 
   -- inserts waiting for a bank (the bound question of the five-key stream)
   if INSERT_WAIT_CHECK then
@@ -1085,6 +1117,8 @@ begin
   end;
   undefine queue;
   queue_count := 0;
+  head_busy_before := false;
+  head_wait := 0;
   undefine cpu;
   cpu.request := CPU_NONE;
   cpu_commands := 0;
@@ -1217,6 +1251,13 @@ cover "a lookup answers from the CAM"
 
 cover "both CAM entries are in use"
   !LEARNING | forall c : CamId do cam[c].state != CAM_FREE end;
+
+cover "a fresh insert waits in the queue for its bank"
+  !LEARNING | head_wait > 0;
+
+-- Only untracked traffic keeps the banks busy for that long.
+cover "a fresh insert reaches the end of its bank wait"
+  !LEARNING | !OTHER_TRAFFIC | head_wait = BANK_WAIT_LIMIT;
 
 cover "a delete is about to be written"
   !AGING | (candidate.state = CAND_WAIT_WRITE & !candidate.cancelled & !delete_held());
