@@ -95,6 +95,7 @@ module fdb_insert_engine
   logic [WAYS-1:0]              head_claim_conflict;
   logic [WAYS-1:0]              head_conflict_q;
   logic [WAYS-1:0]              claim_on_head_q;
+  logic [WAYS-1:0]              head_way_free;
   logic [WAYS-1:0]              head_bank_free_q;
   logic [WAYS-1:0]              exact_available;
   logic [WAYS-1:0]              exact_ready;
@@ -213,10 +214,16 @@ module fdb_insert_engine
   // keeps the learn latency, and then takes the least-loaded exact way. So a
   // stream that reads one bank in every cycle does not gather the inserts on
   // that bank.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      head_bank_free_q[way] <= head_index[way][INDEX_W-1] ? bank_free[2*way+1] : bank_free[2*way];
+      logic [INDEX_W-1:0] index;
+      index = head_index[way];
+      head_way_free[way] = index[INDEX_W-1] ? bank_free[2*way+1] : bank_free[2*way];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bank_free_q <= head_way_free;
   end
 
   assign exact_ready = exact_available & head_bank_free_q;
