@@ -7,7 +7,7 @@ Design
 ``hearne_fdb`` is one 4,096-entry slice of the unified forwarding table of a
 3.2 Tb/s switch. The chip carries 16 slices, and a hash of the key upstream
 picks the slice. The block is built flat in ASAP7 at 1.190 GHz (840 ps). It
-synthesizes to 55,497 logic cells, which include sixteen table banks, three
+synthesizes to 55,805 logic cells, which include sixteen table banks, three
 small two-port memories and the thermal and droop monitor as a black box.
 
 The table has eight hash ways. Each way is two single-port banks of 256 words,
@@ -49,7 +49,7 @@ Targets
    * - insert rate
      - one every 4 cycles, sustained
    * - size
-     - 55,497 logic cells at synthesis against an estimate of about 48,000,
+     - 55,805 logic cells at synthesis against an estimate of about 48,000,
        ``CAM_DEPTH`` 8 (accepted 8 to 24, set from the cell count)
    * - cell mix
      - SLVT at most 25% of cells, LVT unrestricted
@@ -116,12 +116,12 @@ synchronizers sit behind wrappers.
 Size
 ~~~~
 
-With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,497 logic
-cells and 8,342.2 um\ :sup:`2` of cell area (``make synth``,
-runs/synth_cells.txt). That is 15.6% over the requirement's estimate of about
+With ``CAM_DEPTH`` at its floor of 8 the block synthesizes to 55,805 logic
+cells and 8,405.4 um\ :sup:`2` of cell area (``make synth``,
+runs/synth_cells.txt). That is 16.3% over the requirement's estimate of about
 48,000 cells. Logic cells leave out buffers and ties and include the 20
-macros and the 143 clock gates. Release 1.2 synthesized to 52,774 logic
-cells, and release 1.1, before the clock gates, to 55,930 logic cells and
+macros and the 144 clock gates. Release 1.3 synthesized to 55,497 logic
+cells, release 1.2 to 52,774, and release 1.1, before the clock gates, to 55,930 logic cells and
 8,207.6 um\ :sup:`2`. The spare cells
 of release 1.3 (Spare cells) are added at placement and are not counted
 here.
@@ -131,8 +131,8 @@ it, so the count by unit shows where the cells are rather than which unit
 overran. We counted it with ``make synth-units``, which runs the same
 synthesis but keeps each unit instance of ``hearne_fdb`` as its own module
 through mapping (runs/synth_units.txt). Kept apart, the units cannot be
-optimized across their boundaries, so they add up to 59,279 logic cells,
-3,782 (6.8%) more than the flat count. Each macro is counted in its unit
+optimized across their boundaries, so they add up to 59,188 logic cells,
+3,383 (6.1%) more than the flat count. Each macro is counted in its unit
 (two banks in each way, two in the learn queue, one in the hit-and-stale
 unit), and ``fdb_hash`` is counted in the lookup front, the insert engine and
 the CPU access, which hold one instance each.
@@ -159,36 +159,36 @@ the CPU access, which hold one instance each.
      - 1,120
      - 1,359.3
      - 15.7%
-   * - ``fdb_hit_stale``
-     - 1
-     - 7,208
-     - 689
-     - 943.4
-     - 12.2%
    * - ``fdb_learn_queue``
      - 1
-     - 6,533
-     - 1,688
-     - 1,066.9
-     - 11.0%
+     - 6,749
+     - 1,769
+     - 1,100.7
+     - 11.4%
+   * - ``fdb_hit_stale``
+     - 1
+     - 6,661
+     - 689
+     - 872.8
+     - 11.3%
    * - ``fdb_lookup_front``
      - 1
      - 5,776
      - 1,319
      - 890.9
-     - 9.7%
+     - 9.8%
    * - ``fdb_insert_engine``
      - 1
-     - 4,530
-     - 491
-     - 650.7
-     - 7.6%
+     - 4,797
+     - 509
+     - 679.0
+     - 8.1%
    * - ``fdb_regs``
      - 1
-     - 3,838
+     - 3,808
      - 651
-     - 547.9
-     - 6.5%
+     - 547.1
+     - 6.4%
    * - ``fdb_passthrough``
      - 1
      - 3,078
@@ -197,9 +197,9 @@ the CPU access, which hold one instance each.
      - 5.2%
    * - ``fdb_bank_arbiter``
      - 1
-     - 2,710
+     - 2,713
      - 405
-     - 416.1
+     - 415.9
      - 4.6%
    * - ``fdb_cpu_access``
      - 1
@@ -263,13 +263,13 @@ the CPU access, which hold one instance each.
      - 0.0%
    * - all units
      -
-     - 59,279
-     - 10,216
-     - 8,730.1
+     - 59,188
+     - 10,315
+     - 8,720.5
      - 100%
 
 The pending CAM is the largest single unit even at its floor depth, and with
-the hit-and-stale unit, the lookup front and the learn queue it holds 29,181
+the hit-and-stale unit, the lookup front and the learn queue it holds 28,850
 logic cells, about half of the block. The pass-through has no logic, but each
 of its 1,539 flops (``DFFHQNx1``, which has only an inverted output) is
 followed by an inverter, so it counts 3,078 cells.
