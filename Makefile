@@ -143,7 +143,7 @@ route: skew
 # repair and a second detailed route
 export $(filter ECO_% SWAP_%,$(.VARIABLES))
 
-.PHONY: eco swap
+.PHONY: eco swap ports
 eco: route
 	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
@@ -155,8 +155,13 @@ swap: eco
 
 export FILL_OTHER_VT_CELLS
 
-fill: swap
-	$(call run_stage,fill,$(BUILD)/swap/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
+# Port registers that the tree hung above the leaves, moved to a leaf buffer
+ports: swap
+	$(call run_stage,ports,$(BUILD)/swap/$(DESIGN).odb flow/ports.tcl $(FLOW_SDC) $(CORNER_FILES),GROUTE_% ROUTE_%,\
+	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/ports.tcl)
+
+fill: ports
+	$(call run_stage,fill,$(BUILD)/ports/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
 	  $(OPENROAD) flow/fill.tcl)
 
 final: fill
