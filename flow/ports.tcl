@@ -21,12 +21,57 @@ read_sdc $::env(FLOW_SDC)
 # hang a register straight on a buffer above the leaves, some 60 ps early at
 # SS (pt_out_data[511] in route_17). Such a register moves to the nearest leaf
 # buffer that the same buffer drives, which puts it at the leaves' arrival.
+# Port registers are found through buffers and inverters from each data port.
+proc single_input {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
 set port_registers {}
-foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-               [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[$inst findITerm CLK] ne "NULL" && [lsearch -exact $port_registers $inst] < 0} {
-    lappend port_registers $inst
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact {clk ts_clk} [$bterm getName]] >= 0} continue
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set insts [list [$driver getInst]]
+      } else {
+        set insts {}
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] eq "D"} {
+            lappend insts $inst
+          }
+        }
+      }
+      foreach inst $insts {
+        if {[regexp {^S?DF} [[$inst getMaster] getName]]} {
+          if {[lsearch -exact $port_registers $inst] < 0} {
+            lappend port_registers $inst
+          }
+        } elseif {[single_input $inst]} {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            set pin [input_of $inst]
+          } else {
+            set pin [$inst findITerm Y]
+          }
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
 }
 puts "port registers: [llength $port_registers]"
