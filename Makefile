@@ -141,7 +141,7 @@ route: skew
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
 # repair and a second detailed route
-export $(filter ECO_% SWAP_%,$(.VARIABLES))
+export $(filter ECO_% SWAP_% PORTS_%,$(.VARIABLES))
 
 .PHONY: eco swap ports
 eco: route
@@ -157,7 +157,7 @@ export FILL_OTHER_VT_CELLS
 
 # Port registers that the tree hung above the leaves, moved to a leaf buffer
 ports: swap
-	$(call run_stage,ports,$(BUILD)/swap/$(DESIGN).odb flow/ports.tcl $(FLOW_SDC) $(CORNER_FILES),GROUTE_% ROUTE_%,\
+	$(call run_stage,ports,$(BUILD)/swap/$(DESIGN).odb flow/ports.tcl $(FLOW_SDC) $(CORNER_FILES),GROUTE_% ROUTE_% PORTS_%,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/ports.tcl)
 
 fill: ports

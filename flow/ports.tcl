@@ -110,14 +110,50 @@ foreach inst $port_registers {
   lappend moves [format "%s: from %s to %s, %.1f um away" [$inst getName] [$driver getName] \
     [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Nets of pins where an earlier run of this stage found no access point
+proc reroute_pin_net {block pin_name} {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [$net getName]
+}
+foreach pin_name $::env(PORTS_REROUTE_PINS) {
+  puts "net [reroute_pin_net $block $pin_name] routed again"
+}
 global_route -end_incremental -allow_congestion
 foreach line $moves {
   puts $line
 }
 
 # Route the moved clock pins among the kept wires
+# The router can stop on a pin of a net that was not touched (DRT-1231, no
+# access point among the kept wires). That net's wires go too, and the route
+# starts again, up to three times. PORTS_REROUTE_PINS names such pins ahead,
+# from an earlier run on the same database.
 if {[llength $moves] > 0} {
-  detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -or_seed 1 -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+                         -or_seed 1 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    global_route -start_incremental
+    puts "attempt $attempt stopped at $pin_name, net [reroute_pin_net $block $pin_name] routed again"
+    global_route -end_incremental -allow_congestion
+  }
   set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
   if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations (see $out_dir/antenna.rpt)"
