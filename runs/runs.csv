@@ -57,3 +57,15 @@ route_16g,2026-12-25,groute (89f277e),-55.6,-851.3,-72.2,0,,
 route_16r,2026-12-25,route (89f277e routed extraction),-5.3,-13.0,-52.9,0,0,
 route_16e,2026-12-25,eco (89f277e),8.4,0.0,-51.9,0,0,
 route_16s,2026-12-25,swap (89f277e),12.5,0.0,,,,
+route_17ap,2026-12-25,place (895deba allocation mends),-9.5,-139.3,9.1,,,9880.0
+route_17ac,2026-12-25,cts (895deba),4.5,0.0,-96.9,,,10621.5
+route_17ag,2026-12-25,groute (895deba),-102.4,-561.7,-65.9,0,,
+route_17bp,2026-12-25,place (a3bc7d2 fresh tracking from a copy),-26.6,-2018.7,9.0,,,9903.3
+route_17bc,2026-12-25,cts (a3bc7d2),1.7,0.0,-74.5,,,10645.7
+route_17bg,2026-12-25,groute (a3bc7d2),-29.9,-116.4,-117.0,0,,
+route_17p,2026-12-25,place (8d1eb7a),-5.8,-96.6,8.8,,,9914.0
+route_17c,2026-12-25,cts (8d1eb7a),4.3,0.0,-54.5,,,10659.4
+route_17g,2026-12-25,groute (8d1eb7a),-22.3,-1199.2,-48.0,0,,
+route_17r,2026-12-25,route (8d1eb7a routed extraction),-23.8,-112.6,-35.7,0,0,
+route_17e,2026-12-25,eco (8d1eb7a),-47.8,-283.5,-35.6,0,0,
+route_17s,2026-12-25,swap (8d1eb7a),0.6,0.0,,,,

@@ -20,8 +20,11 @@ to the east pins over the grey standard cells.
 
 ## Targets and results
 
-The table gives the figures of release 1.3, the signed-off release, on
-route_16's database. Release 1.2's figures stand in its section below.
+The table gives the figures of release 1.3, the last signed-off release, on
+route_16's database. Release 1.2's figures stand in its section below. The
+RTL in this checkout is release 1.4's, which mends two faults of release
+1.3 and is not signed off yet. Its layout, route_17, fails one sign-off
+item (Release 1.4, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -86,6 +89,69 @@ CI judges the four bench goals and the two outline goals on every landing:
 its function run takes signoff's bench and its placement check on the placed
 database (`-D layout=place`), which gives the die's area and aspect.
 `make signoff` judges all six again on the final database.
+
+## Release 1.4
+
+Release 1.4 mends two faults of release 1.3's slot allocation for a learn
+queued into an empty queue, which takes its slot as it leaves the queue
+without a verify read. Each is shown by a part of the bench run
+`fault_cases` that fails on release 1.3's RTL and passes on release 1.4's,
+and each part also fails with the other fault's mend alone
+(doc/testplan.rst; rows R32 and R33 of doc/design_review.rst).
+
+| fault of release 1.3 | mend |
+|---|---|
+| A verify-read claim granted in the cycle before the allocation was not yet a reservation, so a second learn could take the same slot and both keys were written there (R32) | the engine registers, with each claim request, which way's held bucket equals the head's, and the allocation leaves that way out when the claim was granted |
+| The allocation took the least-loaded exact way whatever its bank, so a stream of new keys that reads one bank in every cycle gathered every insert on that bank, and learns dropped (R33) | the allocation takes a way whose bank was free in the cycle before, and the head waits in the queue for up to three cycles when none was (Interface, Learning; plan rule 2) |
+
+The bank wait lengthened `head_pop`, which loaded the fresh head's
+tracking registers across the queue and the CAM (-102.4 ps at global
+route). The queue now keeps each pushed request's buckets for a cycle and
+loads the tracking from that copy. Nothing reads the tracking before it is
+loaded, since the head is read from the memory two cycles later at the
+earliest. Only the
+bench was run on that change. The cycle model follows the bank wait and
+replays the missed claim (doc/model_results.rst).
+
+| figure | release 1.3 (route_16) | release 1.4 (route_17) |
+|---|---|---|
+| synthesized cells (flow/synth.tcl) | 60,421, 55,497 logic | 60,720, 55,805 logic |
+| sign-off size check (at most 72,000) | 55,477 | 55,785 |
+| bench runs | 12 of 12 | 12 of 12 (`fault_cases` has six parts) |
+| insert interval, `+test=workload +seed=1` | 3.08 cycles | 2.77 cycles (limit 4) |
+| line and branch coverage, own bench | 99.5% and 98.1% | 99.4% and 97.9% |
+| mutants, own bench alone (with the gate benches) | 28 of 30, 16 of 20 (30, 16) | 28 of 30, 16 of 20 (30, 16), the same survivors 92, 94, 100 and 103, mutant 96 set aside |
+| setup and hold, worst, at sign-off | +15.6 ps at SS, +8.1 ps at FF | +0.6 ps, +5.8 ps |
+| port skew at SS, func (limit 42 ps) | 31.7 ps | 47.2 ps, failed (36.8 at TT, 31.3 at FF) |
+| clock slew at TT (limit 60 ps) | 48.4 ps | 58.7 ps |
+| IR drop, VDD and VSS | 1.36% and 1.89% | 1.45% and 1.97% |
+| power, workload | 115.8 mW | 116.47 mW |
+
+The release 1.4 figures come from `make signoff` with `RECORD=1` in an
+empty clone of commit 8d1eb7a, with an empty `build/` and `HOME`, on 15
+cores (runs/route_17.rst). Its stages ran to GDS: global route -22.3 ps,
+detailed route 0 markers with -23.8 ps on the routed extraction, -47.8 ps
+after the ECO's second route, and +0.6 ps after 133 threshold swaps (setup
+at SS). Sign-off then printed `SIGNOFF FAIL hearne_fdb (not signed off): 26
+passed; failed: clocks`, with one item over its limit:
+
+    fail port_skew/func/SS/clk: 0.047185 ns (at most 0.042), pt_out_data[511]$_DFF_P_/CLK at 0.2514, mean 0.2985; 1 of 1358 port registers over
+
+The tree builder had hung that register straight on a buffer above the
+leaves. The flow's new `ports` stage (flow/ports.tcl, after the swap) moves
+every port register so placed onto the nearest leaf buffer under the same
+buffer and routes the two clock nets again among the kept wires. On
+route_17's database it moves `pt_out_data[511]` and `reg_wr_addr[7]`, but
+it has not yet finished a run: the router goes over the whole die for them,
+and its first run stopped on a pin it could not reach (DRT-1231), which the
+stage now routes again. The other ten own checks of `make signoff` passed
+on route_17's database before the move (feed points, sensor rail, scan
+shift, layout, spare reach, pin order, views, clocks at both corners,
+four-state reset). Release 1.4 is signed off only once the stage has run
+and sign-off passes after it. Until then the targets table keeps release
+1.3's figures, the half-load power, layout picture and spare map of release
+1.4 are not written, and the picture and the spare map in the tree are
+route_16's.
 
 ## Release 1.3
 
@@ -294,7 +360,7 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, the flow through placement with the floorplan check, signoff's design, bench, placement (on the placed database), goals, coverage and mutants, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
-| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction with its second route, threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
+| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage on the routed database's extraction with its second route, threshold swaps on the final wires, port registers moved onto leaf buffers, fill, final database, netlist and SPEF, and the GDS |
 | `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
 | `make check-spares`, `make check-spares-final` | the spares' reach on the placed database, or on the final one |
 | `make ts-hold` | `ts_clk` hold at the fast corner alone on the final database, both modes (part of `make gds`) |
