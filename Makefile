@@ -140,12 +140,13 @@ route: skew
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
-# repair and a second detailed route
-export $(filter ECO_% SWAP_% PORTS_%,$(.VARIABLES))
+# repair and a second detailed route, which also routes port registers moved
+# from above the clock tree's leaves (flow/port_registers.tcl)
+export $(filter ECO_% SWAP_%,$(.VARIABLES))
 
-.PHONY: eco swap ports
+.PHONY: eco swap
 eco: route
-	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
+	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl flow/port_registers.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
 
 # Threshold swaps on the final wires
@@ -155,13 +156,8 @@ swap: eco
 
 export FILL_OTHER_VT_CELLS
 
-# Port registers that the tree hung above the leaves, moved to a leaf buffer
-ports: swap
-	$(call run_stage,ports,$(BUILD)/swap/$(DESIGN).odb flow/ports.tcl $(FLOW_SDC) $(CORNER_FILES),GROUTE_% ROUTE_% PORTS_%,\
-	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/ports.tcl)
-
-fill: ports
-	$(call run_stage,fill,$(BUILD)/ports/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
+fill: swap
+	$(call run_stage,fill,$(BUILD)/swap/$(DESIGN).odb flow/fill.tcl,ROUTE_FILL_CELLS FILL_OTHER_VT_CELLS,\
 	  $(OPENROAD) flow/fill.tcl)
 
 final: fill

@@ -253,7 +253,3 @@ VIEW_PIN_ORDER = scripts/hearne_fdb.pin_order.csv
 VIEW_SPARE_MAP = scripts/hearne_fdb.spares.csv
 VIEW_SENSOR_FILES = $(SENSOR_LEF) views/thermal_monitor_ss.lib views/thermal_monitor_tt.lib \
                     views/thermal_monitor_ff.lib rtl/thermal_monitor.v
-
-# Ports stage: pins whose nets are routed again with the moved clock pins.
-# Route_17's first run of the stage stopped at this one (DRT-1231).
-PORTS_REROUTE_PINS = u_way_4.u_decode.raw\\[66\\]$$_DFF_P_/SE

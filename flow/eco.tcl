@@ -50,15 +50,28 @@ set before [summary_line "routed"]
 set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.txt
 
+# Port registers that the tree hung above the leaves (flow/port_registers.tcl)
+# A move changes two clock nets, so it is routed with the second detailed
+# route below, with or without misses.
+source flow/port_registers.tcl
+set port_registers [find_port_registers $block {clk ts_clk}]
+set port_moves [move_to_leaves $block $port_registers]
+puts "ECO: [llength $port_registers] port registers, [llength $port_moves] moved to a leaf buffer"
+foreach line $port_moves {
+  puts "  $line"
+}
+
 # Misses on the extraction
 # Detailed routing after an ECO here goes over the whole die again (runs/eco_01.rst),
 # so the repair and the second route run only when the extraction shows a miss
 # of a kind that sign-off checks (setup at either corner, slew or capacitance,
-# or hold outside ts_clk, see flow/hold.tcl), and only with ECO_REROUTE set.
+# or hold outside ts_clk, see flow/hold.tcl) with ECO_REROUTE set, or when a
+# port register moved.
 source flow/hold.tcl
 set hold_pins [hold_misses 0]
 set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::max_slew_violation_count] > 0 \
   || [sta::max_capacitance_violation_count] > 0 || [llength $hold_pins] > 0}]
+set reroute [expr {[llength $port_moves] > 0 || ($misses && $::env(ECO_REROUTE))}]
 puts "ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses,\
   [llength $hold_pins] hold misses outside ts_clk"
@@ -68,7 +81,7 @@ set touched 0
 set overflow 0
 set markers 0
 set antenna_violations 0
-if {!$misses || !$::env(ECO_REROUTE)} {
+if {!$reroute} {
   set repaired [summary_line [expr {$misses ? "not repaired" : "no repair"}]]
 } else {
   # Cells and connections before the repair
@@ -183,7 +196,7 @@ if {!$misses || !$::env(ECO_REROUTE)} {
 }
 
 # Extraction after the ECO
-if {$misses && $::env(ECO_REROUTE)} {
+if {$reroute} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $out_dir/eco.spef
   foreach corner {slow fast} {
@@ -216,9 +229,14 @@ puts $summary [format "%-34s %12d" "new cells" [llength $new_cells]]
 puts $summary [format "%-34s %12d" "cells moved or resized" $moved_count]
 puts $summary [format "%-34s %12d" "nets changed" $touched]
 puts $summary [format "%-34s %12s" "misses on the extraction" [expr {$misses ? "yes" : "no"}]]
-puts $summary [format "%-34s %12s" "repaired and routed again" [expr {$misses && $::env(ECO_REROUTE) ? "yes" : "no"}]]
+puts $summary [format "%-34s %12s" "repaired and routed again" [expr {$reroute ? "yes" : "no"}]]
 puts $summary [format "%-34s %12d" "global route overflow" $overflow]
 puts $summary [format "%-34s %12d" "router markers" $markers]
 puts $summary [format "%-34s %12d" "antenna violations" $antenna_violations]
+puts $summary [format "%-34s %12d" "port registers" [llength $port_registers]]
+puts $summary [format "%-34s %12d" "port registers moved to a leaf" [llength $port_moves]]
+foreach line $port_moves {
+  puts $summary "  $line"
+}
 close $summary
 puts [exec cat $out_dir/report.txt]

@@ -1,7 +1,7 @@
 set design $::env(DESIGN)
 set out_dir build/flow/fill
 file mkdir $out_dir
-read_db build/flow/ports/$design.odb
+read_db build/flow/swap/$design.odb
 
 # Fill
 # Every empty site gets a filler or decap cell, since the DRC deck wants full rows.

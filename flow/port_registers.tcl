@@ -1,0 +1,100 @@
+# Port registers at the leaf level of the clock tree
+# The port budgets count from the mean clock arrival of the port registers,
+# and sign-off holds each of them within 42 ps of it. The tree builder can
+# hang a register straight on a buffer above the leaves, some 50 ps early at
+# SS (pt_out_data[511] in route_17). Such a register moves to the nearest leaf
+# buffer that the same buffer drives, which puts it at the leaves' arrival.
+# The ECO stage makes the moves ahead of its repair and routes them with its
+# second detailed route.
+
+# Port registers, found through buffers, inverters and hold cells from each
+# data port: the driver chain of an output, the loads of an input.
+proc single_input {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc find_port_registers {block clocks} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clocks [$bterm getName]] >= 0} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} continue
+          set insts [list [$driver getInst]]
+        } else {
+          set insts {}
+          foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] eq "D"} {
+              lappend insts $inst
+            }
+          }
+        }
+        foreach inst $insts {
+          if {[regexp {^S?DF} [[$inst getMaster] getName]]} {
+            if {[lsearch -exact $registers $inst] < 0} {
+              lappend registers $inst
+            }
+          } elseif {[single_input $inst]} {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+              set pin [input_of $inst]
+            } else {
+              set pin [$inst findITerm Y]
+            }
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+# Moves each register that a clock buffer above the leaves drives to the
+# nearest leaf buffer on the same net, and returns one line a move. The wires
+# of both clock nets are left to the caller's route.
+proc move_to_leaves {block registers} {
+  set moves {}
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    set above [$clock_pin getNet]
+    set driver [[$above getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set distance 0
+    foreach load [$above getITerms] {
+      set leaf [$load getInst]
+      if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+      lassign [$leaf getLocation] lx ly
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest $leaf
+        set distance $d
+      }
+    }
+    if {$nearest eq ""} {
+      error "[$inst getName] hangs on [$driver getName], which drives no leaf buffer"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    lappend moves [format "%s: from %s to %s, %.1f um away" [$inst getName] [$driver getName] \
+      [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  return $moves
+}
