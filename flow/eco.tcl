@@ -25,6 +25,20 @@ proc summary_line {label} {
   return $line
 }
 
+# Port registers that the tree hung above the leaves (flow/port_registers.tcl)
+# A move changes two clock nets, so it is routed with the second detailed
+# route below, with or without misses. It comes ahead of the extraction, with
+# the wires of both nets removed: a pin moved under read parasitics stops the
+# repair's estimate (EST-0104), and the two nets are estimated from placement
+# until the reroute.
+source flow/port_registers.tcl
+set port_registers [find_port_registers $block {clk ts_clk}]
+set port_moves [move_to_leaves $block $port_registers]
+puts "ECO: [llength $port_registers] port registers, [llength $port_moves] moved to a leaf buffer"
+foreach line $port_moves {
+  puts "  $line"
+}
+
 # Extracted parasitics
 # The route stage repaired on the global route's estimate, which reads long nets
 # low: sign-off's extraction of route_05 found 142 pins over the slew limit and
@@ -49,17 +63,6 @@ read_sdc $::env(FLOW_SDC)
 set before [summary_line "routed"]
 set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.txt
-
-# Port registers that the tree hung above the leaves (flow/port_registers.tcl)
-# A move changes two clock nets, so it is routed with the second detailed
-# route below, with or without misses.
-source flow/port_registers.tcl
-set port_registers [find_port_registers $block {clk ts_clk}]
-set port_moves [move_to_leaves $block $port_registers]
-puts "ECO: [llength $port_registers] port registers, [llength $port_moves] moved to a leaf buffer"
-foreach line $port_moves {
-  puts "  $line"
-}
 
 # Misses on the extraction
 # Detailed routing after an ECO here goes over the whole die again (runs/eco_01.rst),

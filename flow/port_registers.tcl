@@ -4,8 +4,8 @@
 # hang a register straight on a buffer above the leaves, some 50 ps early at
 # SS (pt_out_data[511] in route_17). Such a register moves to the nearest leaf
 # buffer that the same buffer drives, which puts it at the leaves' arrival.
-# The ECO stage makes the moves ahead of its repair and routes them with its
-# second detailed route.
+# The ECO stage makes the moves ahead of its extraction and routes them with
+# its second detailed route.
 
 # Port registers, found through buffers, inverters and hold cells from each
 # data port: the driver chain of an output, the loads of an input.
@@ -67,7 +67,7 @@ proc find_port_registers {block clocks} {
 
 # Moves each register that a clock buffer above the leaves drives to the
 # nearest leaf buffer on the same net, and returns one line a move. The wires
-# of both clock nets are left to the caller's route.
+# of both clock nets are removed, for the caller's route.
 proc move_to_leaves {block registers} {
   set moves {}
   foreach inst $registers {
@@ -91,8 +91,14 @@ proc move_to_leaves {block registers} {
     if {$nearest eq ""} {
       error "[$inst getName] hangs on [$driver getName], which drives no leaf buffer"
     }
+    set below [[$nearest findITerm Y] getNet]
     $clock_pin disconnect
-    $clock_pin connect [[$nearest findITerm Y] getNet]
+    $clock_pin connect $below
+    foreach net [list $above $below] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     lappend moves [format "%s: from %s to %s, %.1f um away" [$inst getName] [$driver getName] \
       [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   }
