@@ -756,8 +756,13 @@ file keeps the setting for the chip's timing.
 
 After detailed routing, the ECO stage extracts the routed database and
 repairs setup, slew and hold on that extraction, with 25 ps of setup margin.
-It then removes every signal wire and routes the whole die again, which
-moves each path by some picoseconds. A last stage (``make swap``) swaps the
+Before the extraction it moves each port register that the tree builder hung
+on a buffer above the leaves onto the nearest leaf buffer under that buffer
+(flow/port_registers.tcl): sign-off holds the clock of every port register
+within 42 ps of their mean arrival, and such a register arrives some 50 ps
+early at SS. It then removes every signal wire and routes the whole die
+again, which moves each path by some picoseconds; a moved port register
+makes it do so even where the extraction shows no miss. A last stage (``make swap``) swaps the
 cells on paths still within 15 ps of setup at SS to their SLVT flavour. The
 three flavours of a cell share their layout except the implant, so the swap
 keeps every wire.
