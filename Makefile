@@ -141,12 +141,13 @@ route: skew
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their
 # repair and a second detailed route, which also routes port registers moved
-# from above the clock tree's leaves (flow/port_registers.tcl)
+# from above the clock tree's leaves and clock drivers of slow clock pins made
+# larger (flow/eco_clock.tcl)
 export $(filter ECO_% SWAP_%,$(.VARIABLES))
 
 .PHONY: eco swap
 eco: route
-	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl flow/port_registers.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_%,\
+	$(call run_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/hold.tcl flow/eco_clock.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_% ECO_% CTS_GATE_SIZES CTS_BUFFERS,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_ECO_THREADS) flow/eco.tcl)
 
 # Threshold swaps on the final wires

@@ -221,6 +221,11 @@ ECO_REROUTE = 1
 # stage's key holds them.
 ECO_SETUP_MARGIN_PS = 25
 ECO_HOLD_MARGIN_PS = 10
+# Clock slew at the slow corner on the ECO's extraction above which a register's
+# clock driver takes the next size. Sign-off's limit is 60 ps at TT; route_17
+# read 60.2 ps there where this extraction read 77.2 ps at SS, so 71 ps here
+# stands for about 55 ps at TT.
+ECO_CLOCK_SLEW_PS = 71
 # Threshold swaps after the second route keep the wires, so they aim at the
 # +10 ps margin at SS directly, with 5 ps for the difference between the flow's
 # extraction and sign-off's.

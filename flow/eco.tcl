@@ -25,13 +25,13 @@ proc summary_line {label} {
   return $line
 }
 
-# Port registers that the tree hung above the leaves (flow/port_registers.tcl)
+# Port registers that the tree hung above the leaves (flow/eco_clock.tcl)
 # A move changes two clock nets, so it is routed with the second detailed
 # route below, with or without misses. It comes ahead of the extraction, with
 # the wires of both nets removed: a pin moved under read parasitics stops the
 # repair's estimate (EST-0104), and the two nets are estimated from placement
 # until the reroute.
-source flow/port_registers.tcl
+source flow/eco_clock.tcl
 set port_registers [find_port_registers $block {clk ts_clk}]
 set port_moves [move_to_leaves $block $port_registers]
 puts "ECO: [llength $port_registers] port registers, [llength $port_moves] moved to a leaf buffer"
@@ -69,15 +69,23 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_b
 # so the repair and the second route run only when the extraction shows a miss
 # of a kind that sign-off checks (setup at either corner, slew or capacitance,
 # or hold outside ts_clk, see flow/hold.tcl) with ECO_REROUTE set, or when a
-# port register moved.
+# port register moved or a clock driver takes a larger size.
 source flow/hold.tcl
 set hold_pins [hold_misses 0]
 set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::max_slew_violation_count] > 0 \
   || [sta::max_capacitance_violation_count] > 0 || [llength $hold_pins] > 0}]
-set reroute [expr {[llength $port_moves] > 0 || ($misses && $::env(ECO_REROUTE))}]
+
+# Clock drivers whose registers' clock slew comes near sign-off's limit
+# (flow/eco_clock.tcl): each takes the next size before the repair, and the
+# second detailed route follows, with or without misses.
+set slow_clocks [slow_clock_drivers $::env(ECO_CLOCK_SLEW_PS) [list $::env(CTS_GATE_SIZES) $::env(CTS_BUFFERS)]]
+set clock_resizes [llength [lsearch -all -not -index 3 $slow_clocks {}]]
+puts "ECO: [llength $slow_clocks] clock drivers with register clock slew over $::env(ECO_CLOCK_SLEW_PS) ps at the slow corner, $clock_resizes with a larger size"
+set reroute [expr {[llength $port_moves] > 0 || $clock_resizes > 0 || ($misses && $::env(ECO_REROUTE))}]
 puts "ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses,\
   [llength $hold_pins] hold misses outside ts_clk"
+set clock_lines {}
 set new_cells {}
 set moved_count 0
 set touched 0
@@ -104,6 +112,10 @@ if {!$reroute} {
     list $cells $nets
   }
   lassign [snapshot $block] cells_before nets_before
+  set clock_lines [upsize_clock_drivers $slow_clocks]
+  foreach line $clock_lines {
+    puts "  $line"
+  }
 
   # Repair
   # Nets that a move changes are estimated from placement with a wire 1.5 times
@@ -239,6 +251,10 @@ puts $summary [format "%-34s %12d" "antenna violations" $antenna_violations]
 puts $summary [format "%-34s %12d" "port registers" [llength $port_registers]]
 puts $summary [format "%-34s %12d" "port registers moved to a leaf" [llength $port_moves]]
 foreach line $port_moves {
+  puts $summary "  $line"
+}
+puts $summary [format "%-34s %12d" "clock drivers over [format %g $::env(ECO_CLOCK_SLEW_PS)] ps" [llength $slow_clocks]]
+foreach line $clock_lines {
   puts $summary "  $line"
 }
 close $summary

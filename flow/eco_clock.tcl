@@ -1,3 +1,7 @@
+# Clock tree fixes of the ECO stage: port registers brought down to the leaf
+# level, and clock drivers whose registers see a slew near sign-off's limit
+# made one size larger.
+
 # Port registers at the leaf level of the clock tree
 # The port budgets count from the mean clock arrival of the port registers,
 # and sign-off holds each of them within 42 ps of it. The tree builder can
@@ -103,4 +107,56 @@ proc move_to_leaves {block registers} {
       [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   }
   return $moves
+}
+
+# Clock drivers of slow registers
+# Sign-off holds the clock slew at every register's clock pin to 60 ps at TT.
+# Route_17 read 60.2 ps at TT on two registers 20 um from their clock gate
+# clone, where the ECO's slow-corner extraction read 77.2 ps. Each clock gate
+# or buffer that drives a register clock pin slower than limit_ps at the slow
+# corner takes the next size of its list (CTS_GATE_SIZES, CTS_BUFFERS).
+# slow_clock_drivers gives, for each such driver, its name, the worst slew
+# of its register pins, its size and the next size, or "" where it has none.
+proc slow_clock_drivers {limit_ps size_lists} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    # in the libraries' time unit, ps
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit_ps} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set inst [sta::sta_to_db_inst $driver]
+    if {![dict exists $drivers $inst] || $slew > [lindex [dict get $drivers $inst] 0]} {
+      set old [[$inst getMaster] getName]
+      set new ""
+      foreach sizes $size_lists {
+        set at [lsearch -exact $sizes $old]
+        if {$at >= 0 && $at + 1 < [llength $sizes]} {
+          set new [lindex $sizes [expr {$at + 1}]]
+        }
+      }
+      dict set drivers $inst [list $slew $old $new]
+    }
+  }
+  set rows {}
+  dict for {inst row} $drivers {
+    lappend rows [list $inst {*}$row]
+  }
+  return $rows
+}
+
+# Makes each driver that slow_clock_drivers found one size larger, and
+# returns one line a driver.
+proc upsize_clock_drivers {rows} {
+  set lines {}
+  foreach row $rows {
+    lassign $row inst slew old new
+    if {$new eq ""} {
+      lappend lines [format "%s: %s, %.1f ps, no larger size" [$inst getName] $old $slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    lappend lines [format "%s: %s to %s, %.1f ps" [$inst getName] $old $new $slew]
+  }
+  return $lines
 }
