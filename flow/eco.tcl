@@ -116,6 +116,14 @@ if {!$reroute} {
   foreach line $clock_lines {
     puts "  $line"
   }
+  # A size changed under read parasitics stops the repair's estimate
+  # (EST-0104), so the estimate is made again and the extraction read over it.
+  if {$clock_resizes > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out_dir/route.spef
+    }
+  }
 
   # Repair
   # Nets that a move changes are estimated from placement with a wire 1.5 times
