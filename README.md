@@ -360,7 +360,7 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, generated-file and sensor-view checks, the four-state reset check, the flow through placement with the floorplan check, signoff's design, bench, placement (on the placed database), goals, coverage and mutants, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and placement into `build/flow/` |
-| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage (port registers hung above the clock tree's leaves moved onto leaf buffers, repair on the routed database's extraction, second route), threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
+| `make gds` | the whole flow: scan stitching with the scan enable tree, clock tree, global route with repair, useful skew, the last repair and detailed route, the ECO stage (port registers hung above the clock tree's leaves moved onto leaf buffers, clock drivers of slow register clock pins made one size larger, repair on the routed database's extraction, second route), threshold swaps on the final wires, fill, final database, netlist and SPEF, and the GDS |
 | `make synth-units` | synthesis with each unit kept apart, for the cells by unit (runs/synth_units.txt) |
 | `make check-spares`, `make check-spares-final` | the spares' reach on the placed database, or on the final one |
 | `make ts-hold` | `ts_clk` hold at the fast corner alone on the final database, both modes (part of `make gds`) |
