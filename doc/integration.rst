@@ -326,8 +326,9 @@ does not take it from the block's 3% and 2%.
 Power
 -----
 
-Sign-off's power check on route_12, at TT and 840 ps with its own
-extraction, gives the block's power at two loads. The workload presents a
+Sign-off's power check on route_17 (release 1.4), at TT and 840 ps with its
+own extraction, gives the block's power at two loads; the half load comes
+from ``make power-load``. The workload presents a
 lookup in every cycle, and the half load one in half the cycles, which is
 the chip's mean at line rate with minimum-size packets.
 
@@ -340,13 +341,13 @@ the chip's mean at line rate with minimum-size packets.
      - macros
      - standard cells
    * - workload, 1.0 lookup a cycle
-     - 114.52 mW
-     - 70.61 mW
-     - 43.91 mW
+     - 116.49 mW
+     - 70.34 mW
+     - 46.14 mW
    * - half load, 0.49 lookup a cycle
-     - 92.08 mW
-     - 56.95 mW
-     - 35.13 mW
+     - 93.33 mW
+     - 56.42 mW
+     - 36.91 mW
 
 The macro figures include the fixed 35.30 mW that the requirements give for
 the banks, the two-port macros and the sensor. The clock gates stop each

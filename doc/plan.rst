@@ -1208,7 +1208,7 @@ release 1.2's placement, which has no spares, it fails with ``no spare cell
 found`` and 29 other failures (release 1.2's placement, rebuilt from
 79890e1).
 
-On route_16's final database (``make check-spares-final``) the reach is:
+On route_17's final database (``make check-spares-final``) the reach is:
 
 .. list-table::
    :header-rows: 1
@@ -1220,74 +1220,75 @@ On route_16's final database (``make check-spares-final``) the reach is:
      - 95th percentile (um)
    * - ``INVx1``
      - 3
-     - 61.2
+     - 62.4
      - 34.9
    * - ``BUFx2``
      - 1
-     - 57.2
-     - 35.3
+     - 59.5
+     - 34.7
    * - ``NAND2x1``
      - 4
-     - 61.5
-     - 35.9
+     - 63.0
+     - 35.6
    * - ``NOR2x1``
      - 1
-     - 61.4
-     - 35.3
+     - 62.5
+     - 34.7
    * - ``AND2x2``
      - 2
-     - 62.0
-     - 34.3
+     - 62.1
+     - 34.6
    * - ``OR2x2``
      - 1
-     - 62.3
-     - 35.6
+     - 59.4
+     - 36.2
    * - ``AO21x1``
      - 4
-     - 62.7
-     - 36.6
+     - 63.3
+     - 36.8
    * - ``AO22x1``
      - 6
-     - 61.1
-     - 37.3
+     - 62.6
+     - 37.2
    * - ``AOI21x1``
      - 1
-     - 61.6
-     - 35.7
+     - 62.1
+     - 35.3
    * - ``OAI21x1``
      - 1
      - 62.0
      - 35.5
    * - ``AOI22x1``
      - 1
-     - 58.6
-     - 34.1
+     - 61.5
+     - 34.3
    * - ``OAI22x1``
      - 1
-     - 61.3
-     - 35.6
+     - 60.3
+     - 36.1
    * - ``XOR2x2``
      - 1
-     - 58.9
-     - 35.5
+     - 60.9
+     - 36.2
    * - ``HB1xp67``
      - 1
-     - 60.3
-     - 35.7
+     - 61.3
+     - 36.3
    * - ``HB4xp67``
      - 1
-     - 57.5
-     - 36.5
+     - 61.7
+     - 36.6
    * - ``SDFHx1``
      - 4
-     - 60.6
-     - 38.7
+     - 61.0
+     - 38.3
 
-The worst registers are key registers of way 4, at the edge of the
-standard-cell area. At the patch's ends every kind lies within 21.6 um: 3.9
-um at the register end, 4.8 um with the decode fallback and 21.6 um at the
-gate end. On route_14's placement the worst was 58.8 um, the 95th
-percentile 43.1 um and the ends within 8.4 um.
+The worst registers are key registers of ways 4 and 5, at the edge of the
+standard-cell area. At the patch's ends every kind lies within 15.1 um: 4.1
+um at the register end, 3.1 um with the decode fallback and 15.1 um at the
+gate end. On route_16's final database the worst was 62.7 um, the 95th
+percentile 38.7 um and the ends within 21.6 um; on route_14's placement
+58.8 um, 43.1 um and 8.4 um.
 
 **Spare flops.** The spare flops hang on the free-running ``clk`` as sinks
 of the tree and sit on the scan chains with ``D`` tied, so a flop that a
@@ -1315,8 +1316,10 @@ for a gate, its output open.
 (route_14). Their inputs are constant, so they draw leakage, and the spare
 flops also the internal power of their clock pins and their share of the
 tree. Sign-off's power check gives each instance's power, and
-``scripts/power_split.py`` sums the spares as a unit of their own. That
-figure is not measured yet, because release 1.3 has not reached sign-off.
+``scripts/power_split.py`` sums the spares as a unit of their own. At half
+load on route_17 (``make power-load``) the spares drew 0.38 mW: 0.15 mW in
+the 100 spare flops, 0.20 mW in the clock leaf buffers that serve them and
+0.04 mW in the spare gates and ties.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -69,3 +69,7 @@ route_17g,2026-12-25,groute (8d1eb7a),-22.3,-1199.2,-48.0,0,,
 route_17r,2026-12-25,route (8d1eb7a routed extraction),-23.8,-112.6,-35.7,0,0,
 route_17e,2026-12-25,eco (8d1eb7a),-47.8,-283.5,-35.6,0,0,
 route_17s,2026-12-25,swap (8d1eb7a),0.6,0.0,,,,
+route_17e2,2026-12-25,eco (760848b port registers moved to leaf buffers),-52.5,-339.5,-38.7,0,0,
+route_17s2,2026-12-25,swap (760848b),2.3,0.0,,,,
+route_17e3,2026-12-25,eco (5360905 clock drivers of slow register clock pins one size larger),-60.9,-594.2,-34.5,0,0,
+route_17s3,2026-12-25,swap (5360905),3.5,0.0,,,,

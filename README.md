@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_16 (`make picture-final`).
+The picture is the routed database of run route_17 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -20,68 +20,67 @@ to the east pins over the grey standard cells.
 
 ## Targets and results
 
-The table gives the figures of release 1.3, the last signed-off release, on
-route_16's database. Release 1.2's figures stand in its section below. The
-RTL in this checkout is release 1.4's, which mends two faults of release
-1.3 and is not signed off yet. Its layout, route_17, fails one sign-off
-item (Release 1.4, below).
+The table gives the figures of release 1.4, the RTL in this checkout, on
+route_17's database. The figures of releases 1.2 and 1.3 stand in their
+sections below.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `bench` and `goals` |
 | lookup latency, port to port | at most 9 cycles | 8 | bench `+test=workload`, signoff `goals` |
-| insert interval | at most 4 cycles | 3.08 | RTL bench `+test=workload +seed=1`, the only run that gives the figure, in signoff `bench`, judged by `goals`; runs/signoff.csv `bench_insert_interval_cycles` (release 1.2's RTL gave 2.37 in this run) |
+| insert interval | at most 4 cycles | 2.77 | RTL bench `+test=workload +seed=1`, the only run that gives the figure, in signoff `bench`, judged by `goals`; runs/signoff.csv `bench_insert_interval_cycles` (release 1.3's RTL gave 3.08 in this run) |
 | pass-through latency | exactly 3 cycles | 3 | bench `+test=workload`, signoff `goals` |
-| size | about 48,000 cells (estimate) | 55,497 logic cells at synthesis (`CAM_DEPTH` 8), 15.6% over the estimate; 55,477 in sign-off's size check; 69,670 placed cells after routing, spares aside | runs/synth_cells.txt, runs/synth_units.txt, route_16, runs/cam_depth.rst |
-| outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.5% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
-| utilization after routing | | 57.9% (cells and macros over the core; spares, taps, fill and decaps not counted) | route_16, `scripts/check_layout.py` |
-| setup, 840 ps | slack at least 0 | func: +15.6 ps at SS, +118.3 ps at TT, +170.3 ps at FF; shift +418.6 ps | route_16, signoff `slack` |
-| hold | slack at least 0 | +21.6 ps at SS, +15.8 ps at TT, +8.1 ps at FF, in both modes | route_16, signoff `slack` |
-| clock tree | insertion at most 450 ps, spread at most 100 ps | 389.1 ps and 81.3 ps at SS, insertion 264.2 ps at FF; port skew 31.7 ps at SS, 33.0 ps at FF (limit 42 ps in func); clock slew 48.4 ps at TT (limit 60 ps) | route_16, `scripts/check_clocks.tcl`, signoff `clocks` |
-| alarm path | at most 500 ps | 81.4 ps at SS, one buffer, no register | route_16, `scripts/check_clocks.tcl`, signoff `slack` |
-| slew | 320 ps | 0 pins over; worst 291.6 ps at SS | route_16, signoff `electrical` |
-| SLVT share | at most 25% | 1.9% (1,312 of 69,670 cells) | route_16, `scripts/check_layout.py` |
-| global route, M2 to M7 | no overflow | 0 at global route and after the ECO | route_16 |
-| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_16 |
-| DRC, LVS | no error beyond a stock block's | signoff `drc` and `lvs` pass (124,778 markers of the rules that stock blocks break too, not judged) | route_16 |
-| power | | 115.8 mW on the workload, 93.1 mW at half load, at 840 ps (release 1.2: 114.5 and 92.1 mW) | route_16, signoff `power`, `make power-load` |
-| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.36%, VSS 1.89%; `VDD_TS` 0.047% | route_16, signoff `ir`, `scripts/check_sensor_ir.py` |
-| line and branch coverage | 90% each | 99.5% and 98.1% by the released bench (release 1.2: 99.4% and 97.5%) | signoff `coverage` in `make ci` and in route_16's sign-off |
+| size | about 48,000 cells (estimate) | 55,805 logic cells at synthesis (`CAM_DEPTH` 8), 16.3% over the estimate; 55,785 in sign-off's size check; 70,158 placed cells after routing, spares aside | runs/synth_cells.txt, runs/synth_units.txt, route_17, runs/cam_depth.rst |
+| outline | 54% at the floorplan, 1.7:1; die 60,380 to 60,390 um2, aspect 1.65 to 1.75 | fixed at RTL freeze: core 314.712 x 184.950 um, die 319.032 x 189.270 um (60,383 um2, aspect 1.686), 54.6% | signoff `placement` and `goals` (CI on the placed database, `make signoff` on the final one), `scripts/check_layout.py` |
+| utilization after routing | | 58.1% (cells and macros over the core; spares, taps, fill and decaps not counted) | route_17, `scripts/check_layout.py` |
+| setup, 840 ps | slack at least 0 | func: +3.5 ps at SS, +127.8 ps at TT, +177.8 ps at FF; shift +434.3 ps | route_17, signoff `slack` |
+| hold | slack at least 0 | +24.4 ps at SS, +14.9 ps at TT, +5.7 ps at FF, in both modes | route_17, signoff `slack` |
+| clock tree | insertion at most 450 ps, spread at most 100 ps | 361.0 ps and 84.5 ps at SS, insertion 241.7 ps at FF; port skew 26.7 ps at SS, 19.5 ps at FF (limit 42 ps in func); clock slew 54.9 ps at TT (limit 60 ps) | route_17, `scripts/check_clocks.tcl`, signoff `clocks` |
+| alarm path | at most 500 ps | 65.7 ps at SS, one buffer, no register | route_17, `scripts/check_clocks.tcl`, signoff `slack` |
+| slew | 320 ps | 0 pins over; worst 308.1 ps at FF, 276.6 ps at SS | route_17, signoff `electrical` |
+| SLVT share | at most 25% | 2.5% (1,737 of 70,158 cells) | route_17, `scripts/check_layout.py` |
+| global route, M2 to M7 | no overflow | 0 at global route and after the ECO | route_17 |
+| detailed route | no marker | 0 router markers after both routes, 0 antenna violations; signoff `routing` passes | route_17 |
+| DRC, LVS | no error beyond a stock block's | signoff `drc` and `lvs` pass (123,484 markers of the rules that stock blocks break too, not judged) | route_17 |
+| power | | 116.5 mW on the workload, 93.3 mW at half load, at 840 ps (release 1.3: 115.8 and 93.1 mW) | route_17, signoff `power`, `make power-load` |
+| static IR drop | 3% on VDD and VSS, 2% on `VDD_TS` | VDD 1.45%, VSS 1.97%; `VDD_TS` 0.047% | route_17, signoff `ir`, `scripts/check_sensor_ir.py` |
+| line and branch coverage | 90% each | 99.4% and 98.1% in sign-off's run with the gate benches; 99.4% and 97.9% by the released bench alone | signoff `coverage` in `make ci` and in route_17's sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 16 of 20 by the released bench, 30 and 16 with the gate benches; survivors 92 (proved by `tests/mutants/hit_stale_lost_reset.sh`), 94 and 100 (open: no rule of the Interface tells them apart) and 103 (proved by `tests/mutants/hit_stale_init.sh`); mutant 96 set aside by the check's rule, doc/testplan.rst | signoff `mutants`, doc/testplan.rst |
-| protocol models | no violation, no deadlock | 4 parts pass; 16 replays of earlier rules (14 counterexamples, 2 that must pass) | `make model`, doc/model_results.rst |
-| scan | 16 chains, shift at 250 MHz | 16 chains, 10,260 flops; a shift passes through every chain of the final netlist, gated flops included, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_16, runs/stitch_01.rst |
-| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_16 |
-| spare reach | 100 um worst, 50 um at the 95th percentile and at the worked patch's ends | worst 62.7 um, 95th percentile 37.3 um, ends within 21.6 um (final database) | `make check-spares-final` on route_16 |
+| protocol models | no violation, no deadlock | 4 parts pass; 17 replays of earlier rules (15 counterexamples, 2 that must pass) | `make model`, doc/model_results.rst |
+| scan | 16 chains, shift at 250 MHz | 16 chains, 10,359 flops; a shift passes through every chain of the final netlist, gated flops included, `ts_clk` is `clk`/16 in shift | `scripts/scan_shift.sh` on route_17, runs/stitch_01.rst |
+| pin order | pass-through pairs level, lookup pins in the south band | 513 of 513 pairs at one height on one layer, 133 of 133 pins in the band | `scripts/check_pin_order.py` on route_17 |
+| spare reach | 100 um worst, 50 um at the 95th percentile and at the worked patch's ends | worst 63.3 um, 95th percentile 38.3 um, ends within 15.1 um (final database) | `make check-spares-final` on route_17 |
 
-Figures of route_16 come from `make signoff` with `RECORD=1` in an empty
-clone of commit 89f277e, with an empty `build/` and `HOME`, on 15 cores
-(stages on 4 threads, the detailed routes on 12; runs/route_16.rst). It
-built the flow to GDS, passed sign-off and began its own checks. Its spare
-reach check then started placement again, because the command set a
-variable that counts in the place stage's key; that run was stopped before
-it wrote anything but its log. Commit e81902c gives the check its own
-target. The stopped run had removed the place stage's key, which a run of
-the stage with a no-op command wrote again, over the database of the first
-placement. `make signoff` with `RECORD=1` in the same clone at e81902c then
-kept every stage by its key and printed `SIGNOFF PASS hearne_fdb: 27
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record`, with all 11 own checks passing, and runs/signoff.csv unchanged
-from the first sign-off. The sign-off runs time both modes at SS, TT and FF
-with parasitics that they extract themselves. Paths at the fakeram and
-fakeregfile macros rest on their typical-only views and their power on
-fixed figures, so those timing, power and IR figures are estimates.
+Figures of route_17 come from `make signoff` with `RECORD=1`, on 15 cores
+(stages on 4 threads, the detailed routes on 12; runs/route_17.rst). It
+began in an empty clone of commit 8d1eb7a, with an empty `build/` and
+`HOME`, and built the flow to GDS; sign-off then failed on port skew. The
+ECO stage now moves port registers that the tree builder hung above the
+leaves and gives larger sizes to clock drivers of slow register clock pins
+(commits ec65a72 to 5360905). `make signoff` with `RECORD=1` in the same
+clone at 5360905 kept synthesis to detailed route by their keys, ran the
+ECO stage and everything after it again, and printed `SIGNOFF PASS
+hearne_fdb: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record`, with all 11 own checks passing. The flow was not
+run again from synthesis at that commit: no input of the stages before the
+ECO changed between the two commits, and each stage's key, a hash of its
+inputs' content and settings, matched. The sign-off runs time both modes at
+SS, TT and FF with parasitics that they extract themselves. Paths at the
+fakeram and fakeregfile macros rest on their typical-only views and their
+power on fixed figures, so those timing, power and IR figures are
+estimates.
 
-The thinnest margins are hold at FF, +8.1 ps on a scan hop between two
-lookup key registers, setup at SS, +15.6 ps from the fresh queue head's
-flag to the claim slot's `conflict_q`, and the port skew, 31.7 ps against
-42 ps. `signoff run signoff/hearne_fdb.toml --release -j 6` on route_16's
-database, in the working checkout with runs/signoff.csv as committed,
-printed `SIGNOFF PASS` with 29 passed (Release 1.3, below).
+The thinnest margins are setup at SS, +3.5 ps from the hit-and-stale
+register file's read data to `place_id`, hold at FF, +5.7 ps on a scan hop
+into the lookup front's `stage_src_result`, and the slew at FF, 308.1 ps
+against 320 ps. `signoff run signoff/hearne_fdb.toml --release -j 6` on
+route_17's database, in the working checkout with runs/signoff.csv as
+committed, printed `SIGNOFF PASS` with 29 passed (Release 1.4, below).
 
 The locked `cells = 48000` is the requirement's estimate. Sign-off's size
 check accepts up to 1.5 times it, 72,000 synthesized cells with buffers and
-ties aside, and release 1.3's netlist has 55,477 such cells (release 1.2:
-52,754). The planned size is what the release synthesizes to, with the
+ties aside, and release 1.4's netlist has 55,785 such cells (release 1.3:
+55,477, release 1.2: 52,754). The planned size is what the release synthesizes to, with the
 cells by unit in doc/plan.rst, Size. The spare cells are added at placement
 and counted apart.
 
@@ -121,44 +120,63 @@ replays the missed claim (doc/model_results.rst).
 | insert interval, `+test=workload +seed=1` | 3.08 cycles | 2.77 cycles (limit 4) |
 | line and branch coverage, own bench | 99.5% and 98.1% | 99.4% and 97.9% |
 | mutants, own bench alone (with the gate benches) | 28 of 30, 16 of 20 (30, 16) | 28 of 30, 16 of 20 (30, 16), the same survivors 92, 94, 100 and 103, mutant 96 set aside |
-| setup and hold, worst, at sign-off | +15.6 ps at SS, +8.1 ps at FF | +0.6 ps, +5.8 ps |
-| port skew at SS, func (limit 42 ps) | 31.7 ps | 47.2 ps, failed (36.8 at TT, 31.3 at FF) |
-| clock slew at TT (limit 60 ps) | 48.4 ps | 58.7 ps |
+| flops on the scan chains | 10,260 | 10,359 |
+| setup and hold, worst | +15.6 ps at SS, +8.1 ps at FF | +3.5 ps at SS, +5.7 ps at FF |
+| clock spread, port skew and slew | 81.3 ps, 31.7 ps at SS, 48.4 ps at TT | 84.5 ps, 26.7 ps at SS, 54.9 ps at TT |
+| placed cells, SLVT share | 69,670, 1.9% | 70,158, 2.5% |
 | IR drop, VDD and VSS | 1.36% and 1.89% | 1.45% and 1.97% |
-| power, workload | 115.8 mW | 116.47 mW |
+| power, workload and half load | 115.8 and 93.1 mW | 116.5 and 93.3 mW (aims 120 and 100) |
 
-The release 1.4 figures come from `make signoff` with `RECORD=1` in an
-empty clone of commit 8d1eb7a, with an empty `build/` and `HOME`, on 15
-cores (runs/route_17.rst). Its stages ran to GDS: global route -22.3 ps,
-detailed route 0 markers with -23.8 ps on the routed extraction, -47.8 ps
-after the ECO's second route, and +0.6 ps after 133 threshold swaps (setup
-at SS). Sign-off then printed `SIGNOFF FAIL hearne_fdb (not signed off): 26
-passed; failed: clocks`, with one item over its limit:
+Release 1.4 is signed off on route_17's database, and the targets table
+above gives its figures. `signoff run signoff/hearne_fdb.toml --release -j
+6` on that database, in the working checkout at commit da69d6d with
+runs/signoff.csv as committed (the documents were being edited, none that
+sign-off reads), printed:
+
+    SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`lock` passed 2 of 2 and `record` 22 of 22. With the released bench alone,
+coverage read 99.4% of lines and 97.9% of branches, and the mutants check
+caught 28 of 30 (one other proved equivalent) and 16 of 20. The hand-off
+views were built by `make views` in route_17's `make signoff`, and `make
+check-views` read them back with 16 of 16 checks
+passing (`lkp_*` setup 295.5 ps and `rsp_*` clock-to-output 240.3 ps
+against 355 ps in the slow model, `lkp_ready` 338.9 ps).
+
+Route_17's first sign-off failed on one item, the port skew in mode func at
+SS:
 
     fail port_skew/func/SS/clk: 0.047185 ns (at most 0.042), pt_out_data[511]$_DFF_P_/CLK at 0.2514, mean 0.2985; 1 of 1358 port registers over
 
 The tree builder had hung that register straight on a buffer above the
-leaves. The flow's new `ports` stage (flow/ports.tcl, after the swap) moves
-every port register so placed onto the nearest leaf buffer under the same
-buffer and routes the two clock nets again among the kept wires. On
-route_17's database it moves `pt_out_data[511]` and `reg_wr_addr[7]`, but
-it has not yet finished a run: the router goes over the whole die for them,
-and its first run stopped on a pin it could not reach (DRT-1231), which the
-stage now routes again. The other ten own checks of `make signoff` passed
-on route_17's database before the move (feed points, sensor rail, scan
-shift, layout, spare reach, pin order, views, clocks at both corners,
-four-state reset). Release 1.4 is signed off only once the stage has run
-and sign-off passes after it. Until then the targets table keeps release
-1.3's figures, the half-load power, layout picture and spare map of release
-1.4 are not written, and the picture and the spare map in the tree are
-route_16's.
+leaves. A stage after the threshold swap that moved it onto a leaf buffer
+and routed the two clock nets among the kept wires did not converge (271
+and 264 router violations in its first two iterations, 16 minutes each).
+The ECO stage now makes the move before its extraction, and its second
+detailed route, which goes over the whole die anyway, routes it. With that,
+the second sign-off read 26.8 ps of port skew and failed the clock slew
+instead: 60.2 ps at TT (limit 60) on two registers 20 um from their clock
+gate clone, where the ECO's slow-corner extraction read 77.2 ps. The ECO
+stage now also gives the next size to each clock driver whose register
+clock pins read over 71 ps at SS (ECO_CLOCK_SLEW_PS). On route_17 it moved
+`pt_out_data[511]` and `reg_wr_addr[7]` to leaf buffers and made two clock
+gate clones larger, ICGx4 to ICGx5 and ICGx2 to ICGx3; the third sign-off
+passed, with 54.9 ps of clock slew at TT (runs/route_17.rst).
+
+The layout runs of release 1.4 are route_17a and route_17b, both stopped
+at global route, and route_17: placement -5.8 ps, clock tree +4.3 ps,
+global route -22.3 ps, -23.8 ps on the detailed route's extraction, -60.9
+ps after the ECO's second route, +3.5 ps after 160 threshold swaps and at
+sign-off (all setup at SS). The half-load power comes from `make
+power-load` in the same clone.
 
 ## Release 1.3
 
 Release 1.3 mends four faults of release 1.2's RTL (commit 79890e1, the
 release before) and puts spare cells into the base layers, so that a
 functional change after tape-out costs metal masks only. It is signed off on
-route_16's database, and the targets table above gives its figures.
+route_16's database, whose figures the targets table gave until release 1.4
+(below).
 `signoff run signoff/hearne_fdb.toml --release -j 6` on that database, in
 the working checkout at commit e81902c with runs/signoff.csv as committed,
 printed:
@@ -207,6 +225,14 @@ bench was run (doc/testplan.rst, Equivalence of a restructure).
 | power, workload and half load | 114.5 and 92.1 mW | 115.8 and 93.1 mW (aims 120 and 100) |
 | spares' power at half load | | 0.15 mW, and 0.24 mW on the spare flops' clock leaves |
 
+Route_16's own figures: setup +15.6 ps at SS, +118.3 ps at TT and +170.3
+ps at FF (shift +418.6 ps), hold +21.6 ps at SS, +15.8 ps at TT and +8.1 ps
+at FF on a scan hop, clock insertion 389.1 ps and spread 81.3 ps at SS
+(insertion 264.2 ps at FF), port skew 31.7 ps at SS, clock slew 48.4 ps at
+TT, alarm path 81.4 ps, worst slew 291.6 ps at SS, IR drop 1.36% on VDD
+and 1.89% on VSS, 69,670 placed cells (1.9% SLVT), 57.9% utilization, spare
+reach 62.7 um worst and 37.3 um at the 95th percentile.
+
 The layout runs of release 1.3 are route_15 (runs/route_15.rst) and
 route_16a, both stopped at global route, and route_16 (runs/route_16.rst): placement +8.2 ps,
 clock tree +3.2 ps, global route -55.6 ps on the routed estimate, -5.3 ps on
@@ -217,7 +243,7 @@ power comes from `make power-load` in the same clone.
 The spare cells, the metal-only procedure and the worked patch of revision
 1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
 changes, and the spare cell map is scripts/hearne_fdb.spares.csv (`make
-spare-map`, written from route_16's final database). The reach script
+spare-map`, now written from route_17's final database). The reach script
 (scripts/check_spare_reach.py) runs in CI on the placed database (`make
 check-spares`) and in `make signoff` on the final one (`make
 check-spares-final`). On release 1.2's placement, which has no spares, it
@@ -225,8 +251,9 @@ fails with `no spare cell found` and 29 other failures.
 
 The flow also times `ts_clk` hold at the fast corner alone before GDS
 (`make ts-hold`, flow/ts_hold.tcl). Its two-corner sessions read that hold
-about 70 ps short. On route_16's final database the one-corner check gives a
-worst of +17.9 ps in mode func (`sensor_trim[1]` into the sensor).
+about 70 ps short. On route_17's final database the one-corner check gives a
+worst of +15.8 ps in both modes (`sensor_trim[0]` into the sensor), and on
+route_16's +17.9 ps.
 
 The routing of a metal-only change was tried on route_14's routed database
 at commit ab8b6e8 (runs/metal_01.rst), with scripts/metal_eco.sh,
@@ -237,7 +264,7 @@ like pins routed among the held wires of 69,406 other nets in 3 min 45 s and
 scratch configuration passed 6 of 6 items (0 cells added, removed, resized
 or moved; 5 nets rerouted). The router's checker found two new corner
 spacing markers beside held wires, so the method is not yet clean, and it
-has not been tried on route_16's database.
+has not been tried on route_16's or route_17's database.
 
 ## Release 1.2
 
