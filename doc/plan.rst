@@ -756,20 +756,20 @@ file keeps the setting for the chip's timing.
 
 After detailed routing, the ECO stage extracts the routed database and
 repairs setup, slew and hold on that extraction, with 25 ps of setup margin.
-Before the extraction it moves each port register that the tree builder hung
-on a buffer above the leaves onto the nearest leaf buffer under that buffer
-(flow/port_registers.tcl): sign-off holds the clock of every port register
-within 42 ps of their mean arrival, and such a register arrives some 50 ps
-early at SS. After the extraction it gives each clock gate clone or buffer
-whose register clock pins read over 71 ps at SS the next size of its list,
-since sign-off holds the clock slew at register pins to 60 ps at TT, which
-is about 77 ps at SS on this extraction (flow/eco_clock.tcl). It then
+Two clock fixes come with it (flow/eco_clock.tcl). Before the extraction it
+moves each port register that the tree builder hung on a buffer above the
+leaves onto the nearest leaf buffer under that buffer: sign-off holds the
+clock of every port register within 42 ps of their mean arrival, and such a
+register arrives some 50 ps early at SS. After the extraction it gives each
+clock gate clone or buffer whose register clock pins read over 71 ps at SS
+the next size of its list, since sign-off holds the clock slew at register
+pins to 60 ps at TT, which is about 77 ps at SS on this extraction. It then
 removes every signal wire and routes the whole die again, which moves each
 path by some picoseconds; a moved port register or a new clock driver size
-makes it do so even where the extraction shows no miss. A last stage (``make swap``) swaps the
-cells on paths still within 15 ps of setup at SS to their SLVT flavour. The
-three flavours of a cell share their layout except the implant, so the swap
-keeps every wire.
+makes it do so even where the extraction shows no miss. A last stage
+(``make swap``) swaps the cells on paths still within 15 ps of setup at SS
+to their SLVT flavour. The three flavours of a cell share their layout
+except the implant, so the swap keeps every wire.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
