@@ -42,8 +42,8 @@ Only the bench was run on these changes (doc/testplan.rst). The whole bench
 passes, 12 of 12 runs, with the insert interval at 2.77 cycles (3.08 in
 release 1.3).
 
-Stages
-------
+Stages, first pass
+------------------
 
 =============  ===========  ===========  ===========  ==================================
 stage          route_17a    route_17b    route_17     figures of route_17
@@ -89,8 +89,8 @@ mends. In route_17b the exact allocation's worst path, from ``head_loaded``
 to the claim slot's ``conflict_q``, read -14.4 ps, behind the claim grant
 from ``revoke`` (-29.9 ps).
 
-ECO and swap
-------------
+ECO and swap, first pass
+------------------------
 
 The ECO's repair reached +1.4 ps on its estimate, and its second route read
 -47.8 ps on the new extraction: the CAM's reclaim read-out into the insert
