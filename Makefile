@@ -11,7 +11,7 @@ LIB_CELL_FILES := $(foreach group,$(LIB_CELL_GROUPS),$(BUILD)/lib/asap7sc7p5t_$(
 export DESIGN DESIGN_JSON CAM_DEPTH FLOW_HOME PLATFORM_DIR THREADS FUNC_SDC FLOW_SDC RTL_FILES
 export $(filter LIB_% SYNTH_% FLOORPLAN_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% SPARE_% ROUTE_%,$(.VARIABLES))
 
-COMMON_SETTINGS := DESIGN CAM_DEPTH PLATFORM_DIR LIB_%
+COMMON_SETTINGS := DESIGN CAM_DEPTH PLATFORM_DIR THREADS LIB_%
 
 # Stage runner: $(1) stage, $(2) its inputs, $(3) its setting patterns, $(4) the command.
 # The stage runs again only when the hash of its inputs' contents and its settings changes.
@@ -136,7 +136,7 @@ skew: groute
 	  $(OPENROAD) flow/skew.tcl)
 
 route: skew
-	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_%,\
+	$(call run_stage,route,$(BUILD)/skew/$(DESIGN).odb flow/route.tcl flow/hold.tcl $(FUNC_SDC) $(FLOW_SDC) $(CORNER_FILES),GROUTE_% REPAIR_% ROUTE_% DROUTE_THREADS,\
 	  openroad -no_init -no_splash -exit -threads $(DROUTE_THREADS) flow/route.tcl)
 
 # Misses on the routed database's own extraction; with ECO_REROUTE = 1 their

@@ -6,7 +6,10 @@ DESIGN_JSON ?= design.json
 CAM_DEPTH ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+# Every OpenROAD stage but the two detailed routes runs on THREADS threads.
+# The stages' results depend on the count, so it is pinned here, and each
+# stage's key holds it (see the Makefile).
+THREADS = 4
 
 # Views and constraints
 SENSOR_LEF ?= views/thermal_monitor.lef

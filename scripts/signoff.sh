@@ -4,7 +4,6 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 passed=0
 failed=0
-threads=${THREADS:-8}
 
 run() {
   local name=$1
@@ -37,7 +36,8 @@ bumps() {
   diff signoff/hearne_fdb.bumps.toml build/signoff/bumps.toml
 }
 
-if ! make gds THREADS=$threads; then
+# The flow runs on the thread counts that flow/config.mk pins.
+if ! make gds; then
   echo "FAIL  flow (make gds)"
   exit 1
 fi
