@@ -203,8 +203,11 @@ GROUTE_HOLD_MARGIN_PS = 10
 GROUTE_REPAIR_ITERATIONS = 3
 GROUTE_REPAIR_ROUNDS = 3
 
-# Useful skew at the banks
+# Useful skew at the memories (flow/skew.tcl)
+SKEW_MEMORIES = fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46
+SKEW_OUT_AIM_PS = 25
 SKEW_ADVANCE_MIN_PS = 40
+SKEW_LEVELS_MAX = 2
 
 # Detailed route and fill
 # Detailed routing takes most of the run and about 32 GB, so it runs alone on more
