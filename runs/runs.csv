@@ -73,3 +73,11 @@ route_17e2,2026-12-25,eco (760848b port registers moved to leaf buffers),-52.5,-
 route_17s2,2026-12-25,swap (760848b),2.3,0.0,,,,
 route_17e3,2026-12-25,eco (5360905 clock drivers of slow register clock pins one size larger),-60.9,-594.2,-34.5,0,0,
 route_17s3,2026-12-25,swap (5360905),3.5,0.0,,,,
+route_18x,2026-12-26,groute (90ac5d4 clean on 8 threads; stopped in detailed route),-46.1,-6594.6,-50.8,0,,
+route_18p,2026-12-26,place (0d6c624),-5.8,-96.6,8.8,,,9914.0
+route_18c,2026-12-26,cts (0d6c624),4.3,0.0,-54.5,,,10659.4
+route_18g,2026-12-26,groute (0d6c624),-46.1,-6594.6,-50.8,0,,
+route_18k,2026-12-26,skew (738f637 useful skew at the memories),-33.5,-1270.3,,,,
+route_18r,2026-12-26,route (738f637 routed extraction),-18.0,-44.2,-40.1,0,0,
+route_18e,2026-12-26,eco (738f637),-3.0,-3.0,-46.0,0,0,
+route_18s,2026-12-26,swap (738f637),16.0,0.0,,,,
