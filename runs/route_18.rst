@@ -141,6 +141,13 @@ model; ``ts_clk`` hold at FF alone +15.0 ps. runs/signoff.csv,
 runs/final_layout.png and scripts/hearne_fdb.spares.csv come from this
 database.
 
+``signoff run signoff/hearne_fdb.toml --release -j 6`` on this database, in
+the working checkout at bdd6f23 with runs/signoff.csv as committed, printed
+``SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with ``lock`` 2 of 2 and ``record`` 22 of 22.
+With the released bench alone, coverage read 99.4% and 97.9%, and the
+mutants check caught 28 of 30 (one other proved equivalent) and 16 of 20.
+
 Still open
 ----------
 
@@ -155,8 +162,8 @@ Still open
   pin the earliest of the design.
 - Hold at FF is +7.8 ps on ``lkp_key[25]`` to ``l1_key[25]``, and setup at
   SS +16.5 ps.
-- The release run (``--release``) and ``make power-load`` were not made
-  again on route_18's database; their figures are route_17's.
+- ``make power-load`` was not made again on route_18's database; the
+  half-load figure, 93.3 mW, is route_17's.
 - The clock driver sizes of the ECO stage come after the tree and the
   placement, so a cluster of 20 um can still leave registers at one side
   of their clone.

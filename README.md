@@ -130,14 +130,15 @@ replays the missed claim (doc/model_results.rst).
 | power, workload and half load | 115.8 and 93.1 mW | 116.4 mW; 93.3 mW at half load on route_17 (aims 120 and 100) |
 
 Release 1.4 is signed off on route_18's database, and the targets table
-above gives its figures (runs/route_18.rst). The release run, `signoff run
-signoff/hearne_fdb.toml --release -j 6`, was made on route_17's database
-in the working checkout at commit da69d6d, where it printed `SIGNOFF PASS
-hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, with `lock` 2 of 2 and `record` 22 of 22; it was not made again on
-route_18's. With the released bench alone, route_17's release run read
-99.4% of lines and 97.9% of branches, and the mutants check caught 28 of 30
-(one other proved equivalent) and 16 of 20. The hand-off views were built
+above gives its figures (runs/route_18.rst). `signoff run
+signoff/hearne_fdb.toml --release -j 6` on that database, in the working
+checkout at commit bdd6f23 with runs/signoff.csv as committed, printed:
+
+    SIGNOFF PASS hearne_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`lock` passed 2 of 2 and `record` 22 of 22. With the released bench alone,
+coverage read 99.4% of lines and 97.9% of branches, and the mutants check
+caught 28 of 30 (one other proved equivalent) and 16 of 20. The hand-off views were built
 by `make views` in route_18's `make signoff`, and `make check-views` read
 them back with 16 of 16 checks passing (`lkp_*` setup 286.5 ps and `rsp_*`
 clock-to-output 273.4 ps against 355 ps in the slow model, `lkp_ready`
