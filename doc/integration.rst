@@ -326,11 +326,13 @@ does not take it from the block's 3% and 2%.
 Power
 -----
 
-Sign-off's power check on route_17 (release 1.4), at TT and 840 ps with its
-own extraction, gives the block's power at two loads; the half load comes
-from ``make power-load``. The workload presents a
-lookup in every cycle, and the half load one in half the cycles, which is
-the chip's mean at line rate with minimum-size packets.
+Sign-off's power check gives the block's power at TT and 840 ps with its
+own extraction. The workload figure is that check's on route_18, the layout
+of release 1.4. The half-load figure comes from ``make power-load`` on
+route_17, an earlier layout of the same RTL; it was not made again on
+route_18. The workload presents a lookup in every cycle, and the half load
+one in half the cycles, which is the chip's mean at line rate with
+minimum-size packets.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +342,11 @@ the chip's mean at line rate with minimum-size packets.
      - total
      - macros
      - standard cells
-   * - workload, 1.0 lookup a cycle
-     - 116.49 mW
+   * - workload, 1.0 lookup a cycle (route_18)
+     - 116.43 mW
      - 70.34 mW
-     - 46.14 mW
-   * - half load, 0.49 lookup a cycle
+     - 46.08 mW
+   * - half load, 0.49 lookup a cycle (route_17)
      - 93.33 mW
      - 56.42 mW
      - 36.91 mW

@@ -12,7 +12,7 @@ in ASAP7 at 1.190 GHz (840 ps).
 
 ![Routed hearne_fdb](runs/final_layout.png)
 
-The picture is the routed database of run route_17 (`make picture-final`).
+The picture is the routed database of run route_18 (`make picture-final`).
 The 16 banks stand in four columns at each end of the die, and the register
 files sit above and below the sensor at the centre, which is drawn with its
 4 um halo. Of the routing only the pass-through is drawn, from the west pins
@@ -21,7 +21,7 @@ to the east pins over the grey standard cells.
 ## Targets and results
 
 The table gives the figures of release 1.4, the RTL in this checkout, on
-route_17's database. The figures of releases 1.2 and 1.3 stand in their
+route_18's database. The figures of releases 1.2 and 1.3 stand in their
 sections below.
 
 | target | limit | measured | run |
@@ -124,7 +124,7 @@ replays the missed claim (doc/model_results.rst).
 | mutants, own bench alone (with the gate benches) | 28 of 30, 16 of 20 (30, 16) | 28 of 30, 16 of 20 (30, 16), the same survivors 92, 94, 100 and 103, mutant 96 set aside |
 | flops on the scan chains | 10,260 | 10,359 |
 | setup and hold, worst | +15.6 ps at SS, +8.1 ps at FF | +16.5 ps at SS, +7.8 ps at FF |
-| clock spread, port skew and slew | 81.3 ps, 31.7 ps at SS, 48.4 ps at TT | 76.9 ps, 23.9 ps at SS, 51.5 ps at TT |
+| clock spread (`scripts/check_clocks.tcl`, macro clock pins included; limit 100 ps), port skew and slew | 81.3 ps, 31.7 ps at SS, 48.4 ps at TT | 99.7 ps, 23.9 ps at SS, 51.5 ps at TT |
 | placed cells, SLVT share | 69,670, 1.9% | 70,120, 1.7% |
 | IR drop, VDD and VSS | 1.36% and 1.89% | 1.47% and 1.97% |
 | power, workload and half load | 115.8 and 93.1 mW | 116.4 mW; 93.3 mW at half load on route_17 (aims 120 and 100) |
@@ -248,7 +248,7 @@ power comes from `make power-load` in the same clone.
 The spare cells, the metal-only procedure and the worked patch of revision
 1.3.1 (a learn switch for each table type) are in doc/plan.rst, Engineering
 changes, and the spare cell map is scripts/hearne_fdb.spares.csv (`make
-spare-map`, now written from route_17's final database). The reach script
+spare-map`, now written from route_18's final database). The reach script
 (scripts/check_spare_reach.py) runs in CI on the placed database (`make
 check-spares`) and in `make signoff` on the final one (`make
 check-spares-final`). On release 1.2's placement, which has no spares, it
